@@ -1,0 +1,21 @@
+// Reset synchronizer that asserts at once and releases on the clock.
+module mcw_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  output logic rst_n_out
+);
+
+  logic meta;
+
+  // ASAP7 scan flops have no asynchronous clear, so these two stay plain flops
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      meta      <= 1'b0;
+      rst_n_out <= 1'b0;
+    end else begin
+      meta      <= 1'b1;
+      rst_n_out <= meta;
+    end
+  end
+
+endmodule
