@@ -1,0 +1,191 @@
+Design review
+=============
+
+The review of the plan worked concrete cases through it and recomputed its
+budgets. Each row below gives a fault that was shown with a failing case,
+its severity, the fix that the plan now carries, and the test or run that
+covers it. R15 and R16 are later changes to the architecture, reviewed in
+the same way.
+
+The status column says whether the covering test or run has passed. None
+has been run yet, and the column is updated as the tests and runs land.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 27 20 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - The plane's SRAM area was counted from ten macros (6,671 um2 in place
+       of 7,374) and its cell area left out the 6,400 scan flops. A
+       135 x 133 um plane would then start near 61% utilization, not 53%.
+     - serious
+     - Plane sized from all eleven macros and the flop count, a core of
+       20,700 um2 (144.0 x 144.18 um), and the die derived again.
+     - First synthesis and plane floorplan, where the utilization check
+       reads 53%.
+     - not yet run
+   * - R2
+     - The five top SRAMs stacked in one column are 334.6 um tall, more than
+       the 308 um between the corridors.
+     - serious
+     - Two columns (group table 168 um, reassembly 166.6 um) with their pin
+       edges facing a 16 um logic lane, and a west strip of 62 um.
+     - Top floorplan, with the macro placement check (inside the die, no
+       overlap).
+     - not yet run
+   * - R3
+     - Where the north corridor passes plane 1's west edge it carries plane
+       1's write bus and plane 0's outputs, over 1,000 wires, and a 22 um
+       corridor holds about 726.
+     - serious
+     - Corridors sized from the full cut of the port lists (1,114 wires at
+       about 33 usable tracks per um), 126 rows or 34.02 um.
+     - Top global route with plane abstracts, with no overflow on M2, M4 and
+       M6 in the corridors.
+     - not yet run
+   * - R4
+     - With one source point per bump on a 50 um pitch, the planes' SRAM
+       power alone (about 1.8 W/mm2 at the first plane size) reads about
+       3.1% at the top, over its first share of 2.2%.
+     - serious
+     - Bumps modelled as 16 um pads, with source points on the M9 straps
+       under each pad. Shares set to 2.4% top and 0.6% plane, from the
+       plane's expected 0.3%.
+     - IR check of the top with those sources and 3 mW per SRAM, and IR
+       check of the plane.
+     - not yet run
+   * - R5
+     - Window depth moves the plane by only about 6% either way, while the
+       slot queue (about 4,600 instances), the ECC logic and hold buffers
+       (about 5,000) only show after synthesis. A depth set at the first
+       synthesis lands near 29,700 placed.
+     - serious
+     - Depth set from the placed count after the clock tree and hold repair.
+       If depth 4 still overshoots, the planned size is corrected and no
+       function is cut.
+     - Instances per module at synthesis, and placed cells per plane after
+       the clock tree.
+     - not yet run
+   * - R6
+     - A core reset clears credits that the fabric still counts as granted,
+       and credit returns during the reset are lost, so a destination can
+       lose its credit for good.
+     - serious
+     - Credit path kept through a core reset and still accepting returns.
+       It is cleared only by the per-plane credit-initialize command.
+     - Testbench run that pulses ``rst_n`` in mid-traffic with a fabric
+       model returning one credit per delivered cell. Every destination
+       keeps receiving.
+     - not yet run
+   * - R7
+     - A destination that never gets credit fills the window and stops its
+       plane, then every plane, and ``s_axis_tready`` stays low.
+     - serious
+     - Destination enable mask in a register, clearing the destination's
+       bits from the window and from new cells and counting the drops.
+       Per-plane stall counter.
+     - Testbench run that withholds one destination's credits for 20,000
+       cycles. The other destinations keep their rate once it is masked.
+     - not yet run
+   * - R8
+     - 11-bit packet ids wrap while a plane still holds a cell of the old
+       packet (one-cell packets, plane 0 stopped for 3,200 cycles), and the
+       old packet's reassembly row is overwritten.
+     - serious
+     - Planes report their oldest held packet id, and the segmenter holds a
+       packet whose id is still live. The 20-bit sequence numbers then do
+       not alias.
+     - Id-wrap run: one-cell packets with one plane stopped for 4,000
+       cycles. Every delivered cell matches its live packet.
+     - not yet run
+   * - R9
+     - With a synchronous-only reset, ``s_axis_tready``,
+       ``plane<p>_tvalid`` and ``reg_ack`` complete handshakes for two or
+       three edges after the reset input falls, and gated flops miss a
+       synchronous reset.
+     - serious
+     - Synchronizers that assert at once, those outputs gated by them at the
+       top, and the reset in every clock-gate enable. The integration notes
+       say how the fabric treats a cut cell.
+     - Reset-alone runs for each domain, checking that no handshake
+       completes at any edge while a reset is low and that the window is
+       empty after the reset.
+     - not yet run
+   * - R10
+     - The assertion of the 7-cycle pick-to-beat bound fails whenever the
+       output's ready falls.
+     - serious
+     - The bound and its assertion count only cycles with ``out_tready``
+       high.
+     - Backpressure run with the assertion on, and the figure of the
+       latency run.
+     - not yet run
+   * - R11
+     - A registered ``out_tready`` loses or repeats beats, and a skid of one
+       cell cannot hold the three cells in flight. Reserving room before
+       each pick cuts the rate to one cell in 7 cycles.
+     - serious
+     - ``out_tready`` enables the output register directly. The reader picks
+       only when each cell in flight has a place, and the later stages can
+       hold.
+     - Full-load run with one-cycle and long ready drops and a beat-by-beat
+       scoreboard, with ``plane_rate_pct`` at 50.
+     - not yet run
+   * - R12
+     - In window admission, a refill in flight and an arrival in the same
+       cycle load one free entry twice and lose a cell, and a refill
+       started only when an entry empties strands a queued cell.
+     - serious
+     - Refill whenever the valid entries plus refills in flight are fewer
+       than the depth and the queue is not empty. An arrival goes straight
+       in only with an empty queue and no refill in flight.
+     - Window Murphi model at depth 2 with a one-entry queue, and a
+       directed run that times an arrival against the last send.
+     - not yet run
+   * - R13
+     - A fixed plane share of 40% of the period (376 ps) leaves the top
+       66 ps for plane 0's outputs across 150 um of corridor, and 116 ps for
+       the credits.
+     - serious
+     - Each crossing split from its own budget. Plane outputs leave a flop
+       at the pin (about 120 ps in the plane, 322 ps for the top), and
+       credits are registered beside the east edge.
+     - Early flat timing on the placed top for plane 0's output and credit
+       paths.
+     - not yet run
+   * - R14
+     - The pick is internal, so the testbench cannot measure pick to first
+       beat at the ports.
+     - minor
+     - The specification states the credit-to-pick latency. The testbench
+       measures credit to first beat and subtracts it.
+     - Latency run on the RTL and on both netlists.
+     - not yet run
+   * - R15
+     - Refills of the header bank would compete with cell reads on a
+       single-port bank at full write and read rate. A write and a read
+       every two cycles leave no cycle for a refill.
+     - serious
+     - The header bank is read at refill time with the bitmap bank, and the
+       header rides in the window entry and down the read pipeline. A cell
+       read gathers 576 bits from the eight payload banks and the check
+       bank.
+     - Sustained workload run with refills active, with
+       ``plane_rate_pct`` at 50.
+     - not yet run
+   * - R16
+     - A plane whose window is empty while its queue holds cells cannot
+       name its oldest packet id, because the id of a queued cell is not
+       stored. An id reuse could then go unnoticed.
+     - serious
+     - The plane reports ``st_oldest_valid`` beside ``st_oldest_id`` and
+       ``st_held``. While a plane holds cells with no valid oldest id, the
+       top holds every new packet.
+     - The id-wrap run of R8.
+     - not yet run

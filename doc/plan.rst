@@ -1,0 +1,672 @@
+Plan
+====
+
+``mcw_top`` is the ingress multicast cell writer of one 400 GbE ingress
+pipeline. It takes multicast packets as 512-bit AXI4-Stream beats, one
+64-byte cell a beat, and stages the cells ahead of a four-plane cell fabric.
+The top level cuts packets into cells, reads each packet's 64-bit destination
+bitmap from the group table, numbers the cells and sprays them over the
+planes by occupancy. Each plane is a copy of the hardened partition
+``mcw_plane``, placed four times as ``u_plane0`` to ``u_plane3`` (the plane
+number is the fabric plane).
+
+A plane stores up to 256 cells with SEC-DED check bits and keeps the bitmaps
+of its oldest cells in a release window. Whenever some of a window cell's
+destinations hold credit, the cell goes out with that subset, those bitmap
+bits and the spent credits clear, and the cell is freed once its bitmap is
+empty. The reader corrects the cell and sends it as two 256-bit beats.
+
+We close the block on ASAP7 at 940 ps (1.06 GHz) at SS, 0.63 V and 100 C,
+with hold also at FF. The ingress takes one cell per cycle and each plane
+sends one cell every two cycles. Port-level behaviour and the register map
+are specified in Interface, and the neighbours' duties in Integration notes.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - job
+   * - top
+     - ``mcw_segmenter``
+     - ingress port, cell cutting, packet ids and the hold on live ids,
+       length checks
+   * - top
+     - ``mcw_group_lookup``
+     - 1,024-entry group table, destination bitmap per packet
+   * - top
+     - ``mcw_spray``
+     - plane choice, sequence stamp, cell header, row write buses,
+       reassembly state
+   * - top
+     - ``mcw_credit_decoder``
+     - four credit return streams, registered beside the east edge and
+       decoded per plane
+   * - top
+     - ``mcw_reg_port``
+     - register port and its crossing into the core domain, counters, table
+       access, destination mask, error injection
+   * - plane
+     - ``mcw_cell_writer``
+     - SEC-DED encode, slot allocation, bank writes
+   * - plane
+     - ``mcw_release_window``
+     - window entries, refills, per-destination credits, one-cycle pick
+   * - plane
+     - ``mcw_cell_reader``
+     - cell read, correction, beats, output stream
+
+Every SRAM, clock gate and synchronizer sits behind a wrapper:
+``mcw_sram_256x64``, ``mcw_sram_256x32``, ``mcw_sram_2048x39``,
+``mcw_clock_gate`` (on ``ICGx1_ASAP7_75t_R``), ``mcw_sync`` and
+``mcw_reset_sync``.
+
+Memories
+--------
+
+We place 49 SRAMs, 11 in each plane and 5 at the top. All are single-port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - contents
+     - macro
+     - count
+     - footprint (um)
+   * - plane
+     - payload, one 64-bit word of the cell per bank
+     - ``fakeram_256x64``
+     - 8
+     - 16.72 x 42
+   * - plane
+     - check fields, eight 8-bit fields of the (72,64) code
+     - ``fakeram_256x64``
+     - 1
+     - 16.72 x 42
+   * - plane
+     - destination bitmaps
+     - ``fakeram_256x64``
+     - 1
+     - 16.72 x 42
+   * - plane
+     - cell headers
+     - ``fakeram7_256x32``
+     - 1
+     - 8.36 x 42
+   * - top
+     - group table, 256 groups a bank
+     - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42
+   * - top
+     - reassembly state (first sequence number, cell count, group)
+     - ``fakeram7_2048x39``
+     - 1
+     - 20.33 x 166.6
+
+The memory release withdrew the 256x128 macro that held the payload. We
+rebank each plane's payload on eight ``fakeram_256x64``, one bank for each
+64-bit SEC-DED word. A row still holds one cell, and a plane keeps 256
+cells. The build's set-up makes a run-time copy of the ASAP7 platform
+without the ``fakeram_256x128`` views, and any instance of that macro then
+fails synthesis. A project check also confirms that no netlist or DEF names it.
+
+The fakeram views are typical only (0.7 V, 25 C, 218 ps clock to output).
+Timing figures on paths through a macro are therefore estimates, and
+sign-off applies its derate for typical-only views to those paths.
+
+Bank use
+~~~~~~~~
+
+A write has priority on each bank, and a read that meets a write goes in the
+next cycle. The top writes a plane at most once in any two consecutive
+cycles, and the plane picks at most once in two cycles. A read therefore
+waits at most one cycle.
+
+The header bank is read at refill time together with the bitmap bank. The
+32-bit header then rides in the window entry and down the read pipeline.
+The window needs the packet id, which only the header holds, so a refill has
+to read the header bank in any case. Reading the header a second time with
+the cell would put a write, a cell read and a refill on one single-port bank
+within two cycles at full rate. With the header carried, a cell read gathers
+576 bits from nine banks (eight payload and the check bank) into one
+register with no extra stage, and the bitmap and header banks see only
+writes and refills.
+
+.. list-table:: Bank accesses in any two cycles at full rate
+   :header-rows: 1
+
+   * - banks
+     - writes
+     - cell reads
+     - refills
+     - cycles used
+   * - payload (8) and check
+     - 1
+     - 1
+     - 0
+     - 2 of 2
+   * - bitmap
+     - 1
+     - 0
+     - 1
+     - 2 of 2
+   * - header
+     - 1
+     - 0
+     - 1
+     - 2 of 2
+
+Pipelines and latency
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles
+     - work
+   * - I0, I1
+     - ingress port register, cell cutting, group table address
+   * - I2, I3
+     - group table read, bitmap and plane choice
+   * - I4, W0
+     - row write bus register at the top, input register at the plane's pins
+   * - W1
+     - SEC-DED encode and bank write
+   * - R0, R1, R2
+     - pick, bank address, bank data gathered (576 bits)
+   * - R3, R4, R5
+     - syndrome, correction, output register with the first beat at the port
+
+Release pick to the first beat at the plane output is 5 cycles, plus at most
+one cycle in which the read waits behind a write. The bound is 7, counted
+only over cycles in which ``out_tready`` is high, so we keep one cycle in
+hand. An assertion in ``mcw_plane`` checks the bound. Because the pick is
+internal, the testbench measures from a credit word at the ports and
+subtracts the credit-to-pick latency given in Interface, Release and plane
+outputs.
+
+``out_tready`` enables the plane's output register directly. It is not
+registered first, because a registered ready loses or repeats beats. Bank
+data must be captured in the cycle after the read, so the reader counts the
+cells in flight and picks only when each of them will have a place if the
+ready falls. The stages after the capture can hold, and a skid of one
+cell takes up the rest.
+
+Release window
+--------------
+
+``WINDOW_DEPTH`` is 8, accepted from 4 to 12. Each entry holds a valid bit,
+the slot number (8), the header (32, which contains the packet id) and the
+cell's remaining bitmap (64), in age order. That is 105 flops an entry and
+840 at depth 8.
+Each plane keeps 64 credit counters of 8 bits and one credit flag per
+destination in flops.
+
+The pick takes one cycle:
+
+* eligible bits are the entry's bitmap ANDed with the credit flags, for
+  all entries at once,
+* the oldest entry with any eligible bit wins,
+* its eligible bits clear, and so do the flags of destinations whose last
+  credit was spent.
+
+The next flag value is prepared a cycle ahead (counter at least 2, or a
+credit arriving). This holds only because picks are at least two cycles
+apart, and it keeps the counter arithmetic out of the loop.
+
+Slots come from a 256-bit free map. Cells waiting outside the window are
+kept in arrival order in a 256-entry queue of slot numbers in flops. The
+rules that keep admission safe:
+
+* a refill read of the bitmap and header banks is issued whenever the valid
+  entries plus the refills in flight are fewer than ``WINDOW_DEPTH`` and the
+  queue is not empty,
+* an arriving cell goes straight into the window only when the queue is
+  empty and no refill is in flight,
+* a slot returns to the free map only after the bank read of its final send
+  has been issued, so a new write cannot overwrite a row still to be read.
+
+A destination that never gets credit would fill the window and stop the
+plane, and then every plane through the ingress. The 64-bit destination
+enable mask removes such a destination from the window and from cells as
+they enter it, and each plane counts the cycles in which its window is full
+and no pick is made.
+
+Packet ids and the oldest held cell
+-----------------------------------
+
+The segmenter holds a new packet while its 11-bit id would reuse the id of a
+packet that still has a cell in some plane. With at most 2,048 live packets
+of at most 256 cells, at most 524,288 (2^19) sequence numbers are live, half
+of the 20-bit space, so sequence numbers do not alias.
+
+Each plane reports ``st_held`` (it holds cells), ``st_oldest_id`` and
+``st_oldest_valid``. The id comes from the oldest window entry. The packet
+id of a cell waiting in the slot queue is not stored, so when a plane holds
+cells but its window is empty (for example while a refill is in flight),
+``st_oldest_valid`` is low. The top then holds every new packet until that
+plane's window reports an id.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - func
+     - shift
+   * - ``clk``
+     - core, enters at the die's south-west corner
+     - 940 ps
+     - 10 ns
+   * - ``reg_clk``
+     - register port, asynchronous to ``clk``
+     - 8 ns
+     - 10 ns
+
+The modes are ``func`` and ``shift``. Setup uncertainty is 28 ps and hold
+uncertainty 8 ps in both.
+
+* ``rst_n`` and ``reg_rst_n`` are asynchronous inputs. Each has a
+  ``mcw_reset_sync`` in its domain that asserts at once and releases on
+  the clock, built from plain flops with an asynchronous clear.
+* All other flops take the synchronizer's output as a synchronous reset,
+  because ASAP7 scan flops have no asynchronous reset. Clock-gate enables
+  include the reset so that gated flops see it.
+* ``s_axis_tready``, the four ``plane<p>_tvalid`` and ``reg_ack`` are gated by
+  their domain's synchronizer output at the top, so they fall as soon as the
+  reset input falls.
+* A core reset alone keeps the group and reassembly tables and the credit
+  path, which the fabric still counts. What each reset does at the ports is
+  given in Interface, Resets.
+
+The register port crosses into the core domain through ``mcw_sync`` on the
+request and acknowledge, with address, write data and read data held stable
+by the four-phase handshake. Only the handshake crosses, because every
+register and table belongs to the core domain.
+
+Scan
+~~~~
+
+All flops outside the reset synchronizers are mux-D scan flops, and all
+clock gates have ``SE`` on ``scan_en``. Chains stay inside one level and one
+clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` / ``scan_out`` bits
+     - chains
+   * - 0 to 7
+     - ``u_plane0``
+   * - 8 to 15
+     - ``u_plane1``
+   * - 16 to 23
+     - ``u_plane2``
+   * - 24 to 31
+     - ``u_plane3``
+   * - 32 to 39
+     - top, core domain
+   * - 40
+     - top, register domain
+
+A plane's 8 chains hold about 6,400 flops, about 800 a chain, and a load
+takes about 8 us at 100 MHz. The top's chain lengths are to be set from the
+first synthesis.
+
+Floorplan
+---------
+
+::
+
+           0         63.1            211.5     223.5         371.8   375.9 um
+    378.0  +---------------------------------------------------------+
+           |   north corridor, 34 um                                 |
+           |   row write bus, plane 0 outputs, credit registers      |  plane 0 outputs
+    342.9  +-----------+-----------------+-----+-----------------+---+
+           |   west    |                 |     |                 |   |
+           |   strip   |  u_plane0  R0   | col |  u_plane1  R0   |   |  plane 1 outputs
+           |   ingress |                 | ch. |                 |   |
+    194.4  |   pins    +--------o--------+     +--------o--------+   |
+           | ###############################T      row channel       |
+    183.6  | #         +--------o--------+     +--------o--------+   |
+           | # two     |                 | col |                 |   |
+           | # SRAM    |  u_plane2  MX   | ch. |  u_plane3  MX   |   |  plane 3 outputs
+           | # columns |                 |     |                 |   |
+     35.1  +-----------+-----------------+-----+-----------------+---+
+           | # south corridor, 34 um                                 |
+           | # row write bus, plane 2 outputs, register port, scan   |  plane 2 outputs
+      0.0  X---------------------------------------------------------+
+
+  X  clk entry at the corner     #  clock trunk     T  tap at the array centre
+  o  plane clock pin, middle of the inner edge      um, not to scale
+
+Edges:
+
+* West: the ingress pins, against the packet processor.
+* East: plane outputs and credit returns, toward the fabric SerDes. From
+  north to south they come in the order plane 0 (at the north corridor),
+  plane 1, plane 3, plane 2 (at the south corridor).
+* South: the register port near the south-west corner, and the scan pins.
+* The core clock enters at the south-west corner from the chip's clock tile.
+
+ASAP7's M7 runs vertically, and M8 and M9 carry only power, so no top signal
+can cross a plane east to west. All east-west buses therefore run in the
+north and south corridors, which are part of the top's area. The column
+channel and the row channel between planes are 12 um at most.
+
+The west strip holds the ingress pins, the segmenter, group lookup and
+spray, and two SRAM columns: the four group-table banks stacked (168 um) and
+the 2048x39 (166.6 um). Their pin edges face a logic lane between them.
+Write buses leave the strip's ends into the corridors. The credit decoder
+sits at the east ends of the corridors.
+
+Planes 0 and 1 are placed R0 and planes 2 and 3 MX, which puts the outer
+edge of each plane on a corridor. Pin sides of the plane, as placed at R0:
+
+* north (outer) edge: the write bus, decoded credits, destination mask,
+  status, reset and scan, from and to the corridor,
+* east edge: the output stream, which leaves planes 1 and 3 straight to the
+  die edge, and planes 0 and 2 up or down the column channel into their
+  corridor,
+* south (inner) edge: the clock pin at its middle, facing the row channel,
+* power: straps on M6 over the whole plane.
+
+Inside the plane the macros stand on the west side, which has no signal
+pins, with their pin edges (M4, on the macro's west side at R0) facing logic
+lanes. The plane routes over the macros on M5 and M6, since they block M1
+to M4. The read gather, correction and output registers lie east of the
+macros toward the output pins, and the input register and window lie north,
+near the write-bus pins. The first placement sets the exact arrangement.
+
+Sizes and margins
+-----------------
+
+Each size below is derived from the memories, the port lists and the
+targets. The figures listed under Estimates are set again from the first
+synthesis and the first congestion map. Heights are whole rows of 0.27 um,
+and x positions are snapped to the 0.054 um site grid.
+
+Plane
+~~~~~
+
+* SRAM: ten 16.72 x 42 um macros (702.24 um2 each) and one 8.36 x 42 um
+  (351.12 um2) give 7,374 um2.
+* Flops: about 6,400, at 0.36 um2 as scan flops (``SDFHx1_ASAP7_75t_R`` is
+  1.35 x 0.27 um), give 2,304 um2.
+* Standard cells: the flops and about 1,300 um2 of other logic give about
+  3,600 um2.
+* At the starting utilization of 53%, (7,374 + 3,600) / 0.53 = 20,705 um2,
+  a square of 143.9 um.
+
+We take a core of 534 rows (144.18 um) by 144.0 um, 20,762 um2 and 52.9%.
+The outline adds 2.16 um (8 rows) of core spacing on each side for the pins,
+which gives 148.34 x 148.50 um (550 rows). Both row counts are even, so the
+MX copies sit on the top's row grid.
+
+Corridors and channels
+~~~~~~~~~~~~~~~~~~~~~~
+
+The widest cut is where the north corridor passes plane 1's west edge (and
+the south corridor plane 3's, which carries the same set). Counted from the
+port lists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - wires at the cut
+     - count
+   * - plane 1 write bus (``wr_valid``, ``wr_data``, ``wr_bitmap``,
+       ``wr_header``, ``wr_inject_*``)
+     - 631
+   * - plane 0 output stream (``tdata``, ``tuser``, ``tlast``, ``tvalid``,
+       ``tready``)
+     - 356
+   * - plane 1 destination mask (``dest_enable``)
+     - 64
+   * - plane 1 status (``st_*``)
+     - 27
+   * - plane 0 decoded credits (``cr_*``)
+     - 18
+   * - plane 1 reset and scan (``rst_n``, ``scan_en``, ``scan_in``,
+       ``scan_out``)
+     - 18
+   * - total
+     - 1,114
+
+M2, M4 and M6 give 27.8, 20.8 and 15.6 tracks per um (64.2 in all), and we
+count about 33 of them as usable. The cut then needs 1,114 / 33 = 33.8 um.
+We make each corridor 126 rows (34.02 um), which holds 1,123 tracks.
+
+The row channel is 40 rows (10.8 um) and carries the clock branches. The
+die keeps 1.08 um (4 rows) between core and die edge, so both plane rows
+start on an even row of the top (130 and 720). The column channel is 12 um.
+Its north half carries plane 0's 356 output wires on M3, M5 and M7, against
+about 396 usable tracks (12 x 33), and M7 over the planes adds to that.
+
+West strip
+~~~~~~~~~~
+
+* Between the corridors there are 2 x 148.5 + 10.8 = 307.8 um.
+* One column of all five top macros would be 168 + 166.6 = 334.6 um, too
+  tall. Two columns each fit with about 140 um to spare.
+* Across the strip: 4 um from the core edge, the group-table column
+  (16.72 um), a 16 um logic lane, the reassembly column (20.33 um) and 5 um
+  to the plane array, 62.05 um in all.
+* The strip then has 62.05 x 307.8 = 19,100 um2, of which 6,196 um2 is SRAM.
+
+Die
+~~~
+
+* Width: 1.08 + 62.05 (strip) + 148.34 + 12 (column channel) + 148.34 + 3
+  (east gap for the output pins and the ``tvalid`` reset gates) + 1.08 =
+  375.9 um.
+* Height: 4 + 126 + 550 + 40 + 550 + 126 + 4 rows = 1,400 rows = 378.0 um.
+* The die is therefore about 376 x 378 um, 0.142 mm2.
+
+Plane outlines (lower-left corner, um): ``u_plane0`` (63.13, 194.40) R0,
+``u_plane1`` (223.47, 194.40) R0, ``u_plane2`` (63.13, 35.10) MX,
+``u_plane3`` (223.47, 35.10) MX.
+
+Plane pins
+~~~~~~~~~~
+
+The outer edge carries 631 + 18 + 64 + 27 + 18 = 758 pins along 148 um, and
+the east edge 356. Both fit with room to spare on alternate M3 or M5 tracks
+(outer edge) and M4 or M6 tracks (east edge).
+
+Port budgets
+~~~~~~~~~~~~
+
+Each crossing of the plane boundary is split from its own budget, not by a
+fixed share. The table gives the functional mode at 940 ps with 28 ps of
+setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - available
+     - top
+     - plane
+   * - ``s_axis_*`` in, ``s_axis_tready`` out (380 ps outside)
+     - 940 - 380 - 28 = 532 ps
+     - all, to the ingress register or from the reset gate
+     -
+   * - ``plane<p>_t*`` out (470 ps outside)
+     - 940 - 470 - 28 = 442 ps
+     - 322 ps, for up to 300 um of corridor
+     - 120 ps, from a flop at the pin (output delay 792 ps)
+   * - ``plane<p>_tready`` in (420 ps outside)
+     - 940 - 420 - 28 = 492 ps
+     - 150 ps of wire
+     - 342 ps to the output register enable (input delay 570 ps)
+   * - ``credit<p>_*`` in (420 ps outside)
+     - 492 ps
+     - all, to a register beside the east edge
+     -
+   * - ``wr_*``, ``cr_*`` and ``dest_enable``, top flop to plane
+     - 940 - 28 = 912 ps
+     - 600 ps with the clock to output, for up to 300 um
+     - 312 ps to the register at the pins (input delay 600 ps)
+   * - ``rst_n`` and ``scan_en`` of the plane
+     - 912 ps
+     - 400 ps of wire from the top's synchronizer and buffer tree
+     - 512 ps for the plane's fan-out tree
+   * - register port
+     - 4 ns each way on 8 ns
+     - all
+     -
+
+The plane's ``st_*`` outputs also leave flops at the pins, under the same
+output delay of 792 ps. The top's share includes the clock skew between its
+flops and the plane's.
+Early flat timing on the placed top checks plane 0's output and credit
+paths, the longest of each.
+
+Clock tree
+----------
+
+The clock enters at the south-west corner, runs up the west strip to the row
+channel and east along it to a tap at the array centre (217.5, 189.0). The
+tap branches equally to the four plane clock pins, about 86 um each (80 um
+along the row channel and 5.4 um across). The trunk from the corner to the
+tap is about 406 um. Top registers take branches balanced to the planes'
+internal insertion.
+
+* Insertion from the corner pin to any register is at most 600 ps.
+* Skew across both levels is at most 100 ps.
+* Rough split: 180 ps of top trunk and branch, and 250 ps inside a plane,
+  430 ps in all, which leaves 170 ps of margin to the cap.
+
+The four planes are one hardened block and their branches are equal in
+length, so their insertion matches. With the tap at the centre, the
+north-east plane is no farther from the corner than the others, about 490 um
+of top wire before the plane's tree. The split is an estimate, to be set
+from the first clock tree of each level.
+
+Power
+-----
+
+Planes use M1 to M6 with their power pins on M6. The top routes signals up
+to M7, adds M7 straps for vias down to the plane pins, and runs an M8/M9
+mesh over the whole die. The top is fed at bump pads 16 um wide on a 50 um
+pitch per rail, modelled as source points on the M9 straps under each pad,
+not at every strap. That is 7 to 8 pads each way per rail over the die.
+
+Static IR drop is at most 3% per rail across both levels, and the drops of
+the two levels add.
+
+* Plane: 0.6% (3.8 mV of 0.63 V). The plane's drop from its M6 pins is
+  expected near 0.3%, half of its share.
+* Top: 2.4% (15.1 mV). At the expected 2.3 W/mm2 (about 0.33 W over the die)
+  the top's drop is expected near 1.9%.
+* Sum: 0.6 + 2.4 = 3.0%.
+
+Each SRAM counts as 3 mW, 147 mW for all 49, which is about half of the
+expected power. A plane's 11 macros draw 33 mW, 1.6 W/mm2 over its core.
+
+SLVT cells are at most 28% of the instances at each level. At the planned
+sizes that is 6,720 in a plane and 3,360 at the top. We use them only on
+paths that miss without them, and expect those first in the release pick
+and the ``out_tready`` enable tree.
+
+Instance counts
+---------------
+
+The planned size is about 24,000 instances per plane, 12,000 of the top's
+own and about 108,000 placed in all (4 x 24,000 + 12,000). The slot queue,
+the ECC logic and hold buffers are only known after synthesis, and together
+they may bring a plane to about 29,700 placed. ``WINDOW_DEPTH`` is therefore
+set from the placed count after the clock tree and hold repair, to bring the
+plane nearest 24,000. An entry costs about 360 instances (its 105 flops and
+its share of the pick and mask logic), so four entries either way move a
+plane by only about 1,440 instances, 6%. If depth 4 still overshoots, we
+correct the planned size and cut no function.
+
+Verification figures
+--------------------
+
+The top-level testbench is written from the specification. Its runs report
+these figures, which sign-off holds against the specification's limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - meaning
+   * - ``ingress_rate_pct``
+     - at least 100
+     - cells accepted per 100 cycles with a beat offered every cycle and no
+       plane stopped
+   * - ``plane_rate_pct``
+     - at least 50
+     - cells sent per 100 cycles by the slowest backlogged plane with credits
+       and ready
+   * - ``pick_to_beat_cycles``
+     - at most 7
+     - worst measured pick to first beat
+   * - ``capacity_cells``
+     - 256
+     - fewest cells any plane delivered after all planes were filled with
+       outputs and credits stopped
+
+The credit and release rules are model-checked in two small Murphi models
+before their RTL: one of the messages (credit returns, sends, frees, credit
+initialization) and one of the window, its refills and the read pipeline,
+cycle by cycle. The findings of the review of this plan and the tests that
+cover them are listed in Design review.
+
+Estimates
+---------
+
+No synthesis, placement or route has been run yet. The figures below are
+estimates and are set again from the runs named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan
+     - set again from
+   * - plane flops and standard-cell area
+     - 6,400, 3,600 um2
+     - the first synthesis
+   * - plane core and outline
+     - 144.0 x 144.18 um at 53%, 148.34 x 148.50 um
+     - the first synthesis and plane floorplan
+   * - ``WINDOW_DEPTH``
+     - 8
+     - the placed count after the clock tree and hold repair
+   * - usable tracks per um, corridor width
+     - 33, 34.02 um
+     - the first congestion map (top global route with plane abstracts)
+   * - west strip width
+     - 62.05 um
+     - the first top synthesis and congestion map
+   * - die
+     - 375.9 x 378.0 um
+     - follows the three rows above
+   * - port budget splits
+     - as tabled
+     - early flat timing on the placed top
+   * - clock insertion split
+     - 180 ps top, 250 ps plane
+     - the first clock tree of each level
+   * - IR drop
+     - 0.3% plane, 1.9% top
+     - the first IR check of each level
+   * - SLVT share
+     - at most 28%
+     - the first placement of each level
+   * - top chain lengths
+     - not yet known
+     - the first synthesis
