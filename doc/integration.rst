@@ -12,10 +12,11 @@ Placement and edges
 * The ingress from the packet processor enters on the west edge. The
   packet processor is the adjacent neighbour, and the ingress budget of
   380 ps (in and out) assumes it sits against that edge.
-* Plane outputs and credit returns leave and enter on the east edge, toward the fabric SerDes. Their budgets (470 ps out, 420 ps
-  in) assume the SerDes across the die. From north to south the pins come
-  in the order of planes 0, 1, 3 and 2, following the corridors and rows that
-  the planes' outputs take.
+* Plane outputs and credit returns leave and enter on the east edge,
+  toward the fabric SerDes. Their budgets (470 ps out, 420 ps in) assume
+  the SerDes across the die. From north to south the pins come in the order
+  of planes 0, 1, 3 and 2, following the corridors that the planes' outputs
+  take.
 * The register port is on the south edge near the south-west corner.
 * ``clk`` enters at the south-west corner from the chip's clock tile. The
   insertion delay from that pin to any register is at most 600 ps, so the
