@@ -55,7 +55,10 @@ transferred before the reset then never gets its beat 1 (the beat with
 ``tlast``). The fabric must discard a beat 0 that is followed by another
 beat 0 instead of a beat 1. All cells held in the planes are lost in a core
 reset, and the fabric recovers them by its own timeouts on the sequence
-numbers.
+numbers. The plane does not give back the credit spent on a cell that it
+had picked but not fully sent (at most five cells a plane). The fabric
+should return the credit of every cell it discards or times out, as it does
+for a delivered one, so that its count stays in step.
 
 On the ingress side, a packet cut by a core reset is simply lost. The packet
 processor should restart at a packet boundary once ``s_axis_tready`` rises

@@ -467,6 +467,9 @@ A core reset alone:
 A cell whose beat 0 was sent before the reset loses its beat 1. The fabric
 discards a beat 0 that is not followed by its beat 1 (see Integration).
 Cells held in the planes are lost, and the top's cell counts restart at zero.
+Credit spent on a cell that was picked but not fully sent before the reset
+(at most five cells a plane) is not given back, so the fabric's count for
+those destinations is short by one for each such cell.
 
 A register-port reset alone returns the handshake to idle and drives
 ``reg_ack`` low as soon as ``reg_rst_n`` falls. An access whose request had
