@@ -1,5 +1,7 @@
 // One fabric plane's cell store, release window and output stream.
-module mcw_plane (
+module mcw_plane #(
+  parameter int WINDOW_DEPTH = 4
+) (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -29,6 +31,7 @@ module mcw_plane (
   output logic         st_stall,
   output logic [10:0]  st_oldest_id,
   output logic         st_held,
+  output logic         st_oldest_valid,
 
   // OUTPUT STREAM
   output logic [255:0] out_tdata,
@@ -42,5 +45,162 @@ module mcw_plane (
   input  logic [7:0]   scan_in,
   output logic [7:0]   scan_out
 );
+
+
+  // WRITER
+  logic         bank_write;
+  logic [7:0]   arrive_slot;
+  logic [63:0]  arrive_bitmap;
+  logic [31:0]  arrive_header;
+  logic         free_valid;
+  logic [7:0]   free_slot;
+  logic         refill_read;
+  logic [7:0]   refill_slot;
+  logic [63:0]  refill_bitmap;
+  logic [31:0]  refill_header;
+  logic         issue_read;
+  logic [7:0]   issue_slot;
+  logic [31:0]  issue_header;
+  logic [63:0]  issue_subset;
+  logic [575:0] cell_rdata;
+
+  mcw_cell_writer u_writer (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .wr_valid        (wr_valid),
+    .wr_data         (wr_data),
+    .wr_bitmap       (wr_bitmap),
+    .wr_header       (wr_header),
+    .wr_inject_valid (wr_inject_valid),
+    .wr_inject_bit_a (wr_inject_bit_a),
+    .wr_inject_bit_b (wr_inject_bit_b),
+    .free_valid      (free_valid),
+    .free_slot       (free_slot),
+    .bank_write      (bank_write),
+    .arrive_slot     (arrive_slot),
+    .arrive_bitmap   (arrive_bitmap),
+    .arrive_header   (arrive_header),
+    .cell_read       (issue_read),
+    .cell_slot       (issue_slot),
+    .cell_rdata      (cell_rdata),
+    .refill_read     (refill_read),
+    .refill_slot     (refill_slot),
+    .refill_bitmap   (refill_bitmap),
+    .refill_header   (refill_header)
+  );
+
+  // WINDOW
+  logic reader_room;
+  logic read_pending;
+  logic pick_send;
+  logic pick_any;
+
+  mcw_release_window #(
+    .WINDOW_DEPTH (WINDOW_DEPTH)
+  ) u_window (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .arrive_valid       (bank_write),
+    .arrive_slot        (arrive_slot),
+    .arrive_bitmap      (arrive_bitmap),
+    .arrive_header      (arrive_header),
+    .bank_write         (bank_write),
+    .refill_read        (refill_read),
+    .refill_slot        (refill_slot),
+    .refill_bitmap      (refill_bitmap),
+    .refill_header      (refill_header),
+    .cr_dest_a          (cr_dest_a),
+    .cr_count_a         (cr_count_a),
+    .cr_dest_b          (cr_dest_b),
+    .cr_count_b         (cr_count_b),
+    .cr_init            (cr_init),
+    .dest_enable        (dest_enable),
+    .reader_room        (reader_room),
+    .read_pending       (read_pending),
+    .issue_read         (issue_read),
+    .issue_slot         (issue_slot),
+    .issue_header       (issue_header),
+    .issue_subset       (issue_subset),
+    .pick_send          (pick_send),
+    .pick_any           (pick_any),
+    .free_valid         (free_valid),
+    .free_slot          (free_slot),
+    .st_credit_overflow (st_credit_overflow),
+    .st_drop            (st_drop),
+    .st_stall           (st_stall),
+    .st_oldest_id       (st_oldest_id),
+    .st_oldest_valid    (st_oldest_valid),
+    .st_held            (st_held)
+  );
+
+  assign st_free = free_valid;
+
+  // READER
+  mcw_cell_reader u_reader (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .scan_en              (scan_en),
+    .read_pending         (read_pending),
+    .issue_read           (issue_read),
+    .issue_header         (issue_header),
+    .issue_subset         (issue_subset),
+    .cell_rdata           (cell_rdata),
+    .room                 (reader_room),
+    .out_tdata            (out_tdata),
+    .out_tuser            (out_tuser),
+    .out_tlast            (out_tlast),
+    .out_tvalid           (out_tvalid),
+    .out_tready           (out_tready),
+    .st_ecc_corrected     (st_ecc_corrected),
+    .st_ecc_uncorrectable (st_ecc_uncorrectable)
+  );
+
+  // SCAN
+  // Chains are stitched after placement, so scan_in has no load in the RTL
+  logic unused_scan_in;
+
+  assign scan_out       = '0;
+  assign unused_scan_in = ^scan_in;
+
+  // PICK CHECKS
+  // Each send is timed from its pick to its first beat, counting only cycles with out_tready high.
+  logic [3:0] pick_age [8];
+  logic [2:0] age_push;
+  logic [2:0] age_pop;
+  logic       picked_before;
+  logic       beat_waiting;
+  logic       first_beat;
+
+  assign first_beat = out_tvalid && !out_tlast && !beat_waiting;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      age_push      <= '0;
+      age_pop       <= '0;
+      picked_before <= 1'b0;
+      beat_waiting  <= 1'b0;
+    end else begin
+      picked_before <= pick_any;
+      beat_waiting  <= out_tvalid && !out_tready;
+      for (int index = 0; index < 8; index++) begin
+        if (out_tready && pick_age[index] != 4'd15) begin
+          pick_age[index] <= pick_age[index] + 4'd1;
+        end
+      end
+      if (pick_send) begin
+        pick_age[age_push] <= '0;
+        age_push           <= age_push + 3'd1;
+      end
+      if (first_beat) begin
+        age_pop <= age_pop + 3'd1;
+        assert (age_push != age_pop && 5'(pick_age[age_pop]) + 5'(out_tready) <= 5'd7)
+          else $error("mcw_plane: first beat later than 7 ready cycles after its pick");
+      end
+      assert (!(pick_any && picked_before))
+        else $error("mcw_plane: picks in consecutive cycles");
+    end
+  end
 
 endmodule
