@@ -1,0 +1,89 @@
+source /opt/signoff/sdc.tcl
+
+# MODE
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift}} {
+  error "mcw_plane.sdc: no mode $mode (func or shift)"
+}
+
+# CLOCK
+if {$mode eq "func"} {
+  create_clock -name clk -period 940 [get_ports clk]
+} else {
+  create_clock -name clk -period 10000 [get_ports clk]
+}
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32}]
+# The SRAMs have a typical view only, so they are derated 10% at every corner.
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+
+# SCAN ENABLE
+# scan_en is 0 in func mode and 1 in shift mode. The layout flow sets
+# ::scan_en_free to leave it open, so that shift paths are timed at the
+# func clock and get hold repair.
+if {!([info exists ::scan_en_free] && $::scan_en_free)} {
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+set outside [at_mean_arrival clk]
+
+if {$mode eq "func"} {
+
+  # WRITE BUS AND CREDITS
+  # Top flops at the corridor ends drive these across up to 300 um of
+  # corridor (600 ps with their clock-to-output), and the plane registers
+  # them at its pins in the remaining 312 ps.
+  set registered_inputs [get_ports {wr_* cr_* dest_enable*}]
+  set_input_delay {*}$outside -max 600 $registered_inputs
+  set_input_delay {*}$outside -min 0 $registered_inputs
+
+  # OUTPUT STREAM AND STATUS
+  # Every output leaves a flop next to its pin within 120 ps. The top keeps
+  # 792 ps: its own 470 ps port budget and 322 ps for the corridor.
+  set stream_outputs [get_ports {out_tdata* out_tuser* out_tlast out_tvalid st_*}]
+  set_output_delay {*}$outside -max 792 $stream_outputs
+  set_output_delay {*}$outside -min 0 $stream_outputs
+
+  # out_tready comes in after the top's 420 ps port budget and about 150 ps
+  # of top wire, and enables the output register directly.
+  set_input_delay {*}$outside -max 570 [get_ports out_tready]
+  set_input_delay {*}$outside -min 0 [get_ports out_tready]
+
+  # RESET AND SCAN
+  # rst_n leaves the top's core reset synchronizer near the array centre
+  # and scan_en its own buffer tree. 400 ps covers the top's wire to the
+  # pin, and the plane keeps 512 ps for its own fan-out tree.
+  set_input_delay {*}$outside -max 400 [get_ports {rst_n scan_en}]
+  set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en}]
+
+  # Scan data carries nothing in func mode. Half the cycle on each side lets
+  # the top route it with any bus.
+  set_input_delay {*}$outside -max 470 [get_ports scan_in*]
+  set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+  set_output_delay {*}$outside -max 470 [get_ports scan_out*]
+  set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+} else {
+
+  # SHIFT
+  # The tester and the top's scan wiring take 4 ns on each side of the
+  # 10 ns shift cycle. That leaves the plane 6 ns for the wire to the first
+  # or from the last flop of a chain, and times every other port alike.
+  set_input_delay {*}$outside -max 4000 [all_inputs -no_clocks]
+  set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+  set_output_delay {*}$outside -max 4000 [all_outputs]
+  set_output_delay {*}$outside -min 0 [all_outputs]
+}

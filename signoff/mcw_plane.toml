@@ -1,0 +1,72 @@
+include = "signoff/mcw_plane.limits.toml"
+design = "designs/mcw_plane.json"
+patience = 2
+
+[files]
+synth = "build/mcw_plane/1_synth.v"
+def = "build/mcw_plane/6_final.def"
+gds = "build/mcw_plane/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mcw_plane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mcw_plane.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# PORT BUDGETS
+# The plane's own budgets, split from each crossing's top-level budget;
+# the reasons stand in the SDC.
+[[timing.port]]
+name = ["wr_*", "cr_*", "dest_enable*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["out_tdata*", "out_tuser*", "out_tlast", "out_tvalid", "st_*"]
+modes = ["func"]
+output_ns = [0.0, 0.792]
+
+[[timing.port]]
+name = "out_tready"
+modes = ["func"]
+input_ns = [0.0, 0.57]
+
+[[timing.port]]
+name = ["rst_n", "scan_en"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
