@@ -21,12 +21,24 @@ LAYOUT_COMMON := flow/read_platform.tcl
 PLANE_FLOORPLAN_SCRIPTS := flow/plane/floorplan.tcl flow/plane/macros.tcl flow/plane/pins.tcl \
                            flow/plane/grid.tcl flow/plane/scan_swap.tcl $(LAYOUT_COMMON)
 PLANE_PLACE_SCRIPTS := flow/plane/place.tcl flow/plane/scan_stitch.tcl flow/layout_checks.tcl $(LAYOUT_COMMON)
+PLANE_BACK_COMMON := flow/plane/corners.tcl flow/plane/report.tcl
+PLANE_CTS_SCRIPTS := flow/plane/cts.tcl flow/layout_checks.tcl $(PLANE_BACK_COMMON)
+PLANE_ROUTE_SCRIPTS := flow/plane/route.tcl $(PLANE_BACK_COMMON)
+PLANE_FINISH_SCRIPTS := flow/plane/finish.tcl flow/layout_checks.tcl $(PLANE_BACK_COMMON)
 PLANE_VIEW_SCRIPTS := flow/plane/views.tcl $(LAYOUT_COMMON)
+
+# The platform's layout of each Vt flavour in use, merged into the GDS.
+# The SRAMs have none and stay black boxes.
+PLANE_GDS_LIBS = $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(subst LVT,L,$(subst SLVT,SL,$(subst RVT,R,$(vt))))_220121a.gds)
+PLANE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,$(SYNTH_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(subst LVT,L,$(subst SLVT,SL,$(subst RVT,R,$(vt))))_1x_220121a.lef) \
+             $(sort $(wildcard $(PLATFORM_DIR)/lef/fakeram*.lef))
 
 export PLATFORM_DIR SYNTH_VT THREADS
 
-.PHONY: all platform synth-plane floorplan-plane place-plane views-plane picture-plane synth-top \
-        equivalence-plane check-floorplan check-floorplan-plane check-macros ci test-layout-checks clean FORCE
+.PHONY: all platform synth-plane floorplan-plane place-plane cts-plane route-plane final-plane \
+        views-plane picture-plane synth-top \
+        equivalence-plane check-floorplan check-floorplan-plane check-macros ci model test-layout-checks clean FORCE
 .DELETE_ON_ERROR:
 
 all: place-plane views-plane
@@ -66,7 +78,11 @@ $(TOP)/1_synth.v: $(TOP)/synth.stamp
 # PLANE LAYOUT
 floorplan-plane: $(PLANE)/2_floorplan.odb
 place-plane: $(PLANE)/3_place.odb $(PLANE)/place.png
-views-plane: $(PLANE)/views/mcw_plane.lef $(foreach corner,SS TT FF,$(PLANE)/views/mcw_plane_$(corner).lib)
+cts-plane: $(PLANE)/4_cts.odb
+route-plane: $(PLANE)/5_route.odb
+final-plane: $(PLANE)/6_final.odb $(PLANE)/6_final.gds
+views-plane: $(PLANE)/views/mcw_plane.lef $(PLANE)/views/mcw_plane.gds \
+             $(foreach corner,SS TT FF,$(PLANE)/views/mcw_plane_$(corner).lib)
 
 $(PLANE)/floorplan.stamp: $(PLANE)/1_synth.v FORCE
 	@flow/stamp.sh $@ $(PLANE)/1_synth.v $(PLANE_SDC) $(PLANE_FLOORPLAN_SCRIPTS) -- "VT=$(SYNTH_VT)"
@@ -80,21 +96,62 @@ $(PLANE)/place.stamp: $(PLANE)/2_floorplan.odb FORCE
 $(PLANE)/3_place.odb: $(PLANE)/place.stamp
 	$(call run_layout,mcw_plane,$(PLANE),flow/plane/place.tcl,$(PLANE_SDC),3_place)
 
-# Each corner's timing view is written in a session of its own, from the
-# constraints without their driving cells, since a driver on the clock port
-# would be counted into every arc.
+$(PLANE)/cts.stamp: $(PLANE)/3_place.odb FORCE
+	@flow/stamp.sh $@ $(PLANE)/3_place.odb $(PLANE_SDC) $(PLANE_CTS_SCRIPTS) -- "VT=$(SYNTH_VT)"
+
+$(PLANE)/4_cts.odb: $(PLANE)/cts.stamp
+	$(call run_layout,mcw_plane,$(PLANE),flow/plane/cts.tcl,$(PLANE_SDC),4_cts)
+
+$(PLANE)/route.stamp: $(PLANE)/4_cts.odb FORCE
+	@flow/stamp.sh $@ $(PLANE)/4_cts.odb $(PLANE_SDC) $(PLANE_ROUTE_SCRIPTS) -- "VT=$(SYNTH_VT)"
+
+$(PLANE)/5_route.odb: $(PLANE)/route.stamp
+	$(call run_layout,mcw_plane,$(PLANE),flow/plane/route.tcl,$(PLANE_SDC),5_route)
+
+$(PLANE)/final.stamp: $(PLANE)/5_route.odb FORCE
+	@flow/stamp.sh $@ $(PLANE)/5_route.odb $(PLANE_SDC) $(PLANE_FINISH_SCRIPTS) -- "VT=$(SYNTH_VT)"
+
+$(PLANE)/6_final.odb: $(PLANE)/final.stamp
+	$(call run_layout,mcw_plane,$(PLANE),flow/plane/finish.tcl,$(PLANE_SDC),6_final)
+
+$(PLANE)/6_final.def $(PLANE)/6_final.v: $(PLANE)/6_final.odb
+
+# GDS
+# The routed DEF is streamed with the platform's layer map and its cells'
+# layouts merged in.
+$(PLANE)/gds.stamp: $(PLANE)/6_final.odb FORCE
+	@flow/stamp.sh $@ $(PLANE)/6_final.def flow/plane/merge_gds.py $(PLANE_GDS_LIBS) -- "LEF=$(PLANE_LEFS)"
+
+$(PLANE)/6_final.gds: $(PLANE)/gds.stamp
+	klayout -zz -rd def_file=$(PLANE)/6_final.def -rd gds_out=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(abspath $(PLANE_LEFS))" \
+	  -rd gds_files="$(abspath $(PLANE_GDS_LIBS))" -rd allow_empty='fakeram.*' \
+	  -r flow/plane/merge_gds.py > $(PLANE)/logs/6_final_gds.log 2>&1 \
+	  || { tail -20 $(PLANE)/logs/6_final_gds.log; exit 1; }
+	@tail -1 $(PLANE)/logs/6_final_gds.log
+
+# VIEWS
+# The views come from the routed plane, so that the top sees its real
+# clock insertion and clock-to-output. Each corner's timing view is
+# written in a session of its own, from the constraints without their
+# driving cells, since a driver on the clock port would be counted into
+# every arc.
 $(PLANE)/views/view.sdc: $(PLANE_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(PLANE)/views.stamp: $(PLANE)/3_place.odb $(PLANE)/views/view.sdc FORCE
-	@flow/stamp.sh $@ $(PLANE)/3_place.odb $(PLANE)/views/view.sdc $(PLANE_VIEW_SCRIPTS)
+$(PLANE)/views.stamp: $(PLANE)/6_final.odb $(PLANE)/views/view.sdc FORCE
+	@flow/stamp.sh $@ $(PLANE)/6_final.odb $(PLANE)/views/view.sdc $(PLANE_VIEW_SCRIPTS)
 
 $(PLANE)/views/mcw_plane.lef: $(PLANE)/views.stamp
 	$(call run_layout,mcw_plane,$(PLANE),flow/plane/views.tcl,$(PLANE)/views/view.sdc,views_lef,VIEW=lef)
 
 $(PLANE)/views/mcw_plane_%.lib: $(PLANE)/views.stamp
 	$(call run_layout,mcw_plane,$(PLANE),flow/plane/views.tcl,$(PLANE)/views/view.sdc,views_$*,VIEW=$* VIEW_CORNER=$*)
+
+$(PLANE)/views/mcw_plane.gds: $(PLANE)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
 
 # PICTURE
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
@@ -121,6 +178,10 @@ $(PLANE)/3_place.v: $(PLANE)/3_place.odb
 
 ci:
 	flow/ci.sh
+
+# The protocol models take about five minutes and run outside CI.
+model:
+	$(MAKE) -C model model
 
 # The layout checks must stop a stage on each fault of this case.
 test-layout-checks: $(PLANE)/3_place.odb

@@ -55,10 +55,12 @@ transferred before the reset then never gets its beat 1 (the beat with
 ``tlast``). The fabric must discard a beat 0 that is followed by another
 beat 0 instead of a beat 1. All cells held in the planes are lost in a core
 reset, and the fabric recovers them by its own timeouts on the sequence
-numbers. The plane does not give back the credit spent on a cell that it
-had picked but not fully sent (at most five cells a plane). The fabric
-should return the credit of every cell it discards or times out, as it does
-for a delivered one, so that its count stays in step.
+numbers. A plane gives back to its own counters the credit of every cell
+that it had picked but whose beat 0 had not been transferred. The fabric
+must return the credit of a cut cell that it discards, as it does for a
+delivered one, so that both counts stay in step. The fabric grants at most
+255 credits per destination and plane, which is what a plane's counter
+holds.
 
 On the ingress side, a packet cut by a core reset is simply lost. The packet
 processor should restart at a packet boundary once ``s_axis_tready`` rises
@@ -73,7 +75,9 @@ watches ``STALL_CYCLES`` of each plane. When a destination is known to be
 dead, software clears its bit in ``DEST_ENABLE``. Its bits are then removed
 from every held cell and from new packets, each removed bit counts in the
 plane's ``DROPS``, and the other destinations keep their rate. Setting the
-bit again takes effect for packets looked up afterwards.
+bit again takes effect for packets looked up afterwards. A core reset
+returns ``DEST_ENABLE`` to all ones, so software writes it again after a
+core reset, before traffic resumes.
 
 Group and reassembly tables
 ---------------------------

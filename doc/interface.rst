@@ -458,7 +458,8 @@ A core reset alone:
   ``DEST_ENABLE``, ``ERROR_INJECT``, the sequence number and the packet id to
   their reset values,
 * keeps the group and reassembly tables and every credit counter, and keeps
-  accepting credit words,
+  accepting credit words (the counters also take back the credit of cells
+  picked but not yet begun, as below),
 * drives ``s_axis_tready`` and every ``plane<p>_tvalid`` low as soon as
   ``rst_n`` falls, so no ingress or plane beat is transferred at any edge
   while ``rst_n`` is low,
@@ -467,9 +468,10 @@ A core reset alone:
 A cell whose beat 0 was sent before the reset loses its beat 1. The fabric
 discards a beat 0 that is not followed by its beat 1 (see Integration).
 Cells held in the planes are lost, and the top's cell counts restart at zero.
-Credit spent on a cell that was picked but not fully sent before the reset
-(at most five cells a plane) is not given back, so the fabric's count for
-those destinations is short by one for each such cell.
+The reset gives back to the credit counters one credit per destination for
+every cell that was picked and had not yet transferred its beat 0, in the
+same cycle as any credit word. A cell whose beat 0 was transferred keeps its
+spent credit, and the fabric returns it when it discards the cut cell.
 
 A register-port reset alone returns the handshake to idle and drives
 ``reg_ack`` low as soon as ``reg_rst_n`` falls. An access whose request had
