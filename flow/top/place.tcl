@@ -1,0 +1,132 @@
+set results $::env(RESULTS_DIR)
+set flow [file dirname [file normalize [info script]]]
+source $flow/../read_platform.tcl
+source $flow/../layout_checks.tcl
+source $flow/read_plane.tcl
+read_db $results/2_floorplan.odb
+
+# Scan enable stays free, so that shift paths are timed at the core clock
+# and get hold repair later.
+set ::scan_en_free 1
+read_checked_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $flow/layer_rc.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# ROUTING LAYERS
+# Top signals stop at M7. M8 and M9 carry only the supply mesh.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# GLOBAL PLACEMENT
+# The top's rows are less than a tenth full. A low target density spreads
+# the pipelines at the corridor ends, whose clusters otherwise overflow the
+# horizontal layers there.
+global_placement -timing_driven -routability_driven -density 0.45
+
+# SCAN CHAINS
+source $flow/scan_stitch.tcl
+
+# LEGAL PLACEMENT
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_layout
+
+write_db $results/3_place.odb
+write_def $results/3_place.def
+write_verilog $results/3_place.v
+
+# TIMING
+estimate_parasitics -placement
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+puts [format "FLOW timing at placement: WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+  [expr {min(0, $setup)}] $tns $hold]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $results/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 > $results/place_hold.rpt
+
+# UTILIZATION
+# The top's own area is what its rows cover: strip, corridors and channels.
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
+}
+set cell_area 0.0
+set cell_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  incr cell_count
+}
+puts [format "FLOW utilization of the top's own rows: %.1f%% (%d cells, %.0f of %.0f um2)" \
+  [expr {100 * $cell_area / $row_area}] $cell_count $cell_area $row_area]
+
+# WHERE THE UNITS LANDED
+# Each unit's cells are summed apart above and below the die's middle,
+# since a unit that serves both rows is split between them.
+set middle [expr {[[$block getDieArea] yMax] / 2}]
+set units [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![regexp {^(u_[A-Za-z0-9_]+)\.} [$inst getName] -> unit]} {
+    continue
+  }
+  lassign [center $inst] x y
+  set half [expr {$y >= $middle ? "north" : "south"}]
+  dict lappend units "$unit $half" [list $x $y]
+}
+foreach key [lsort [dict keys $units]] {
+  set points [dict get $units $key]
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+  }
+  set count [llength $points]
+  puts [format "FLOW unit %s half: %d cells around (%.0f, %.0f) um" $key $count \
+    [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+}
+
+# CORRIDOR CONGESTION
+# Global route with the planes' abstracts, for the overflow on the
+# east-west layers (M2, M4, M6) in the corridors above and below the
+# planes. The routes are not kept.
+global_route -allow_congestion -congestion_report_file $results/place_congestion.rpt -verbose
+
+set array_bottom 1e9
+set array_top -1e9
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "mcw_plane"} {
+    set box [$inst getBBox]
+    set array_bottom [expr {min($array_bottom, [ord::dbu_to_microns [$box yMin]])}]
+    set array_top [expr {max($array_top, [ord::dbu_to_microns [$box yMax]])}]
+  }
+}
+set overflow [dict create north 0 south 0 elsewhere 0]
+set type ""
+set report [open $results/place_congestion.rpt]
+while {[gets $report line] >= 0} {
+  regexp {violation type: (\w+) congestion} $line -> type
+  if {$type ne "Horizontal" || ![regexp {bbox = \([\d.]+, ([\d.]+)\)} $line -> y]} {
+    continue
+  }
+  if {$y >= $array_top} {
+    dict incr overflow north
+  } elseif {$y < $array_bottom} {
+    dict incr overflow south
+  } else {
+    dict incr overflow elsewhere
+  }
+}
+close $report
+puts "FLOW horizontal overflow, gcells: north corridor [dict get $overflow north],\
+  south corridor [dict get $overflow south], elsewhere [dict get $overflow elsewhere]"
