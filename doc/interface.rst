@@ -189,7 +189,7 @@ to different planes, and the fabric restores order by sequence number.
 Release and plane outputs
 -------------------------
 
-A plane keeps its oldest cells in a release window of 8 entries and the rest
+A plane keeps its oldest cells in a release window of 4 entries and the rest
 in arrival order. In a cycle in which a plane may send, it picks the oldest
 window cell that has at least one destination with a credit flag set and
 enabled in ``DEST_ENABLE``. The cell is sent with exactly that set of

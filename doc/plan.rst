@@ -200,10 +200,10 @@ cell takes up the rest.
 Release window
 --------------
 
-``WINDOW_DEPTH`` is 8, accepted from 4 to 12. Each entry holds a valid bit,
-the slot number (8), the header (32, which contains the packet id) and the
-cell's remaining bitmap (64), in age order. That is 105 flops an entry and
-840 at depth 8.
+``WINDOW_DEPTH`` is 4, from the accepted range of 4 to 12 (see Instance
+counts). Each entry holds a valid bit, the slot number (8), the header (32,
+which contains the packet id) and the cell's remaining bitmap (64), in age
+order. That is 105 flops an entry and 420 at depth 4.
 Each plane keeps 64 credit counters of 8 bits and one credit flag per
 destination in flops.
 
@@ -590,6 +590,18 @@ plane nearest 24,000. An entry costs about 360 instances (its 105 flops and
 its share of the pick and mask logic), so four entries either way move a
 plane by only about 1,440 instances, 6%. If depth 4 still overshoots, we
 correct the planned size and cut no function.
+
+The first synthesis (SS, LVT and RVT, 940 ps) counted 27,202 instances at
+depth 8 and 23,732 at depth 4, of which the credit bank took about 4,500,
+the slot queue about 4,000 and the reader with its ECC decoders about
+4,600. The first placement at depth 4 held 24,858 cells before the clock
+tree and hold repair, so every depth overshoots 24,000 and depth 4 lands
+nearest. We set ``WINDOW_DEPTH`` to 4 and correct the planned plane to the
+placed count after the tree and hold repair, as the run records give it.
+The top's own logic came to about 16,600 instances at synthesis against the
+planned 12,000, most of it the 512-bit ingress pipeline registered seven
+times on its way to the two corridor buses and the 32 counters of the
+register port.
 
 Verification figures
 --------------------
