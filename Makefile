@@ -1,5 +1,6 @@
-# Threads for every tool run; the results do not depend on it.
-THREADS ?= 4
+# Threads for every tool run. The clock tree and what follows it come out
+# differently with another count, so the back end's stamps record it.
+THREADS ?= 8
 
 BUILD := build
 PLATFORM_DIR := $(BUILD)/platform/asap7
@@ -38,7 +39,7 @@ export PLATFORM_DIR SYNTH_VT THREADS
 
 .PHONY: all platform synth-plane floorplan-plane place-plane cts-plane route-plane final-plane \
         views-plane picture-plane synth-top \
-        equivalence-plane check-floorplan check-floorplan-plane check-macros ci model test-layout-checks clean FORCE
+        equivalence-plane check-floorplan check-floorplan-plane check-macros ci model bench bench-four-state test-layout-checks clean FORCE
 .DELETE_ON_ERROR:
 
 all: place-plane views-plane
@@ -97,19 +98,19 @@ $(PLANE)/3_place.odb: $(PLANE)/place.stamp
 	$(call run_layout,mcw_plane,$(PLANE),flow/plane/place.tcl,$(PLANE_SDC),3_place)
 
 $(PLANE)/cts.stamp: $(PLANE)/3_place.odb FORCE
-	@flow/stamp.sh $@ $(PLANE)/3_place.odb $(PLANE_SDC) $(PLANE_CTS_SCRIPTS) -- "VT=$(SYNTH_VT)"
+	@flow/stamp.sh $@ $(PLANE)/3_place.odb $(PLANE_SDC) $(PLANE_CTS_SCRIPTS) -- "VT=$(SYNTH_VT)" "THREADS=$(THREADS)"
 
 $(PLANE)/4_cts.odb: $(PLANE)/cts.stamp
 	$(call run_layout,mcw_plane,$(PLANE),flow/plane/cts.tcl,$(PLANE_SDC),4_cts)
 
 $(PLANE)/route.stamp: $(PLANE)/4_cts.odb FORCE
-	@flow/stamp.sh $@ $(PLANE)/4_cts.odb $(PLANE_SDC) $(PLANE_ROUTE_SCRIPTS) -- "VT=$(SYNTH_VT)"
+	@flow/stamp.sh $@ $(PLANE)/4_cts.odb $(PLANE_SDC) $(PLANE_ROUTE_SCRIPTS) -- "VT=$(SYNTH_VT)" "THREADS=$(THREADS)"
 
 $(PLANE)/5_route.odb: $(PLANE)/route.stamp
 	$(call run_layout,mcw_plane,$(PLANE),flow/plane/route.tcl,$(PLANE_SDC),5_route)
 
 $(PLANE)/final.stamp: $(PLANE)/5_route.odb FORCE
-	@flow/stamp.sh $@ $(PLANE)/5_route.odb $(PLANE_SDC) $(PLANE_FINISH_SCRIPTS) -- "VT=$(SYNTH_VT)"
+	@flow/stamp.sh $@ $(PLANE)/5_route.odb $(PLANE_SDC) $(PLANE_FINISH_SCRIPTS) -- "VT=$(SYNTH_VT)" "THREADS=$(THREADS)"
 
 $(PLANE)/6_final.odb: $(PLANE)/final.stamp
 	$(call run_layout,mcw_plane,$(PLANE),flow/plane/finish.tcl,$(PLANE_SDC),6_final)
@@ -178,6 +179,13 @@ $(PLANE)/3_place.v: $(PLANE)/3_place.odb
 
 ci:
 	flow/ci.sh
+
+# The testbench on the RTL, two-state and four-state
+bench:
+	tools/bench.sh
+
+bench-four-state:
+	tools/bench.sh --four-state
 
 # The protocol models take about five minutes and run outside CI.
 model:

@@ -1,0 +1,2063 @@
+`timescale 1ns / 1ps
+
+module mcw_tb;
+  import mcw_ref_pkg::*;
+
+  // CLOCKS AND RESETS
+  logic clk;
+  logic reg_clk;
+  logic rst_n;
+  logic reg_rst_n;
+  real clk_period;
+  real reg_clk_period;
+
+  // DUT PORTS
+  logic [511:0] s_axis_tdata;
+  logic [23:0] s_axis_tuser;
+  logic s_axis_tlast;
+  logic s_axis_tvalid;
+  logic s_axis_tready;
+  logic [PLANES-1:0][255:0] plane_tdata;
+  logic [PLANES-1:0][96:0] plane_tuser;
+  logic [PLANES-1:0] plane_tlast;
+  logic [PLANES-1:0] plane_tvalid;
+  logic [PLANES-1:0] plane_tready;
+  logic [PLANES-1:0][15:0] credit_data;
+  logic [PLANES-1:0] credit_valid;
+  logic reg_req;
+  logic reg_we;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic scan_en;
+  logic [40:0] scan_in;
+  logic [40:0] scan_out;
+
+  mcw_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tuser(s_axis_tuser),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .plane0_tdata(plane_tdata[0]),
+    .plane0_tuser(plane_tuser[0]),
+    .plane0_tlast(plane_tlast[0]),
+    .plane0_tvalid(plane_tvalid[0]),
+    .plane0_tready(plane_tready[0]),
+    .plane1_tdata(plane_tdata[1]),
+    .plane1_tuser(plane_tuser[1]),
+    .plane1_tlast(plane_tlast[1]),
+    .plane1_tvalid(plane_tvalid[1]),
+    .plane1_tready(plane_tready[1]),
+    .plane2_tdata(plane_tdata[2]),
+    .plane2_tuser(plane_tuser[2]),
+    .plane2_tlast(plane_tlast[2]),
+    .plane2_tvalid(plane_tvalid[2]),
+    .plane2_tready(plane_tready[2]),
+    .plane3_tdata(plane_tdata[3]),
+    .plane3_tuser(plane_tuser[3]),
+    .plane3_tlast(plane_tlast[3]),
+    .plane3_tvalid(plane_tvalid[3]),
+    .plane3_tready(plane_tready[3]),
+    .credit0_data(credit_data[0]),
+    .credit0_valid(credit_valid[0]),
+    .credit1_data(credit_data[1]),
+    .credit1_valid(credit_valid[1]),
+    .credit2_data(credit_data[2]),
+    .credit2_valid(credit_valid[2]),
+    .credit3_data(credit_data[3]),
+    .credit3_valid(credit_valid[3]),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // REFERENCE MODEL
+  mcw_random random;
+  mcw_random data_random;
+  mcw_group_table groups;
+  mcw_credit_model credits;
+  mcw_scoreboard board;
+
+  string test_name;
+  bit trace;
+  longint cycle;
+  longint watchdog_cycles;
+  bit bench_started = 1'b0;
+  bit reset_applied;             // X checks start once a reset has acted
+
+  // INGRESS TRAFFIC
+  localparam int READY_ON = 0;
+  localparam int READY_OFF = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_BURSTY = 3;
+  localparam int READY_ALTERNATE = 4;
+
+  bit ingress_on;
+  int ingress_offer_percent;
+  longint packets_left;          // negative: no limit
+  int profile_groups [$];
+  int profile_min_cells;
+  int profile_max_cells;
+  int profile_long_percent;
+  int profile_error_percent;
+
+  bit beat_valid;
+  bit packet_active;
+  int beat_index;
+  int packet_beats;
+  logic [23:0] packet_user;
+  bit ingress_taken;
+  bit ingress_restart;
+
+  // PLANE OUTPUT AND CREDIT CONTROL
+  int ready_mode [PLANES];
+  int ready_low_percent [PLANES];
+  int burst_left [PLANES];
+  bit direct_pending [PLANES];
+  logic [15:0] direct_word [PLANES];
+  longint direct_cycle [PLANES];
+
+  // MONITOR STATE
+  bit half_seen [PLANES];
+  logic [96:0] first_user [PLANES];
+  logic [255:0] first_data [PLANES];
+  bit stalled_before [PLANES];
+  logic [255:0] stalled_data [PLANES];
+  logic [96:0] stalled_user [PLANES];
+  bit stalled_last [PLANES];
+  longint sends [PLANES];
+  bit core_in_reset;
+  longint reset_rise_cycle;
+  bit reset_rise_pending;
+  longint first_accept_after_reset;
+  longint quiet_cycles;
+  longint accepted_beats;
+  longint offered_cycles;
+  longint refused_cycles;        // beat offered, not taken, no reset
+  bit reg_ack_before;
+  bit reg_req_before;
+
+  // plane rate measurement
+  bit rate_on;
+  int rate_target;
+  int rate_count [PLANES];
+  longint rate_first [PLANES];
+  longint rate_last [PLANES];
+
+  // latency measurement
+  bit latency_armed [PLANES];
+  longint latency_seen [PLANES];
+  logic [96:0] latency_user [PLANES];
+
+  // distinct cells per plane
+  longint first_sends [PLANES];
+  int cut_cells;
+
+  // REGISTER HOST STATE
+  bit write_pending;
+  logic [15:0] write_address;
+  logic [31:0] write_data;
+  logic [31:0] error_inject_value;
+  int reg_worst;
+  int reg_accesses;
+  int table_accesses;
+  bit reg_aborted;
+  longint reg_ack_cycle;
+
+  // FIGURES
+  real figure_ingress;
+  real figure_plane;
+  int figure_latency;
+  int figure_capacity;
+
+  // CLOCK GENERATION
+  initial begin
+    clk_period = 0.94;
+    if ($value$plusargs("period_ns=%f", clk_period)) begin
+      if (clk_period < 0.9306 || clk_period > 0.9494) begin
+        $display("BENCH ERROR period_ns %f is not the core clock of 0.94 ns", clk_period);
+      end
+    end
+    clk = 1'b0;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    reg_clk_period = 8.0;
+    reg_clk = 1'b0;
+    #(1.37);
+    forever #(reg_clk_period / 2.0) reg_clk = ~reg_clk;
+  end
+
+  // WATCHDOG
+  initial begin
+    wait (bench_started);
+    forever begin
+      @(posedge clk);
+      if (cycle > watchdog_cycles) begin
+        $display("BENCH ERROR watchdog: run %s passed %0d cycles", test_name, watchdog_cycles);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  end
+
+  // CYCLE LOOP
+  // Outputs are sampled at the falling edge, where they hold what the next
+  // rising edge takes, and inputs change just after the rising edge.
+  initial begin
+    wait (bench_started);
+    forever begin
+      @(negedge clk);
+      sample();
+      @(posedge clk);
+      cycle++;
+      mcw_log::cycle = cycle;
+      #0.1;
+      drive();
+    end
+  end
+
+  function automatic void sample();
+    bit busy;
+    busy = 1'b0;
+
+    // reset checks
+    if (rst_n !== 1'b1) begin
+      if (s_axis_tready !== 1'b0) begin
+        mcw_log::error("s_axis_tready not low while rst_n is low");
+      end
+      for (int plane = 0; plane < PLANES; plane++) begin
+        if (plane_tvalid[plane] !== 1'b0) begin
+          mcw_log::error($sformatf("plane%0d_tvalid not low while rst_n is low", plane));
+        end
+      end
+      if (!core_in_reset) begin
+        core_in_reset = 1'b1;
+        core_reset_model();
+      end
+      reset_applied = 1'b1;
+      return;
+    end
+    if (core_in_reset) begin
+      core_in_reset = 1'b0;
+      reset_rise_cycle = cycle;
+      reset_rise_pending = 1'b1;
+    end
+    if (reg_rst_n !== 1'b1 && reg_ack !== 1'b0) begin
+      mcw_log::error("reg_ack not low while reg_rst_n is low");
+    end
+
+    // control outputs known after reset
+    if (reset_applied) begin
+      if ($isunknown(s_axis_tready) || $isunknown(plane_tvalid) || $isunknown(reg_ack)) begin
+        mcw_log::error("a handshake output is unknown after reset");
+      end
+    end
+
+    // register write takes effect at the acknowledge
+    if (write_pending && reg_ack === 1'b1) begin
+      apply_write();
+    end
+
+    // ingress
+    if (s_axis_tvalid) begin
+      offered_cycles++;
+      if (s_axis_tready === 1'b1) begin
+        busy = 1'b1;
+        if (reset_rise_pending && cycle < reset_rise_cycle + 2) begin
+          mcw_log::error($sformatf("ingress beat taken %0d edges after rst_n rose", cycle - reset_rise_cycle + 1));
+        end
+        if (trace && !board.in_packet) begin
+          $display("trace %0d: packet id %0d group %0d length %0d", cycle, board.next_id, s_axis_tuser[9:0],
+                   s_axis_tuser[23:10]);
+        end
+        board.accept_beat(s_axis_tdata, s_axis_tuser, s_axis_tlast, cycle);
+        accepted_beats++;
+        ingress_taken = 1'b1;
+        if (reset_rise_pending) begin
+          first_accept_after_reset = cycle - reset_rise_cycle + 1;
+          reset_rise_pending = 1'b0;
+        end
+      end else begin
+        refused_cycles++;
+      end
+    end
+
+    // planes
+    for (int plane = 0; plane < PLANES; plane++) begin
+      if (plane_tready[plane]) begin
+        board.ready_cycles[plane]++;
+      end
+      if (credit_valid[plane]) begin
+        busy = 1'b1;
+      end
+      if (stalled_before[plane]) begin
+        if (plane_tvalid[plane] !== 1'b1 || plane_tdata[plane] !== stalled_data[plane]
+            || plane_tuser[plane] !== stalled_user[plane] || plane_tlast[plane] !== stalled_last[plane]) begin
+          mcw_log::error($sformatf("plane %0d changed or dropped a beat before it was taken", plane));
+        end
+      end
+      stalled_before[plane] = 1'b0;
+      if (plane_tvalid[plane] === 1'b1) begin
+        busy = 1'b1;
+        if (latency_armed[plane] && cycle > direct_cycle[plane]) begin
+          latency_seen[plane] = cycle - direct_cycle[plane];
+          latency_user[plane] = plane_tuser[plane];
+          latency_armed[plane] = 1'b0;
+        end
+        if ($isunknown(plane_tuser[plane]) || $isunknown(plane_tlast[plane])) begin
+          mcw_log::error($sformatf("plane %0d beat has unknown tuser or tlast", plane));
+        end
+        if (plane_tready[plane]) begin
+          take_beat(plane);
+        end else begin
+          stalled_before[plane] = 1'b1;
+          stalled_data[plane] = plane_tdata[plane];
+          stalled_user[plane] = plane_tuser[plane];
+          stalled_last[plane] = plane_tlast[plane];
+        end
+      end
+    end
+
+    // register handshake
+    if (reg_ack === 1'b1 && !reg_ack_before && reg_req_before !== 1'b1 && reg_req !== 1'b1) begin
+      mcw_log::error("reg_ack rose with no request");
+    end
+    reg_ack_before = reg_ack === 1'b1;
+    reg_req_before = reg_req;
+
+    if (busy) begin
+      quiet_cycles = 0;
+    end else begin
+      quiet_cycles++;
+    end
+  endfunction
+
+  function automatic void take_beat(int plane);
+    if (!half_seen[plane]) begin
+      if (plane_tlast[plane]) begin
+        mcw_log::error($sformatf("plane %0d beat 0 has tlast", plane));
+        return;
+      end
+      half_seen[plane] = 1'b1;
+      first_user[plane] = plane_tuser[plane];
+      first_data[plane] = plane_tdata[plane];
+      return;
+    end
+    half_seen[plane] = 1'b0;
+    if (!plane_tlast[plane]) begin
+      mcw_log::error($sformatf("plane %0d beat 1 without tlast", plane));
+    end
+    if (plane_tuser[plane] !== first_user[plane]) begin
+      mcw_log::error($sformatf("plane %0d tuser changed between the beats of a cell", plane));
+    end
+    if (board.cells.exists(int'(plane_tuser[plane][30:11]))
+        && board.cells[int'(plane_tuser[plane][30:11])].sends == 0) begin
+      first_sends[plane]++;
+    end
+    if (trace) begin
+      $display("trace %0d: plane %0d header %08h subset %016h flag %0b", cycle, plane, plane_tuser[plane][31:0],
+               plane_tuser[plane][95:32], plane_tuser[plane][96]);
+    end
+    board.deliver(plane, plane_tuser[plane], {plane_tdata[plane], first_data[plane]}, cycle);
+    sends[plane]++;
+    if (rate_on && rate_count[plane] <= rate_target) begin
+      if (rate_count[plane] == 0) begin
+        rate_first[plane] = cycle;
+      end
+      rate_last[plane] = cycle;
+      rate_count[plane]++;
+    end
+  endfunction
+
+  // A cell cut after its beat 0 keeps its spent credit, and the fabric
+  // returns that credit when it discards the cell.
+  function automatic void core_reset_model();
+    for (int plane = 0; plane < PLANES; plane++) begin
+      if (half_seen[plane]) begin
+        credits.sent(plane, first_user[plane][95:32]);
+        cut_cells++;
+      end
+    end
+    board.core_reset();
+    error_inject_value = '0;
+    for (int plane = 0; plane < PLANES; plane++) begin
+      half_seen[plane] = 1'b0;
+      stalled_before[plane] = 1'b0;
+    end
+    ingress_restart = 1'b1;
+    ingress_taken = 1'b0;
+  endfunction
+
+  // DRIVERS
+  function automatic void drive();
+    drive_ingress();
+    for (int plane = 0; plane < PLANES; plane++) begin
+      plane_tready[plane] = next_ready(plane);
+      drive_credit(plane);
+    end
+  endfunction
+
+  function automatic bit offer();
+    return ingress_offer_percent >= 100 || random.chance(ingress_offer_percent);
+  endfunction
+
+  function automatic void new_packet();
+    int cells;
+    int length;
+    int group;
+    int index;
+    cells = random.between(profile_min_cells, profile_max_cells);
+    if (profile_long_percent > 0 && random.chance(profile_long_percent)) begin
+      cells = random.between(32, MAX_PACKET_CELLS);
+    end
+    length = 64 * (cells - 1) + random.between(1, 64);
+    packet_beats = cells;
+    if (profile_error_percent > 0 && random.chance(profile_error_percent)) begin
+      case (random.below(4))
+        0: length = 0;
+        1: packet_beats = cells + 1;
+        2: packet_beats = cells > 1 ? cells - 1 : cells + 2;
+        default: begin
+          length = 16383;
+          packet_beats = MAX_PACKET_CELLS + random.between(1, 6);
+        end
+      endcase
+    end
+    index = random.below(profile_groups.size());
+    group = profile_groups[index];
+    packet_user = {14'(length), 10'(group)};
+    beat_index = 0;
+    packet_active = 1'b1;
+  endfunction
+
+  function automatic void drive_ingress();
+    if (ingress_restart) begin
+      ingress_restart = 1'b0;
+      beat_valid = 1'b0;
+      packet_active = 1'b0;
+    end
+    if (ingress_taken) begin
+      ingress_taken = 1'b0;
+      beat_valid = 1'b0;
+      beat_index++;
+      if (beat_index >= packet_beats) begin
+        packet_active = 1'b0;
+      end
+    end
+    if (!beat_valid) begin
+      if (!packet_active && ingress_on && packets_left != 0 && offer()) begin
+        new_packet();
+        if (packets_left > 0) begin
+          packets_left--;
+        end
+      end
+      if (packet_active && offer()) begin
+        beat_valid = 1'b1;
+        s_axis_tdata = data_random.cell_data();
+        s_axis_tuser = beat_index == 0 ? packet_user : 24'(random.next());
+        s_axis_tlast = beat_index == packet_beats - 1;
+      end
+    end
+    s_axis_tvalid = beat_valid;
+  endfunction
+
+  function automatic bit next_ready(int plane);
+    case (ready_mode[plane])
+      READY_ON: return 1'b1;
+      READY_OFF: return 1'b0;
+      READY_RANDOM: return !random.chance(ready_low_percent[plane]);
+      READY_BURSTY: begin
+        if (burst_left[plane] > 0) begin
+          burst_left[plane]--;
+          return 1'b0;
+        end
+        if (random.chance(ready_low_percent[plane])) begin
+          burst_left[plane] = random.chance(60) ? 0 : random.between(8, 240);
+          return 1'b0;
+        end
+        return 1'b1;
+      end
+      READY_ALTERNATE: return cycle[0] ^ plane[0];
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  function automatic void drive_credit(int plane);
+    logic [15:0] word;
+    bit valid;
+    if (direct_pending[plane]) begin
+      direct_pending[plane] = 1'b0;
+      direct_cycle[plane] = cycle;
+      word = direct_word[plane];
+      valid = 1'b1;
+      credits.returned(plane, int'(word[7:2]), int'(word[1:0]));
+      credits.returned(plane, int'(word[15:10]), int'(word[9:8]));
+    end else begin
+      credits.next_word(plane, word, valid);
+    end
+    credit_valid[plane] = valid;
+    credit_data[plane] = valid ? word : 16'(random.next());
+    if (trace && valid) begin
+      $display("trace %0d: credit %0d dest %0d count %0d, dest %0d count %0d", cycle, plane, word[7:2], word[1:0],
+               word[15:10], word[9:8]);
+    end
+  endfunction
+
+  // REGISTER HOST
+  function automatic void begin_write(logic [15:0] address, logic [31:0] data);
+    logic [15:0] aligned;
+    aligned = {address[15:2], 2'b00};
+    write_pending = 1'b1;
+    write_address = aligned;
+    write_data = data;
+    if (aligned >= REG_GROUP_BASE && aligned < 16'h6000 && aligned[2]) begin
+      groups.pending = 1'b1;
+      groups.pending_group = int'((aligned - REG_GROUP_BASE) >> 3);
+      groups.pending_value = {data, groups.staged};
+    end else if (aligned == REG_DEST_ENABLE_LO) begin
+      groups.mask_pending = 1'b1;
+      groups.mask_next = {groups.mask[63:32], data};
+    end else if (aligned == REG_DEST_ENABLE_HI) begin
+      groups.mask_pending = 1'b1;
+      groups.mask_next = {data, groups.mask[31:0]};
+    end else if (aligned == REG_CREDIT_INIT) begin
+      for (int plane = 0; plane < PLANES; plane++) begin
+        if (data[plane]) begin
+          credits.initialized[plane] = 1'b0;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void apply_write();
+    logic [15:0] aligned;
+    if (!write_pending) begin
+      return;
+    end
+    write_pending = 1'b0;
+    aligned = write_address;
+    if (aligned >= REG_GROUP_BASE && aligned < 16'h6000) begin
+      if (aligned[2]) begin
+        groups.entry[groups.pending_group] = groups.pending_value;
+        groups.written[groups.pending_group] = 1'b1;
+        groups.pending = 1'b0;
+      end else begin
+        groups.staged = write_data;
+      end
+    end else if (aligned == REG_DEST_ENABLE_LO || aligned == REG_DEST_ENABLE_HI) begin
+      board.mask_written(groups.mask_next);
+    end else if (aligned == REG_CREDIT_INIT) begin
+      for (int plane = 0; plane < PLANES; plane++) begin
+        if (write_data[plane]) begin
+          credits.initialize(plane);
+        end
+      end
+    end else if (aligned == REG_ERROR_INJECT) begin
+      error_inject_value = write_data & ERROR_INJECT_FIELDS;
+      if (write_data[31]) begin
+        board.arm_injection(int'(write_data[23:22]), int'(write_data[9:0]), write_data[20], int'(write_data[19:10]));
+      end
+    end
+  endfunction
+
+  // One four-phase access, run by the register agent below so that its body
+  // exists once. The bound is 48 cycles of reg_clk, or 40 when no beat entered
+  // the ingress while it waited.
+  bit agent_busy = 1'b0;
+  bit agent_write;
+  logic [15:0] agent_address;
+  logic [31:0] agent_data;
+  logic [31:0] agent_result;
+
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data);
+    agent_write = write;
+    agent_address = address;
+    agent_data = data;
+    agent_busy = 1'b1;
+    wait (agent_busy == 1'b0);
+    read_data = agent_result;
+  endtask
+
+  initial begin
+    agent_busy = 1'b0;
+    forever begin
+      wait (agent_busy == 1'b1);
+      agent_access();
+      agent_busy = 1'b0;
+    end
+  end
+
+  task automatic agent_access();
+    int waited;
+    longint beats_before;
+    bit is_table;
+    agent_result = '0;
+    reg_aborted = 1'b0;
+    @(posedge reg_clk);
+    #0.2;
+    reg_we = agent_write;
+    reg_addr = agent_address;
+    reg_wdata = agent_data;
+    reg_req = 1'b1;
+    is_table = agent_address >= REG_GROUP_BASE && agent_address < 16'hC000;
+    if (is_table) begin
+      table_accesses++;
+    end
+    reg_accesses++;
+    if (agent_write) begin
+      begin_write(agent_address, agent_data);
+    end
+    beats_before = accepted_beats;
+    waited = 0;
+    forever begin
+      @(negedge reg_clk);
+      if (reg_rst_n !== 1'b1) begin
+        reg_aborted = 1'b1;
+        break;
+      end
+      if (reg_ack === 1'b1) begin
+        break;
+      end
+      waited++;
+      if (waited > 200) begin
+        mcw_log::error($sformatf("no reg_ack for access to %04h", agent_address));
+        break;
+      end
+    end
+    if (reg_aborted) begin
+      reg_req = 1'b0;
+      return;
+    end
+    reg_ack_cycle = cycle;
+    agent_result = reg_rdata;
+    if (agent_write) begin
+      apply_write();
+    end
+    if (waited > reg_worst) begin
+      reg_worst = waited;
+    end
+    if (waited > 48 || (waited > 40 && accepted_beats == beats_before)) begin
+      mcw_log::error($sformatf("access to %04h acknowledged after %0d reg_clk cycles", agent_address, waited));
+    end
+    @(posedge reg_clk);
+    #0.2;
+    reg_req = 1'b0;
+    reg_we = 1'(random.next());
+    reg_wdata = random.next();
+    waited = 0;
+    forever begin
+      @(negedge reg_clk);
+      if (reg_rst_n !== 1'b1) begin
+        break;
+      end
+      if (reg_ack === 1'b0) begin
+        break;
+      end
+      waited++;
+      if (waited > 200) begin
+        mcw_log::error($sformatf("reg_ack stuck high after access to %04h", agent_address));
+        break;
+      end
+    end
+  endtask
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
+    reg_access(1'b0, address, '0, data);
+  endtask
+
+  task automatic reg_expect(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                            input string name);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (!reg_aborted && ((value ^ expected) & mask) != '0) begin
+      mcw_log::error($sformatf("%s read %08h, expected %08h", name, value, expected));
+    end
+  endtask
+
+  // SEQUENCING
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_quiet(int length, int limit, string what);
+    int waited;
+    waited = 0;
+    @(posedge clk);
+    quiet_cycles = 0;
+    while (quiet_cycles < length) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        mcw_log::error($sformatf("%s: no quiet period after %0d cycles", what, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_packets_sent(int limit);
+    int waited;
+    waited = 0;
+    while ((packets_left != 0 || packet_active || beat_valid) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      mcw_log::error("ingress did not take the planned packets");
+    end
+  endtask
+
+  task automatic stop_ingress();
+    ingress_on = 1'b0;
+    while (packet_active || beat_valid) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic send_packets(int count, int limit);
+    packets_left = count;
+    ingress_on = 1'b1;
+    wait_packets_sent(limit);
+    ingress_on = 1'b0;
+  endtask
+
+  task automatic direct_credit(int plane, int dest_a, int count_a, int dest_b, int count_b);
+    @(posedge clk);
+    direct_word[plane] = credit_word(dest_a, count_a, dest_b, count_b);
+    direct_pending[plane] = 1'b1;
+    while (direct_pending[plane]) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic all_ready(int mode);
+    for (int plane = 0; plane < PLANES; plane++) begin
+      ready_mode[plane] = mode;
+    end
+  endtask
+
+  function automatic void grant_all(int dest_low, int dest_high, int count);
+    for (int plane = 0; plane < PLANES; plane++) begin
+      for (int dest = dest_low; dest <= dest_high; dest++) begin
+        credits.grant(plane, dest, count);
+      end
+    end
+  endfunction
+
+  function automatic void set_profile(int min_cells, int max_cells, int long_percent, int error_percent);
+    profile_min_cells = min_cells;
+    profile_max_cells = max_cells;
+    profile_long_percent = long_percent;
+    profile_error_percent = error_percent;
+  endfunction
+
+  // Group table entries through the register port.
+  task automatic write_group(int group, logic [63:0] bitmap);
+    reg_write(group_register(group, 1'b0), bitmap[31:0]);
+    reg_write(group_register(group, 1'b1), bitmap[63:32]);
+  endtask
+
+  task automatic make_groups(int first, int count, int dest_low, int dest_high, int fanout_low, int fanout_high);
+    profile_groups.delete();
+    for (int group = first; group < first + count; group++) begin
+      logic [63:0] bitmap;
+      bitmap = random.bitmap(dest_low, dest_high, random.between(fanout_low, fanout_high));
+      write_group(group, bitmap);
+      profile_groups.push_back(group);
+    end
+  endtask
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = '0;
+    s_axis_tuser = '0;
+    s_axis_tlast = 1'b0;
+    plane_tready = '0;
+    credit_valid = '0;
+    credit_data = '0;
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    bench_started = 1'b1;
+    wait_cycles(20);
+    #0.2;
+    reg_rst_n = 1'b1;
+    wait_cycles(4);
+    #0.2;
+    rst_n = 1'b1;
+    wait_cycles(8);
+    reg_expect(REG_ID, ID_VALUE, '1, "ID");
+  endtask
+
+  // Clear every plane's credits, then let the fabric start.
+  task automatic credit_start();
+    reg_write(REG_CREDIT_INIT, 32'hF);
+  endtask
+
+  task automatic core_reset_pulse(int length);
+    @(posedge clk);
+    #0.2;
+    rst_n = 1'b0;
+    wait_cycles(length);
+    #0.2;
+    rst_n = 1'b1;
+  endtask
+
+  // FINAL CHECKS
+  task automatic check_counters();
+    logic [31:0] value;
+    longint written_sum;
+    longint drops_sum;
+    longint drops_low;
+    longint drops_high;
+    int unknown_plane;
+    longint written_by_plane [PLANES];
+
+    reg_expect(REG_INGRESS_CELLS, 32'(board.ingress_cells), '1, "INGRESS_CELLS");
+    reg_expect(REG_INGRESS_PACKETS, 32'(board.ingress_packets), '1, "INGRESS_PACKETS");
+    reg_expect(REG_DROPPED_PACKETS, 32'(board.dropped_packets), '1, "DROPPED_PACKETS");
+    reg_expect(REG_LENGTH_ERRORS, 32'(board.length_errors), '1, "LENGTH_ERRORS");
+
+    unknown_plane = 0;
+    foreach (written_by_plane[plane]) begin
+      written_by_plane[plane] = 0;
+    end
+    foreach (board.cells[seq]) begin
+      if (board.cells[seq].plane < 0) begin
+        unknown_plane++;
+      end else begin
+        written_by_plane[board.cells[seq].plane]++;
+      end
+    end
+
+    written_sum = 0;
+    drops_sum = 0;
+    for (int plane = 0; plane < PLANES; plane++) begin
+      reg_read(plane_register(plane, REG_CELLS_WRITTEN), value);
+      written_sum += value;
+      if (unknown_plane == 0 && value != 32'(written_by_plane[plane])) begin
+        mcw_log::error($sformatf("CELLS_WRITTEN of plane %0d read %0d, expected %0d", plane, value,
+                                 written_by_plane[plane]));
+      end
+      reg_expect(plane_register(plane, REG_CELLS_SENT), 32'(board.cells_sent[plane]), '1,
+                 $sformatf("CELLS_SENT of plane %0d", plane));
+      reg_expect(plane_register(plane, REG_ECC_CORRECTED), 32'(board.ecc_corrected[plane]), '1,
+                 $sformatf("ECC_CORRECTED of plane %0d", plane));
+      reg_expect(plane_register(plane, REG_ECC_UNCORRECTABLE), 32'(board.ecc_uncorrectable[plane]), '1,
+                 $sformatf("ECC_UNCORRECTABLE of plane %0d", plane));
+      reg_expect(plane_register(plane, REG_CREDIT_OVERFLOWS), 32'(credits.overflows[plane]), '1,
+                 $sformatf("CREDIT_OVERFLOWS of plane %0d", plane));
+      reg_read(plane_register(plane, REG_DROPS), value);
+      drops_sum += value;
+      reg_expect(plane_register(plane, REG_PLANE_STATUS), 32'd0, 32'h1800_01FF,
+                 $sformatf("PLANE_STATUS of plane %0d after the drain", plane));
+    end
+    if (written_sum != board.cells_written) begin
+      mcw_log::error($sformatf("CELLS_WRITTEN add up to %0d, expected %0d", written_sum, board.cells_written));
+    end
+    board.expected_drops(drops_low, drops_high);
+    if (drops_sum < drops_low || drops_sum > drops_high) begin
+      mcw_log::error($sformatf("DROPS add up to %0d, expected %0d to %0d", drops_sum, drops_low, drops_high));
+      for (int plane = 0; plane < PLANES; plane++) begin
+        longint known;
+        known = 0;
+        foreach (board.cells[seq]) begin
+          if (board.cells[seq].plane == plane) begin
+            known += $countones(board.cells[seq].masked);
+          end
+        end
+        reg_read(plane_register(plane, REG_DROPS), value);
+        $display("plane %0d: DROPS %0d, %0d bits removed from cells it sent", plane, value, known);
+      end
+    end
+  endtask
+
+  task automatic drain_and_check(int limit);
+    stop_ingress();
+    all_ready(READY_ON);
+    for (int plane = 0; plane < PLANES; plane++) begin
+      credits.hold[plane] = 1'b0;
+    end
+    wait_quiet(64, limit, "drain");
+    board.check_complete("after the drain");
+    check_counters();
+  endtask
+
+  task automatic finish_run();
+    $display("run %s: %0d cycles, %0d beats in, %0d cells written, sends %0d %0d %0d %0d, worst reg_ack %0d reg_clk cycles",
+             test_name, cycle, accepted_beats, board.cells_written, sends[0], sends[1], sends[2], sends[3], reg_worst);
+    if (mcw_log::errors > 0) begin
+      $display("run %s: %0d errors", test_name, mcw_log::errors);
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // Default bring-up: reset, credit start, groups, initial credit.
+  task automatic bring_up(int group_count, int dest_low, int dest_high, int fanout_low, int fanout_high,
+                          int initial_credit);
+    power_up();
+    credit_start();
+    make_groups(0, group_count, dest_low, dest_high, fanout_low, fanout_high);
+    if (initial_credit > 0) begin
+      grant_all(dest_low, dest_high, initial_credit);
+    end
+    all_ready(READY_ON);
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    longint start_cycle;
+    longint start_beats;
+    longint start_offered;
+    int measured;
+    bring_up(24, 0, 59, 1, 9, 64);
+    set_profile(1, 12, 2, 0);
+    ingress_on = 1'b1;
+    wait_cycles(3000);
+
+    // ingress rate, every plane running
+    start_cycle = cycle;
+    start_beats = accepted_beats;
+    start_offered = offered_cycles;
+    wait_cycles(10000);
+    measured = int'(cycle - start_cycle);
+    if (offered_cycles - start_offered != measured) begin
+      mcw_log::error("workload: the ingress did not offer a beat every cycle");
+    end
+    figure_ingress = 100.0 * real'(accepted_beats - start_beats) / real'(measured);
+    if (accepted_beats - start_beats == measured) begin
+      $display("FIGURE ingress_rate_pct 100");
+    end else begin
+      $display("FIGURE ingress_rate_pct %0.2f", figure_ingress);
+    end
+
+    // plane rate from a backlog built with the outputs stopped
+    all_ready(READY_OFF);
+    wait_cycles(500);
+    rate_target = 64;
+    for (int plane = 0; plane < PLANES; plane++) begin
+      rate_count[plane] = 0;
+    end
+    rate_on = 1'b1;
+    all_ready(READY_ON);
+    wait_cycles(2 * rate_target + 40);
+    rate_on = 1'b0;
+    figure_plane = 100.0;
+    for (int plane = 0; plane < PLANES; plane++) begin
+      real rate;
+      if (rate_count[plane] < rate_target + 1) begin
+        rate = 100.0 * real'(rate_count[plane]) / real'(2 * rate_target + 40);
+      end else begin
+        rate = 100.0 * real'(rate_target) / real'(rate_last[plane] - rate_first[plane]);
+      end
+      $display("plane %0d: %0d sends, rate %0.2f per 100 cycles", plane, rate_count[plane], rate);
+      if (rate < figure_plane) begin
+        figure_plane = rate;
+      end
+    end
+    if (figure_plane == 50.0) begin
+      $display("FIGURE plane_rate_pct 50");
+    end else begin
+      $display("FIGURE plane_rate_pct %0.2f", figure_plane);
+    end
+
+    // typical traffic to the end
+    wait_cycles(4000);
+    drain_and_check(20000);
+  endtask
+
+  // BACKPRESSURE
+  task automatic test_backpressure();
+    bring_up(16, 0, 47, 1, 6, 48);
+    set_profile(1, 10, 2, 0);
+    ingress_on = 1'b1;
+    for (int phase = 0; phase < 6; phase++) begin
+      for (int plane = 0; plane < PLANES; plane++) begin
+        case ((phase + plane) % 4)
+          0: begin
+            ready_mode[plane] = READY_RANDOM;
+            ready_low_percent[plane] = 30;
+          end
+          1: ready_mode[plane] = READY_ALTERNATE;
+          2: begin
+            ready_mode[plane] = READY_BURSTY;
+            ready_low_percent[plane] = 4;
+          end
+          default: begin
+            ready_mode[plane] = READY_RANDOM;
+            ready_low_percent[plane] = 70;
+          end
+        endcase
+      end
+      wait_cycles(2000);
+    end
+    drain_and_check(30000);
+  endtask
+
+  // CREDITS
+  function automatic int delivered_to(int plane, int dest);
+    int count;
+    count = 0;
+    foreach (board.cells[seq]) begin
+      if (board.cells[seq].plane == plane && board.cells[seq].delivered[dest]) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // The oldest cells of a plane must be the ones served.
+  function automatic void check_oldest_served(int plane, int dest, int count);
+    int served;
+    served = 0;
+    foreach (board.cells[seq]) begin
+      mcw_cell record;
+      record = board.cells[seq];
+      if (record.plane == plane && record.bitmap[dest]) begin
+        if (served < count && !record.delivered[dest]) begin
+          mcw_log::error($sformatf("plane %0d skipped sequence %0d for destination %0d", plane, seq, dest));
+        end
+        if (record.delivered[dest]) begin
+          served++;
+        end
+      end
+    end
+  endfunction
+
+  task automatic test_credits();
+    int target [PLANES];
+    logic [31:0] status;
+    power_up();
+    credit_start();
+    for (int plane = 0; plane < PLANES; plane++) begin
+      for (int dest = 0; dest < DESTS; dest++) begin
+        credits.return_enable[plane][dest] = 1'b0;
+      end
+    end
+    write_group(0, 64'h1E);         // destinations 1 to 4
+    write_group(1, 64'h20);         // destination 5
+    write_group(2, 64'h200);        // destination 9
+    write_group(3, 64'h400);        // destination 10
+    all_ready(READY_ON);
+    set_profile(1, 1, 0, 0);
+
+    // Window depth: no cell is freed, so only the window's cells can go.
+    profile_groups = '{0};
+    send_packets(48, 2000);
+    wait_cycles(20);
+    grant_all(1, 1, 60);
+    wait_quiet(40, 4000, "first destination");
+    for (int plane = 0; plane < PLANES; plane++) begin
+      int expected;
+      reg_read(plane_register(plane, REG_PLANE_STATUS), status);
+      expected = status[8:0] < 8 ? int'(status[8:0]) : 8;
+      if (delivered_to(plane, 1) != expected) begin
+        mcw_log::error($sformatf("plane %0d holding %0d cells sent %0d of them with plenty of credit, window of 8",
+                                 plane, status[8:0], delivered_to(plane, 1)));
+      end
+    end
+
+    // partial credits go to the oldest cells
+    target = '{3, 5, 7, 0};
+    for (int plane = 0; plane < PLANES; plane++) begin
+      credits.grant(plane, 2, target[plane]);
+    end
+    wait_quiet(40, 4000, "partial credits");
+    for (int plane = 0; plane < PLANES; plane++) begin
+      if (delivered_to(plane, 2) != target[plane]) begin
+        mcw_log::error($sformatf("plane %0d sent %0d cells to destination 2 for %0d credits", plane,
+                                 delivered_to(plane, 2), target[plane]));
+      end
+      check_oldest_served(plane, 2, target[plane]);
+    end
+    for (int plane = 0; plane < PLANES; plane++) begin
+      direct_credit(plane, 3, 3, 4, 3);
+      direct_credit(plane, 4, 2, 3, 1);
+      direct_credit(plane, 2, 3, 2, 3);
+    end
+    wait_quiet(40, 4000, "paired credits");
+    grant_all(1, 4, 20);
+    wait_quiet(40, 4000, "first drain");
+    board.check_complete("partial credits");
+
+    // Both halves of one word for one destination count, and exactly two
+    // credits send exactly two cells.
+    write_group(5, 64'(1) << 6);
+    write_group(6, 64'(1) << 7);
+    for (int plane = 0; plane < PLANES; plane++) begin
+      direct_credit(plane, 6, 1, 6, 1);
+      direct_credit(plane, 7, 2, 7, 0);
+    end
+    profile_groups = '{5, 6};
+    send_packets(48, 2000);
+    wait_quiet(40, 2000, "two credits");
+    for (int plane = 0; plane < PLANES; plane++) begin
+      reg_read(plane_register(plane, REG_PLANE_STATUS), status);
+      if (delivered_to(plane, 6) != 2 || delivered_to(plane, 7) != 2) begin
+        mcw_log::error($sformatf("plane %0d sent %0d and %0d cells for two credits each (%0d held)", plane,
+                                 delivered_to(plane, 6), delivered_to(plane, 7), status[8:0]));
+      end
+    end
+    grant_all(6, 7, 20);
+    wait_quiet(40, 2000, "two credits drain");
+
+    // returns meeting sends
+    profile_groups = '{1};
+    send_packets(160, 4000);
+    wait_cycles(20);
+    for (int plane = 0; plane < PLANES; plane++) begin
+      target[plane] = 24 + 3 * plane;
+    end
+    for (int step = 0; step < 200; step++) begin
+      @(posedge clk);
+      for (int plane = 0; plane < PLANES; plane++) begin
+        if (target[plane] > 0 && random.chance(60)) begin
+          int count;
+          count = random.chance(70) ? 1 : random.between(1, 2);
+          if (count > target[plane]) begin
+            count = target[plane];
+          end
+          target[plane] -= count;
+          direct_word[plane] = credit_word(5, count, random.below(DESTS), 0);
+          direct_pending[plane] = 1'b1;
+        end
+      end
+    end
+    wait_quiet(40, 4000, "returns meeting sends");
+    for (int plane = 0; plane < PLANES; plane++) begin
+      if (target[plane] != 0) begin
+        mcw_log::error("bench: credit stream not finished");
+      end
+      reg_read(plane_register(plane, REG_PLANE_STATUS), status);
+      if (status[8:0] == 0 || delivered_to(plane, 5) != 24 + 3 * plane) begin
+        mcw_log::error($sformatf("plane %0d sent %0d cells to destination 5 for %0d credits (%0d held)", plane,
+                                 delivered_to(plane, 5), 24 + 3 * plane, status[8:0]));
+      end
+    end
+    grant_all(5, 5, 40);
+    wait_quiet(40, 4000, "second drain");
+    board.check_complete("returns meeting sends");
+
+    // saturation
+    for (int plane = 0; plane < PLANES; plane++) begin
+      credits.exact[plane] = 1'b1;
+    end
+    for (int plane = 0; plane < PLANES; plane++) begin
+      direct_credit(plane, 9, 1, 9, 0);
+    end
+    for (int step = 0; step < 90; step++) begin
+      for (int plane = 0; plane < PLANES; plane++) begin
+        case (step)
+          84: direct_word[plane] = credit_word(9, 3, 11, 0);
+          85: direct_word[plane] = credit_word(9, 1, 9, 1);
+          86: direct_word[plane] = credit_word(11, 0, 9, 2);
+          default: direct_word[plane] = step < 84 ? credit_word(9, 3, 11, 0) : credit_word(9, 3, 9, 2);
+        endcase
+        direct_pending[plane] = 1'b1;
+      end
+      @(posedge clk);
+      while (direct_pending[0] || direct_pending[1] || direct_pending[2] || direct_pending[3]) begin
+        @(posedge clk);
+      end
+    end
+    direct_credit(0, 12, 3, 9, 1);
+    wait_cycles(20);
+    for (int plane = 0; plane < PLANES; plane++) begin
+      reg_expect(plane_register(plane, REG_CREDIT_OVERFLOWS), 32'(credits.overflows[plane]), '1,
+                 $sformatf("CREDIT_OVERFLOWS of plane %0d", plane));
+    end
+    for (int plane = 0; plane < PLANES; plane++) begin
+      credits.exact[plane] = 1'b0;
+    end
+
+    // CREDIT_INIT clears only its plane
+    credits.grant(2, 10, 20);
+    wait_quiet(40, 2000, "credit before init");
+    reg_write(REG_CREDIT_INIT, 32'h4);
+    profile_groups = '{3};
+    send_packets(40, 2000);
+    wait_cycles(300);
+    if (delivered_to(2, 10) != 0) begin
+      mcw_log::error("plane 2 sent with credit given before CREDIT_INIT");
+    end
+    credits.grant(2, 10, 4);
+    wait_quiet(40, 2000, "credit after init");
+    if (delivered_to(2, 10) != 4) begin
+      mcw_log::error($sformatf("plane 2 sent %0d cells for 4 credits after CREDIT_INIT", delivered_to(2, 10)));
+    end
+    grant_all(10, 10, 40);
+    wait_quiet(40, 4000, "third drain");
+
+    // a saturated counter holds 255 and plane 2's was cleared
+    profile_groups = '{2};
+    packets_left = -1;
+    ingress_on = 1'b1;
+    wait_cycles(2400);
+    ingress_on = 1'b0;
+    wait_quiet(40, 4000, "saturated credits");
+    for (int plane = 0; plane < PLANES; plane++) begin
+      int expected;
+      expected = plane == 2 ? 0 : 255;
+      reg_read(plane_register(plane, REG_PLANE_STATUS), status);
+      if (delivered_to(plane, 9) != expected || status[8:0] == 0) begin
+        mcw_log::error($sformatf("plane %0d sent %0d cells to destination 9, expected %0d (%0d held)", plane,
+                                 delivered_to(plane, 9), expected, status[8:0]));
+      end
+    end
+    grant_all(9, 9, 200);
+    for (int plane = 0; plane < PLANES; plane++) begin
+      credits.return_enable[plane][9] = 1'b1;
+    end
+    drain_and_check(20000);
+  endtask
+
+  // CAPACITY
+  task automatic test_capacity();
+    logic [31:0] status [PLANES];
+    logic [31:0] stall;
+    longint earlier;
+    power_up();
+    credit_start();
+    make_groups(0, 8, 0, 31, 1, 4);
+    all_ready(READY_OFF);
+    set_profile(1, 6, 0, 0);
+    ingress_on = 1'b1;
+    earlier = 0;
+    while (cycle < 200000) begin
+      wait_cycles(50);
+      if (accepted_beats == earlier) begin
+        break;
+      end
+      earlier = accepted_beats;
+    end
+    ingress_on = 1'b0;
+    if (board.cells_written < PLANES * PLANE_CELLS || board.cells_written > PLANES * PLANE_CELLS + 12) begin
+      mcw_log::error($sformatf("capacity: the ingress took %0d cells for %0d places", board.cells_written,
+                               PLANES * PLANE_CELLS));
+    end
+    for (int plane = 0; plane < PLANES; plane++) begin
+      reg_read(plane_register(plane, REG_PLANE_STATUS), status[plane]);
+      if (status[plane][8:0] != 9'(PLANE_CELLS) || !status[plane][28] || !status[plane][27]) begin
+        mcw_log::error($sformatf("PLANE_STATUS of full plane %0d read %08h", plane, status[plane]));
+      end
+      reg_read(plane_register(plane, REG_STALL_CYCLES), stall);
+      if (stall == 0) begin
+        mcw_log::error($sformatf("STALL_CYCLES of full plane %0d is zero", plane));
+      end
+    end
+
+    // Release with no new packet. Cells still in the ingress pipeline are
+    // written after the release and are not counted.
+    grant_all(0, 31, 200);
+    all_ready(READY_ON);
+    wait_quiet(64, 20000, "capacity release");
+    for (int plane = 0; plane < PLANES; plane++) begin
+      first_sends[plane] = 0;
+    end
+    foreach (board.cells[seq]) begin
+      if (board.cells[seq].serial - board.epoch_first_serial < PLANES * PLANE_CELLS && board.cells[seq].plane >= 0) begin
+        first_sends[board.cells[seq].plane]++;
+      end
+    end
+    figure_capacity = int'(first_sends[0]);
+    for (int plane = 0; plane < PLANES; plane++) begin
+      int oldest;
+      longint oldest_serial;
+      $display("plane %0d delivered %0d of the first %0d cells", plane, first_sends[plane], PLANES * PLANE_CELLS);
+      if (first_sends[plane] < figure_capacity) begin
+        figure_capacity = int'(first_sends[plane]);
+      end
+      oldest = -1;
+      oldest_serial = -1;
+      foreach (board.cells[seq]) begin
+        if (board.cells[seq].plane == plane && (oldest_serial < 0 || board.cells[seq].serial < oldest_serial)) begin
+          oldest_serial = board.cells[seq].serial;
+          oldest = int'(board.cells[seq].id);
+        end
+      end
+      if (oldest >= 0 && int'(status[plane][26:16]) != oldest) begin
+        mcw_log::error($sformatf("PLANE_STATUS of plane %0d gave oldest id %0d, its oldest cell has id %0d", plane,
+                                 status[plane][26:16], oldest));
+      end
+    end
+    $display("FIGURE capacity_cells %0d", figure_capacity);
+    for (int plane = 0; plane < PLANES; plane++) begin
+      if (first_sends[plane] != PLANE_CELLS) begin
+        mcw_log::error($sformatf("plane %0d delivered %0d cells, expected %0d", plane, first_sends[plane],
+                                 PLANE_CELLS));
+      end
+    end
+    drain_and_check(20000);
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    int worst;
+    int writes_met;
+    int trials;
+    power_up();
+    credit_start();
+    write_group(0, 64'hFFFF);      // destinations 0 to 15
+    write_group(1, 64'hF0000);     // destinations 16 to 19, filler
+    for (int plane = 0; plane < PLANES; plane++) begin
+      for (int dest = 0; dest < DESTS; dest++) begin
+        credits.return_enable[plane][dest] = 1'b0;
+      end
+    end
+    all_ready(READY_ON);
+    set_profile(1, 1, 0, 0);
+    profile_groups = '{0};
+    send_packets(48, 2000);
+    profile_groups = '{1};
+    wait_quiet(40, 2000, "latency set-up");
+    worst = 0;
+    writes_met = 0;
+    trials = 0;
+    for (int trial = 0; trial < 192; trial++) begin
+      int plane;
+      int dest;
+      int offset;
+      int latency;
+      plane = trial % PLANES;
+      dest = (trial / PLANES) % 16;
+      offset = trial % 11 - 7;
+
+      // filler cells timed around the credit so that some writes meet the read
+      if (trial % 3 != 2) begin
+        fork
+          begin
+            wait_cycles(offset + 8);
+            packets_left = 3;
+            ingress_on = 1'b1;
+            wait_cycles(3);
+            ingress_on = 1'b0;
+            packets_left = 0;
+          end
+        join_none
+      end
+      wait_cycles(8);
+      latency_armed[plane] = 1'b1;
+      direct_credit(plane, dest, 1, dest, 0);
+      wait_cycles(30);
+      if (latency_armed[plane]) begin
+        mcw_log::error($sformatf("latency trial %0d: no beat on plane %0d", trial, plane));
+        latency_armed[plane] = 1'b0;
+        continue;
+      end
+      latency = int'(latency_seen[plane]);
+      trials++;
+      if (latency_user[plane][95:32] != 64'(1) << dest) begin
+        mcw_log::error($sformatf("latency trial %0d sent to %016h", trial, latency_user[plane][95:32]));
+      end
+      if (trial % 3 == 2 && latency != 9) begin
+        mcw_log::error($sformatf("latency trial %0d with no write: credit to first beat %0d cycles, expected 9",
+                                 trial, latency));
+      end else if (latency != 9 && latency != 10) begin
+        mcw_log::error($sformatf("latency trial %0d: credit to first beat %0d cycles, expected 9 or 10",
+                                 trial, latency));
+      end
+      if (latency == 10) begin
+        writes_met++;
+      end
+      if (latency > worst) begin
+        worst = latency;
+      end
+      wait_quiet(12, 200, "latency trial");
+    end
+    figure_latency = worst - 4;
+    $display("latency: %0d trials, %0d with a write wait, worst credit to beat %0d", trials, writes_met, worst);
+    $display("FIGURE pick_to_beat_cycles %0d", figure_latency);
+    if (figure_latency > 7) begin
+      mcw_log::error($sformatf("pick to beat %0d cycles exceeds 7", figure_latency));
+    end
+    if (writes_met == 0) begin
+      mcw_log::note("no trial met a bank write");
+    end
+    grant_all(0, 19, 250);
+    drain_and_check(20000);
+  endtask
+
+  // MASK
+  task automatic test_mask();
+    localparam int DEAD = 7;
+    logic [31:0] stall;
+    longint start_cycle;
+    longint start_beats;
+    power_up();
+    credit_start();
+    profile_groups.delete();
+    for (int group = 0; group < 12; group++) begin
+      logic [63:0] bitmap;
+      bitmap = random.bitmap(0, 31, random.between(1, 5));
+      bitmap[DEAD] = group % 2;
+      write_group(group, bitmap);
+      profile_groups.push_back(group);
+    end
+    write_group(12, 64'(1) << DEAD);
+    grant_all(0, 31, 40);
+    for (int plane = 0; plane < PLANES; plane++) begin
+      credits.owed[plane][DEAD] = 0;
+      credits.return_enable[plane][DEAD] = 1'b0;
+    end
+    all_ready(READY_ON);
+    set_profile(1, 6, 0, 0);
+    ingress_on = 1'b1;
+    wait_cycles(20000);
+    for (int plane = 0; plane < PLANES; plane++) begin
+      reg_read(plane_register(plane, REG_STALL_CYCLES), stall);
+      $display("plane %0d: STALL_CYCLES %0d", plane, stall);
+      if (stall < 15000) begin
+        mcw_log::error($sformatf("plane %0d STALL_CYCLES %0d after the destination stalled it", plane, stall));
+      end
+    end
+
+    // Mask the destination. The packet at the ingress was looked up long ago,
+    // and no new one starts until the mask is written.
+    ingress_on = 1'b0;
+    reg_write(REG_DEST_ENABLE_LO, ~(32'd1 << DEAD));
+    stop_ingress();
+    wait_quiet(64, 10000, "masked drain");
+    board.check_complete("masked drain");
+
+    // the others keep their rate, and packets for the dead destination alone drop
+    profile_groups.push_back(12);
+    ingress_on = 1'b1;
+    wait_cycles(500);
+    start_cycle = cycle;
+    start_beats = accepted_beats;
+    wait_cycles(4000);
+    $display("mask: ingress took %0d beats in %0d cycles after the mask", accepted_beats - start_beats,
+             cycle - start_cycle);
+    if (accepted_beats - start_beats < (cycle - start_cycle) * 99 / 100) begin
+      mcw_log::error("mask: the ingress did not return to full rate");
+    end
+
+    // enable again, with credit
+    stop_ingress();
+    reg_write(REG_DEST_ENABLE_LO, 32'hFFFF_FFFF);
+    for (int plane = 0; plane < PLANES; plane++) begin
+      credits.return_enable[plane][DEAD] = 1'b1;
+      credits.grant(plane, DEAD, 40);
+    end
+    ingress_on = 1'b1;
+    wait_cycles(3000);
+    drain_and_check(20000);
+  endtask
+
+  // ID WRAP
+  task automatic test_idwrap();
+    logic [31:0] value;
+    mcw_cell oldest;
+    bring_up(8, 0, 31, 1, 4, 48);
+    set_profile(1, 1, 0, 0);
+    ingress_on = 1'b1;
+    wait_cycles(1000);
+    for (int round = 0; round < 2; round++) begin
+      int plane;
+      longint packets_before;
+      plane = round;
+      packets_before = board.ingress_packets;
+      if (round == 0) begin
+        ready_mode[plane] = READY_OFF;
+      end else begin
+        credits.hold[plane] = 1'b1;
+      end
+      wait_cycles(3000);
+
+      // The stopped plane's oldest packet keeps its id and its reassembly
+      // entry. Cells already picked may wait in the read pipeline, so the
+      // model's oldest unsent cell can be a few packets older.
+      if (board.ingress_packets - packets_before < PACKET_IDS) begin
+        mcw_log::note("idwrap: ids did not wrap while the plane was stopped");
+      end
+      oldest = board.oldest_pending();
+      reg_read(plane_register(plane, REG_PLANE_STATUS), value);
+      if (!value[27] || !value[28] || value[8:0] == 0 || oldest == null) begin
+        mcw_log::error($sformatf("PLANE_STATUS of stopped plane %0d read %08h", plane, value));
+      end else begin
+        int id;
+        mcw_packet held;
+        id = int'(value[26:16]);
+        held = board.packets_by_id[id];
+        if (held != null && held.previous != null && board.packet_held(held.previous)) begin
+          held = held.previous;
+        end
+        if (held == null || !board.packet_held(held) || held.serial - oldest.packet.serial > 32) begin
+          mcw_log::error($sformatf("PLANE_STATUS of stopped plane %0d gave oldest id %0d, not a held packet", plane,
+                                   id));
+        end else begin
+          reg_expect(reassembly_register(id, 1'b0), held.reassembly_low, 32'h1FFF_FFFF,
+                     "REASSEMBLY_LO of a held packet");
+          reg_expect(reassembly_register(id, 1'b1), held.reassembly_high, 32'h3FF,
+                     "REASSEMBLY_HI of a held packet");
+        end
+      end
+      wait_cycles(1000);
+      ready_mode[plane] = READY_ON;
+      credits.hold[plane] = 1'b0;
+      wait_cycles(3000);
+    end
+    stop_ingress();
+    wait_quiet(64, 10000, "idwrap drain");
+    for (int sample = 0; sample < 12; sample++) begin
+      int id;
+      id = (board.next_id + PACKET_IDS - 1 - sample * 173) % PACKET_IDS;
+      reg_expect(reassembly_register(id, 1'b0), board.reassembly_low[id], 32'h1FFF_FFFF, "REASSEMBLY_LO");
+      reg_expect(reassembly_register(id, 1'b1), board.reassembly_high[id], 32'h3FF, "REASSEMBLY_HI");
+    end
+    drain_and_check(20000);
+  endtask
+
+  // ECC
+  // Cells go one at a time until one lands on the armed plane.
+  task automatic probe_plane(int plane, int limit);
+    for (int attempt = 0; attempt < limit; attempt++) begin
+      send_packets(1, 200);
+      wait_quiet(16, 400, "ecc probe");
+      if (board.injected_cell[plane] != null) begin
+        return;
+      end
+    end
+    mcw_log::error($sformatf("ecc: no cell reached plane %0d", plane));
+  endtask
+
+  task automatic inject(int plane, int bit_a, bit use_b, int bit_b, int group);
+    logic [31:0] value;
+    value = {1'b1, 7'd0, 2'(plane), 1'b0, use_b, 10'(bit_b), 10'(bit_a)};
+    reg_write(REG_ERROR_INJECT, value);
+    reg_expect(REG_ERROR_INJECT, value, ERROR_INJECT_FIELDS, "ERROR_INJECT armed");
+    profile_groups = '{group};
+    probe_plane(plane, 12);
+    reg_expect(REG_ERROR_INJECT, value & ~32'h8000_0000, ERROR_INJECT_FIELDS, "ERROR_INJECT after its cell");
+  endtask
+
+  task automatic test_ecc();
+    bring_up(2, 20, 23, 1, 2, 40);
+    write_group(4, 64'h3 << 30);   // destinations 30 and 31
+    for (int plane = 0; plane < PLANES; plane++) begin
+      credits.grant(plane, 30, 40);
+    end
+    set_profile(1, 1, 0, 0);
+
+    // two sends of one corrupted cell, 31 released afterwards
+    inject(0, 448, 1'b1, 449, 4);
+    grant_all(31, 31, 40);
+    wait_quiet(20, 2000, "ecc second send");
+    inject(1, 17, 1'b0, 0, 4);
+    grant_all(31, 31, 40);
+    wait_quiet(20, 2000, "ecc second send");
+
+    // single sends
+    inject(0, 5, 1'b0, 0, 0);
+    inject(1, 530, 1'b0, 0, 0);
+    inject(2, 70, 1'b1, 300, 0);
+    inject(3, 130, 1'b1, 131, 0);
+    inject(0, 200, 1'b1, 541, 1);
+    inject(1, 568, 1'b1, 569, 1);
+    inject(2, 600, 1'b0, 0, 0);
+    inject(3, 40, 1'b0, 41, 1);
+    inject(2, 575, 1'b1, 511, 0);
+    inject(3, 513, 1'b1, 63, 1);
+
+    // traffic after the injections is clean
+    set_profile(1, 8, 0, 0);
+    profile_groups = '{0, 1};
+    ingress_on = 1'b1;
+    wait_cycles(2000);
+    drain_and_check(10000);
+  endtask
+
+  // REGISTERS
+  task automatic check_reassembly(int id);
+    logic [31:0] low;
+    logic [31:0] high;
+    longint asked;
+    asked = cycle;
+    reg_read(reassembly_register(id, 1'b0), low);
+    reg_read(reassembly_register(id, 1'b1), high);
+    if ((low & 32'h1FFF_FFFF) != board.reassembly_low[id]
+        && !(board.reassembly_cycle[id] >= asked - 16 && (low & 32'h1FFF_FFFF) == board.reassembly_previous_low[id])) begin
+      mcw_log::error($sformatf("REASSEMBLY_LO %0d read %08h, expected %08h", id, low, board.reassembly_low[id]));
+    end
+    if ((high & 32'h3FF) != board.reassembly_high[id]
+        && !(board.reassembly_cycle[id] >= asked - 16 && (high & 32'h3FF) == board.reassembly_previous_high[id])) begin
+      mcw_log::error($sformatf("REASSEMBLY_HI %0d read %08h, expected %08h", id, high, board.reassembly_high[id]));
+    end
+  endtask
+
+  task automatic test_regs();
+    logic [31:0] value;
+    longint earlier;
+    int holds_allowed;
+    longint refused_before;
+    bring_up(16, 0, 47, 1, 3, 48);
+    set_profile(1, 1, 0, 0);
+    ingress_on = 1'b1;
+    wait_cycles(2500);
+    refused_before = refused_cycles;
+    table_accesses = 0;
+
+    reg_expect(REG_ID, ID_VALUE, '1, "ID");
+    reg_expect(16'h0003, ID_VALUE, '1, "ID at 0x0003");
+    foreach (profile_groups[index]) begin
+      if (index < 6) begin
+        int group;
+        group = profile_groups[index];
+        reg_expect(group_register(group, 1'b0), groups.entry[group][31:0], '1, "GROUP_LO");
+        reg_expect(group_register(group, 1'b1), groups.entry[group][63:32], '1, "GROUP_HI");
+      end
+    end
+    for (int step = 0; step < 10; step++) begin
+      check_reassembly((board.next_id + PACKET_IDS - 40 - step * 97) % PACKET_IDS);
+    end
+
+    // group writes while their packets flow
+    for (int step = 0; step < 4; step++) begin
+      int group;
+      logic [63:0] bitmap;
+      group = profile_groups[step];
+      bitmap = random.bitmap(0, 47, random.between(1, 3));
+      write_group(group, bitmap);
+      reg_expect(group_register(group, 1'b0), bitmap[31:0], '1, "GROUP_LO after write");
+      reg_expect(group_register(group, 1'b1), bitmap[63:32], '1, "GROUP_HI after write");
+    end
+
+    // staged low half
+    begin
+      int group;
+      logic [63:0] bitmap;
+      group = profile_groups[5];
+      bitmap = random.bitmap(0, 47, 2);
+      reg_write(group_register(group, 1'b0), bitmap[31:0]);
+      reg_expect(group_register(group, 1'b0), groups.entry[group][31:0], '1, "GROUP_LO while staged");
+      reg_write(group_register(group, 1'b1), bitmap[63:32]);
+      reg_expect(group_register(group, 1'b0), bitmap[31:0], '1, "GROUP_LO after the high half");
+    end
+
+    // counters and plain registers
+    earlier = board.ingress_cells;
+    reg_read(REG_INGRESS_CELLS, value);
+    if (longint'(value) < earlier - 8 || longint'(value) > board.ingress_cells) begin
+      mcw_log::error($sformatf("INGRESS_CELLS read %0d, between %0d and %0d expected", value, earlier,
+                               board.ingress_cells));
+    end
+    reg_write(REG_INGRESS_PACKETS, 32'h0);
+    earlier = board.ingress_packets;
+    reg_read(REG_INGRESS_PACKETS, value);
+    if (longint'(value) < earlier - 8 || longint'(value) > board.ingress_packets) begin
+      mcw_log::error($sformatf("INGRESS_PACKETS read %0d after a write, %0d expected", value, earlier));
+    end
+    reg_expect(REG_DEST_ENABLE_LO, 32'hFFFF_FFFF, '1, "DEST_ENABLE_LO");
+    reg_write(REG_DEST_ENABLE_HI, 32'hFFFF_FFFF);
+    reg_expect(REG_DEST_ENABLE_HI, 32'hFFFF_FFFF, '1, "DEST_ENABLE_HI");
+    reg_write(REG_ERROR_INJECT, 32'h00D5_A5A5);
+    reg_expect(REG_ERROR_INJECT, 32'h00D5_A5A5, ERROR_INJECT_FIELDS, "ERROR_INJECT");
+    reg_write(REG_ERROR_INJECT, 32'h0);
+    reg_expect(REG_ERROR_INJECT, 32'h0, ERROR_INJECT_FIELDS, "ERROR_INJECT cleared");
+    reg_write(16'h0004, 32'hDEAD_BEEF);
+    reg_expect(16'h0004, 32'h0, '1, "unmapped 0x0004");
+    reg_expect(16'h0018, 32'h0, '1, "unmapped 0x0018");
+    reg_expect(16'h0110, 32'h0, '1, "unmapped 0x0110");
+    reg_expect(16'h0280, 32'h0, '1, "unmapped 0x0280");
+    reg_expect(16'h3000, 32'h0, '1, "unmapped 0x3000");
+    reg_expect(16'h6000, 32'h0, '1, "unmapped 0x6000");
+    reg_expect(16'hC000, 32'h0, '1, "unmapped 0xC000");
+    reg_expect(16'hFFFC, 32'h0, '1, "unmapped 0xFFFC");
+
+    // back-to-back table reads
+    for (int step = 0; step < 16; step++) begin
+      int group;
+      group = profile_groups[step % profile_groups.size()];
+      reg_expect(group_register(group, step % 2), step % 2 ? groups.entry[group][63:32] : groups.entry[group][31:0],
+                 '1, "GROUP read under traffic");
+    end
+    for (int step = 0; step < 8; step++) begin
+      check_reassembly((board.next_id + PACKET_IDS - 5 - step) % PACKET_IDS);
+    end
+
+    holds_allowed = table_accesses;
+    $display("regs: %0d accesses, %0d to tables, %0d refused ingress cycles, worst ack %0d reg_clk cycles",
+             reg_accesses, table_accesses, refused_cycles - refused_before, reg_worst);
+    if (refused_cycles - refused_before > holds_allowed) begin
+      mcw_log::error($sformatf("the ingress refused %0d cycles for %0d table accesses",
+                               refused_cycles - refused_before, holds_allowed));
+    end
+    drain_and_check(20000);
+  endtask
+
+  // CORE RESET
+  task automatic test_core_reset();
+    logic [31:0] value;
+    bring_up(16, 0, 47, 1, 5, 8);
+    write_group(100, 64'(1) << 62);
+    write_group(101, 64'(1) << 63);
+    for (int plane = 0; plane < PLANES; plane++) begin
+      credits.return_enable[plane][62] = 1'b0;
+      credits.return_enable[plane][63] = 1'b0;
+      credits.grant(plane, 62, 30);
+      ready_mode[plane] = READY_RANDOM;
+      ready_low_percent[plane] = 10;
+    end
+    reg_write(REG_DEST_ENABLE_HI, 32'hDFFF_FFFF);
+    set_profile(1, 8, 1, 0);
+    ingress_on = 1'b1;
+    wait_cycles(3000);
+
+    // first pulse: credit words and a register write during the reset
+    @(posedge clk);
+    #0.2;
+    rst_n = 1'b0;
+    for (int plane = 0; plane < PLANES; plane++) begin
+      credits.grant(plane, 63, 40);
+    end
+    fork
+      begin
+        wait_cycles(3);
+        reg_write(REG_ERROR_INJECT, 32'h0045_6789);
+        if (reg_ack_cycle < reset_rise_cycle || rst_n !== 1'b1) begin
+          mcw_log::error("a register write finished during the core reset");
+        end
+      end
+      begin
+        wait_cycles(40);
+        for (int plane = 0; plane < PLANES; plane++) begin
+          if (credits.owed[plane][63] != 0) begin
+            mcw_log::error("bench: reset too short for the credit words");
+          end
+        end
+        #0.2;
+        rst_n = 1'b1;
+      end
+    join
+    if (first_accept_after_reset != 3) begin
+      mcw_log::error($sformatf("first beat after the core reset taken at edge %0d, expected the third",
+                               first_accept_after_reset));
+    end
+    reg_expect(REG_ERROR_INJECT, 32'h0045_6789, ERROR_INJECT_FIELDS, "ERROR_INJECT written during the reset");
+    reg_write(REG_ERROR_INJECT, 32'h0);
+    reg_expect(REG_DEST_ENABLE_HI, 32'hFFFF_FFFF, '1, "DEST_ENABLE_HI after the reset");
+    wait_cycles(2000);
+
+    // second pulse: a register read in the first reg_clk cycle after it
+    core_reset_pulse(7);
+    wait_cycles(2);
+    reg_read(REG_ID, value);
+    if (value != ID_VALUE) begin
+      mcw_log::error($sformatf("ID read %08h right after the core reset", value));
+    end
+    if (first_accept_after_reset != 3) begin
+      mcw_log::error($sformatf("first beat after the second reset taken at edge %0d", first_accept_after_reset));
+    end
+    wait_cycles(2000);
+
+    // third pulse with the outputs stopped: nothing held survives
+    all_ready(READY_OFF);
+    wait_cycles(200);
+    stop_ingress();
+    core_reset_pulse(5);
+    all_ready(READY_ON);
+    wait_cycles(40);
+    for (int plane = 0; plane < PLANES; plane++) begin
+      reg_expect(plane_register(plane, REG_PLANE_STATUS), 32'h0, 32'h1800_01FF, "PLANE_STATUS after a reset");
+    end
+    ingress_on = 1'b1;
+    wait_cycles(2000);
+    stop_ingress();
+    wait_quiet(64, 20000, "core reset traffic");
+    board.check_complete("after the core resets");
+
+    // One credit per destination and plane, with a reset timed at each cycle
+    // from before the pick to after the first beat of a cell.
+    write_group(102, 64'(1) << 50);
+    write_group(103, 64'(1) << 51);
+    grant_all(50, 51, 1);
+    for (int offset = 0; offset < 20; offset++) begin
+      profile_groups = '{102 + offset % 2};
+      send_packets(1, 200);
+      wait_cycles(offset);
+      core_reset_pulse(3);
+      wait_cycles(4);
+      profile_groups = '{102, 103};
+      send_packets(8, 400);
+      wait_quiet(40, 2000, "one credit through a reset");
+      board.check_complete($sformatf("reset %0d cycles after a cell", offset));
+    end
+    $display("core_reset: %0d cells cut after their first beat", cut_cells);
+
+    // credits given before and during the first reset
+    profile_groups = '{100};
+    set_profile(1, 1, 0, 0);
+    send_packets(200, 2000);
+    wait_quiet(40, 2000, "credit kept through reset");
+    for (int plane = 0; plane < PLANES; plane++) begin
+      if (delivered_to(plane, 62) != 30) begin
+        mcw_log::error($sformatf("plane %0d sent %0d cells to destination 62 for 30 credits kept through the reset",
+                                 plane, delivered_to(plane, 62)));
+      end
+    end
+    grant_all(62, 62, 40);
+    wait_quiet(40, 2000, "destination 62 drain");
+    profile_groups = '{101};
+    send_packets(220, 2000);
+    wait_quiet(40, 2000, "credit given during reset");
+    for (int plane = 0; plane < PLANES; plane++) begin
+      if (delivered_to(plane, 63) != 40) begin
+        mcw_log::error($sformatf("plane %0d sent %0d cells to destination 63 for 40 credits given during the reset",
+                                 plane, delivered_to(plane, 63)));
+      end
+    end
+    grant_all(63, 63, 40);
+    drain_and_check(20000);
+  endtask
+
+  // REGISTER-PORT RESET
+  task automatic reg_reset_pulse(int length);
+    @(posedge reg_clk);
+    #1.1;
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    repeat (length) @(posedge reg_clk);
+    #0.3;
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic test_reg_reset();
+    logic [31:0] value;
+    longint refused_before;
+    bring_up(16, 0, 47, 1, 4, 48);
+    set_profile(1, 10, 1, 0);
+    ingress_on = 1'b1;
+    wait_cycles(1500);
+    refused_before = refused_cycles;
+    table_accesses = 0;
+
+    for (int variant = 0; variant < 4; variant++) begin
+      // an access cut by the reset
+      fork
+        begin
+          case (variant)
+            0: reg_read(REG_ID, value);
+            1: reg_write(REG_ERROR_INJECT, 32'h0012_3456);
+            2: reg_read(group_register(profile_groups[0], 1'b0), value);
+            default: reg_read(REG_INGRESS_CELLS, value);
+          endcase
+        end
+        begin
+          repeat (variant + 1) @(posedge reg_clk);
+          reg_reset_pulse(3 + variant);
+        end
+      join
+
+      // served in the first reg_clk cycle after the reset ends
+      repeat (1) @(posedge reg_clk);
+      reg_expect(REG_ID, ID_VALUE, '1, "ID after a register-port reset");
+      reg_read(REG_ERROR_INJECT, value);
+      if ((value & ERROR_INJECT_FIELDS) != 32'h0 && (value & ERROR_INJECT_FIELDS) != 32'h0012_3456) begin
+        mcw_log::error($sformatf("ERROR_INJECT read %08h after a cut write", value));
+      end
+      wait_cycles(300);
+    end
+    reg_write(REG_ERROR_INJECT, 32'h0);
+
+    // a reset with no access in flight
+    reg_reset_pulse(4);
+    @(posedge reg_clk);
+    reg_expect(REG_DEST_ENABLE_LO, 32'hFFFF_FFFF, '1, "DEST_ENABLE_LO after a register-port reset");
+    wait_cycles(500);
+    $display("reg_reset: %0d refused ingress cycles, %0d table accesses", refused_cycles - refused_before,
+             table_accesses);
+    if (refused_cycles - refused_before > table_accesses) begin
+      mcw_log::error("the register-port reset disturbed the ingress");
+    end
+    drain_and_check(20000);
+  endtask
+
+  // WINDOW ADMISSION
+  task automatic test_window();
+    int levels [7];
+    power_up();
+    credit_start();
+    write_group(0, 64'(1) << 40);
+    for (int plane = 0; plane < PLANES; plane++) begin
+      credits.return_enable[plane][40] = 1'b0;
+    end
+    all_ready(READY_ON);
+    set_profile(1, 1, 0, 0);
+    profile_groups = '{0};
+    levels = '{1, 4, 5, 7, 8, 9, 11};
+    foreach (levels[level]) begin
+      // bring every plane near the level
+      send_packets(PLANES * levels[level] + 4 - board.outstanding(), 4000);
+      wait_quiet(24, 2000, "window level");
+      for (int offset = -8; offset <= 10; offset++) begin
+        fork
+          begin
+            if (offset > 0) begin
+              wait_cycles(offset);
+            end
+            packets_left = 2;
+            ingress_on = 1'b1;
+            wait_cycles(1);
+            ingress_on = 1'b0;
+            wait_cycles(2);
+            packets_left = 0;
+          end
+          begin
+            if (offset < 0) begin
+              wait_cycles(-offset);
+            end
+            for (int plane = 0; plane < PLANES; plane++) begin
+              direct_word[plane] = credit_word(40, 1, 40, 0);
+              direct_pending[plane] = 1'b1;
+            end
+            wait_cycles(3);
+          end
+        join
+        wait_quiet(24, 2000, "window trial");
+      end
+    end
+    // Trials on an empty plane leave credit behind, so top up to 200 only.
+    for (int plane = 0; plane < PLANES; plane++) begin
+      credits.grant(plane, 40, 200 - credits.available[plane][40]);
+    end
+    wait_quiet(40, 4000, "window drain");
+
+    // A few cells for a starved destination sit in the window, which is not
+    // full, and the queued cells behind them must still be sent.
+    write_group(1, 64'(1) << 41);
+    grant_all(40, 40, 40);
+    for (int plane = 0; plane < PLANES; plane++) begin
+      credits.return_enable[plane][40] = 1'b1;
+    end
+    for (int round = 0; round < 3; round++) begin
+      profile_groups = '{1};
+      send_packets(4, 200);
+      profile_groups = '{0};
+      send_packets(24, 400);
+    end
+    wait_quiet(40, 4000, "starved destination");
+    foreach (board.cells[seq]) begin
+      if (board.cells[seq].bitmap[40] && !board.cells[seq].delivered[40]) begin
+        mcw_log::error($sformatf("sequence %0d stayed queued behind cells for a starved destination", seq));
+      end
+    end
+    grant_all(41, 41, 20);
+    drain_and_check(20000);
+  endtask
+
+  // MAIN
+  initial begin
+    longint seed;
+    cycle = 0;
+    watchdog_cycles = 400000;
+    bench_started = 1'b0;
+    reset_applied = 1'b0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    trace = $test$plusargs("trace");
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random = new(seed + 17 * longint'(test_name.len()) + 1);
+    data_random = new(seed * 31 + 7);
+    groups = new();
+    credits = new(random);
+    board = new(groups, credits);
+
+    ingress_on = 1'b0;
+    ingress_offer_percent = 100;
+    packets_left = -1;
+    set_profile(1, 4, 0, 0);
+    beat_valid = 1'b0;
+    packet_active = 1'b0;
+    beat_index = 0;
+    packet_beats = 0;
+    packet_user = '0;
+    ingress_taken = 1'b0;
+    ingress_restart = 1'b0;
+    for (int plane = 0; plane < PLANES; plane++) begin
+      ready_mode[plane] = READY_OFF;
+      ready_low_percent[plane] = 0;
+      burst_left[plane] = 0;
+      direct_pending[plane] = 1'b0;
+      direct_word[plane] = '0;
+      direct_cycle[plane] = 0;
+      half_seen[plane] = 1'b0;
+      first_user[plane] = '0;
+      first_data[plane] = '0;
+      stalled_before[plane] = 1'b0;
+      sends[plane] = 0;
+      rate_count[plane] = 0;
+      rate_first[plane] = 0;
+      rate_last[plane] = 0;
+      latency_armed[plane] = 1'b0;
+      latency_seen[plane] = 0;
+      first_sends[plane] = 0;
+    end
+    core_in_reset = 1'b0;
+    cut_cells = 0;
+    reset_rise_cycle = 0;
+    reset_rise_pending = 1'b0;
+    first_accept_after_reset = 0;
+    quiet_cycles = 0;
+    accepted_beats = 0;
+    offered_cycles = 0;
+    refused_cycles = 0;
+    reg_ack_before = 1'b0;
+    reg_req_before = 1'b0;
+    rate_on = 1'b0;
+    rate_target = 0;
+    write_pending = 1'b0;
+    error_inject_value = '0;
+    reg_worst = 0;
+    reg_accesses = 0;
+    table_accesses = 0;
+    reg_aborted = 1'b0;
+    reg_ack_cycle = 0;
+
+    case (test_name)
+      "workload": test_workload();
+      "backpressure": test_backpressure();
+      "credits": test_credits();
+      "capacity": test_capacity();
+      "latency": test_latency();
+      "mask": test_mask();
+      "idwrap": test_idwrap();
+      "ecc": test_ecc();
+      "regs": test_regs();
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      "window": test_window();
+      default: mcw_log::error($sformatf("no run named %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
