@@ -138,10 +138,11 @@ looked up. A packet whose bitmap is then zero is accepted and discarded, and
 ``DROPPED_PACKETS`` counts it. It takes no sequence numbers and writes no
 reassembly entry.
 
-Length check. A packet should have ``ceil(L/64)`` beats, with ``L`` from 1 to
-16,384. A packet whose beat count differs, or whose ``L`` is out of range,
-counts once in ``LENGTH_ERRORS`` and is otherwise handled by its beats. A
-packet has at most 256 cells. Beats after the 256th are accepted and
+Length check. A packet should have ``ceil(L/64)`` beats. The 14-bit field
+holds ``L`` up to 16,383, and ``L = 0`` is out of range. A packet whose beat
+count differs, or whose ``L`` is out of range, counts once in
+``LENGTH_ERRORS`` and is otherwise handled by its beats. A packet has at
+most 256 cells. Beats after the 256th are accepted and
 discarded until ``tlast``, the 256th cell is marked as the last, and the
 packet counts one length error.
 
@@ -231,8 +232,10 @@ for ``dest_a`` and ``count_b`` for ``dest_b`` to plane ``p``. A count of 0
 means no return in that half, and both halves may name the same destination.
 Each plane keeps an 8-bit credit counter for every destination. A return adds
 to it, and each send to the destination takes one. Both act in the same
-cycle. A counter saturates at 255, and each return half that reaches
-saturation counts once in ``CREDIT_OVERFLOWS``.
+cycle. A counter saturates at 255. Each return half whose credits do not
+all fit (the counter and the returned credits together exceed 255) counts
+once in ``CREDIT_OVERFLOWS``, and a counter that reaches exactly 255 is not
+an overflow.
 
 The credit counters are cleared (no credit) only by the credit-initialize
 command, a write of ``CREDIT_INIT``. A core reset leaves them as they are, and

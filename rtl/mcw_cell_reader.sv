@@ -23,7 +23,10 @@ module mcw_cell_reader
 
   // STATUS
   output logic         st_ecc_corrected,
-  output logic         st_ecc_uncorrectable
+  output logic         st_ecc_uncorrectable,
+
+  // REFUND
+  output logic [63:0][1:0] refund      // cells picked and not yet begun
 );
 
   // READ IN FLIGHT
@@ -216,5 +219,25 @@ module mcw_cell_reader
   // ROOM
   // Three cells fit after the banks, so a pick waits while three are under way.
   assign room = 3'(read_pending) + 3'(landing) + 3'(held) + 3'(stage_valid) <= 3'd2;
+
+  // REFUND
+  // Counts, per destination, the cells from the pick register to beat 0 at
+  // the output. A cell whose beat 0 waits in the output register is still in
+  // the correction stage. The room rule keeps three cells in flight at most,
+  // so two bits hold the count.
+  logic [1:0] capture_live;
+
+  assign capture_live[0] = held == 2'd2 || (held == 2'd1 && !read_pointer);
+  assign capture_live[1] = held == 2'd2 || (held == 2'd1 && read_pointer);
+
+  always_comb begin
+    for (int dest = 0; dest < 64; dest++) begin
+      refund[dest] = 2'(read_pending && issue_subset[dest])
+                   + 2'(landing && landing_info[32 + dest])
+                   + 2'(capture_live[0] && captured_info[0][32 + dest])
+                   + 2'(capture_live[1] && captured_info[1][32 + dest])
+                   + 2'(stage_valid && stage_info[32 + dest]);
+    end
+  end
 
 endmodule

@@ -91,10 +91,12 @@ module mcw_plane #(
   );
 
   // WINDOW
-  logic reader_room;
-  logic read_pending;
-  logic pick_send;
-  logic pick_any;
+  logic             reader_room;
+  logic             read_pending;
+  logic             pick_send;
+  logic             pick_any;
+  logic [63:0][1:0] refund;
+  logic             overdraw;
 
   mcw_release_window #(
     .WINDOW_DEPTH (WINDOW_DEPTH)
@@ -132,7 +134,9 @@ module mcw_plane #(
     .st_stall           (st_stall),
     .st_oldest_id       (st_oldest_id),
     .st_oldest_valid    (st_oldest_valid),
-    .st_held            (st_held)
+    .st_held            (st_held),
+    .refund             (refund),
+    .overdraw           (overdraw)
   );
 
   assign st_free = free_valid;
@@ -154,7 +158,8 @@ module mcw_plane #(
     .out_tvalid           (out_tvalid),
     .out_tready           (out_tready),
     .st_ecc_corrected     (st_ecc_corrected),
-    .st_ecc_uncorrectable (st_ecc_uncorrectable)
+    .st_ecc_uncorrectable (st_ecc_uncorrectable),
+    .refund               (refund)
   );
 
   // SCAN
@@ -164,29 +169,34 @@ module mcw_plane #(
   assign scan_out       = '0;
   assign unused_scan_in = ^scan_in;
 
-  // PICK CHECKS
+  // CHECKS
   // Each send is timed from its pick to its first beat, counting only cycles with out_tready high.
   logic [3:0] pick_age [8];
   logic [2:0] age_push;
   logic [2:0] age_pop;
   logic       picked_before;
+  logic       written_before;
   logic       beat_waiting;
   logic       first_beat;
+  logic       checking;         // set by the first reset
 
   assign first_beat = out_tvalid && !out_tlast && !beat_waiting;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      age_push      <= '0;
-      age_pop       <= '0;
-      picked_before <= 1'b0;
-      beat_waiting  <= 1'b0;
+      age_push       <= '0;
+      age_pop        <= '0;
+      picked_before  <= 1'b0;
+      written_before <= 1'b0;
+      beat_waiting   <= 1'b0;
+      checking       <= 1'b1;
     end else begin
-      picked_before <= pick_any;
-      beat_waiting  <= out_tvalid && !out_tready;
-      for (int index = 0; index < 8; index++) begin
-        if (out_tready && pick_age[index] != 4'd15) begin
-          pick_age[index] <= pick_age[index] + 4'd1;
+      picked_before  <= pick_any;
+      written_before <= wr_valid;
+      beat_waiting   <= out_tvalid && !out_tready;
+      for (int slot = 0; slot < 8; slot++) begin
+        if (out_tready && pick_age[slot] != 4'd15) begin
+          pick_age[slot] <= pick_age[slot] + 4'd1;
         end
       end
       if (pick_send) begin
@@ -195,11 +205,20 @@ module mcw_plane #(
       end
       if (first_beat) begin
         age_pop <= age_pop + 3'd1;
+      end
+      // The state is unknown until the first reset, so nothing is checked before it
+      if (checking && first_beat) begin
         assert (age_push != age_pop && 5'(pick_age[age_pop]) + 5'(out_tready) <= 5'd7)
           else $error("mcw_plane: first beat later than 7 ready cycles after its pick");
       end
-      assert (!(pick_any && picked_before))
-        else $error("mcw_plane: picks in consecutive cycles");
+      if (checking) begin
+        assert (!(pick_any && picked_before))
+          else $error("mcw_plane: picks in consecutive cycles");
+        assert (!overdraw)
+          else $error("mcw_plane: send from a credit counter at zero");
+        assert (!(wr_valid && written_before))
+          else $error("mcw_plane: writes in consecutive cycles");
+      end
     end
   end
 

@@ -47,7 +47,11 @@ module mcw_release_window #(
   output logic        st_stall,
   output logic [10:0] st_oldest_id,
   output logic        st_oldest_valid,
-  output logic        st_held
+  output logic        st_held,
+
+  // REFUND AND CHECK
+  input  logic [63:0][1:0] refund,     // cells picked and not yet begun
+  output logic             overdraw    // a send from an empty counter
 );
 
   localparam int DEPTH = WINDOW_DEPTH;
@@ -82,8 +86,10 @@ module mcw_release_window #(
     .cr_count_b (cr_count_b),
     .cr_init    (cr_init),
     .sent       (sent),
+    .refund     (refund),
     .flags      (flags),
-    .overflow   (st_credit_overflow)
+    .overflow   (st_credit_overflow),
+    .overdraw   (overdraw)
   );
 
   // ENTRIES

@@ -77,6 +77,30 @@ module mcw_top (
     .rst_n_out (reg_core_rst_n)
   );
 
+  // Each plane output has its own synchronizer, placed at the east edge, so
+  // that its gate drops tvalid at once without a path across the die.
+  logic [3:0] output_rst_n;
+
+  for (genvar plane = 0; plane < 4; plane++) begin : g_output_reset
+    mcw_reset_sync u_sync (
+      .clk       (clk),
+      .rst_n_in  (rst_n),
+      .rst_n_out (output_rst_n[plane])
+    );
+  end
+
+  // The planes take their reset two cycles after the synchronizer, asserted
+  // on the clock, so that every plane flop sees the same first reset cycle.
+  // The credit refund of cells in flight depends on that single cycle.
+  logic [1:0] plane_reset_pipe;
+  logic       plane_rst_n;
+
+  always_ff @(posedge clk) begin
+    plane_reset_pipe <= {plane_reset_pipe[0], core_rst_n};
+  end
+
+  assign plane_rst_n = plane_reset_pipe[1];
+
   // ---------------------------------------------------------------------------
   // NETS
   // ---------------------------------------------------------------------------
@@ -183,9 +207,20 @@ module mcw_top (
   // Gated by the synchronized resets so that they drop as soon as a reset input falls
   assign s_axis_tready = ingress_ready & core_rst_n;
   assign reg_ack = ack & reg_core_rst_n;
-  assign tvalid = out_tvalid & {4{core_rst_n}};
+  assign tvalid = out_tvalid & output_rst_n;
 
-  assign cell_sent = tvalid & out_tready & out_tlast;
+  // Sends are counted a cycle late, from flops at the east edge
+  logic [3:0] cell_sent_port;
+
+  assign cell_sent_port = tvalid & out_tready & out_tlast;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      cell_sent <= '0;
+    end else begin
+      cell_sent <= cell_sent_port;
+    end
+  end
 
   assign plane0_tvalid = tvalid[0];
   assign plane1_tvalid = tvalid[1];
@@ -203,7 +238,9 @@ module mcw_top (
   assign plane1_tlast = out_tlast[1];
   assign plane2_tlast = out_tlast[2];
   assign plane3_tlast = out_tlast[3];
-  assign out_tready = {plane3_tready, plane2_tready, plane1_tready, plane0_tready};
+  // A plane sees no ready while its output is held by a reset, so that it
+  // never counts a beat as sent that the port did not transfer.
+  assign out_tready = {plane3_tready, plane2_tready, plane1_tready, plane0_tready} & output_rst_n;
 
   assign credit_data = {credit3_data, credit2_data, credit1_data, credit0_data};
   assign credit_valid = {credit3_valid, credit2_valid, credit1_valid, credit0_valid};
@@ -385,7 +422,7 @@ module mcw_top (
 
   mcw_plane u_plane0 (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (plane_rst_n),
     .wr_valid             (wr_valid[0]),
     .wr_data              (north_data),
     .wr_bitmap            (north_bitmap),
@@ -420,7 +457,7 @@ module mcw_top (
 
   mcw_plane u_plane1 (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (plane_rst_n),
     .wr_valid             (wr_valid[1]),
     .wr_data              (north_data),
     .wr_bitmap            (north_bitmap),
@@ -455,7 +492,7 @@ module mcw_top (
 
   mcw_plane u_plane2 (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (plane_rst_n),
     .wr_valid             (wr_valid[2]),
     .wr_data              (south_data),
     .wr_bitmap            (south_bitmap),
@@ -490,7 +527,7 @@ module mcw_top (
 
   mcw_plane u_plane3 (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .rst_n                (plane_rst_n),
     .wr_valid             (wr_valid[3]),
     .wr_data              (south_data),
     .wr_bitmap            (south_bitmap),
