@@ -98,11 +98,12 @@ if {$mode eq "func"} {
   # on it there at 400 ps.
   set_input_delay {*}$core -max 100 [get_ports scan_en]
   set_input_delay {*}$core -min 0 [get_ports scan_en]
-  # The tester neither drives scan_in nor reads scan_out in func mode, so
-  # the whole cycle is left to their wires through the corridors.
-  set_input_delay {*}$core -max 0 [get_ports scan_in*]
+  # The tester neither drives scan_in nor reads scan_out in func mode.
+  # 200 ps outside leaves 270 ps of top wire to the planes' scan pins,
+  # which count on 470 ps outside the plane.
+  set_input_delay {*}$core -max 200 [get_ports scan_in*]
   set_input_delay {*}$core -min 0 [get_ports scan_in*]
-  set_output_delay {*}$core -max 0 [get_ports scan_out*]
+  set_output_delay {*}$core -max 200 [get_ports scan_out*]
   set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
 } else {
