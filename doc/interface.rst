@@ -208,14 +208,13 @@ A cell is sent as two beats with the same ``tuser``. Beat 0 carries cell bits
 pattern of ready.
 
 Latency. From the cycle of a pick to the cycle in which the first beat is on
-the plane's port is 5 cycles, plus one cycle when the plane's banks were
-written in the cycle of the read, counting only cycles in which
+the plane's port is exactly 5 cycles, counting only cycles in which
 ``plane<p>_tready`` is high. The bound is 7. Picks are internal, so they are
 measured from the credit ports: a credit word that gives a destination its
 first credit, presented in cycle ``c``, lets the plane pick in cycle ``c + 4``
 at the earliest (the credit-to-pick latency is 4). The first beat then
-appears in cycle ``c + 9``, or ``c + 10`` after a write wait, when the plane
-has nothing else to send and the output is ready.
+appears in cycle ``c + 9`` when the plane has nothing else to send and the
+output is ready.
 
 Uncorrectable. The cell's eight 64-bit words are protected by SEC-DED (72,64)
 codes. A single-bit error in a word is corrected on every read and counted in
@@ -232,10 +231,11 @@ for ``dest_a`` and ``count_b`` for ``dest_b`` to plane ``p``. A count of 0
 means no return in that half, and both halves may name the same destination.
 Each plane keeps an 8-bit credit counter for every destination. A return adds
 to it, and each send to the destination takes one. Both act in the same
-cycle. A counter saturates at 255. Each return half whose credits do not
-all fit (the counter and the returned credits together exceed 255) counts
-once in ``CREDIT_OVERFLOWS``, and a counter that reaches exactly 255 is not
-an overflow.
+cycle. A counter saturates at 255. A return whose credits do not all fit
+(the counter and the returned credits together exceed 255) counts once in
+``CREDIT_OVERFLOWS``. The two halves of one word count as one return when
+they name the same destination, and as two otherwise. A counter that
+reaches exactly 255 is not an overflow.
 
 The credit counters are cleared (no credit) only by the credit-initialize
 command, a write of ``CREDIT_INIT``. A core reset leaves them as they are, and
@@ -443,7 +443,8 @@ Where two requests meet on one resource, the outcome is as below.
        register is written. For cells accepted before ``reg_ack`` rises the
        order is free.
    * - bank write and a cell read in a plane
-     - The write goes first, and the read waits exactly one cycle.
+     - The read goes first, and the write waits exactly one cycle, with
+       every bank of the cell written together. No port shows the wait.
    * - cell arriving at a plane and a refill of its window in flight
      - The arrival joins the queue behind the refilled cells, so arrival
        order is kept.

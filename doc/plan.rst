@@ -122,10 +122,11 @@ sign-off applies its derate for typical-only views to those paths.
 Bank use
 ~~~~~~~~
 
-A write has priority on each bank, and a read that meets a write goes in the
-next cycle. The top writes a plane at most once in any two consecutive
-cycles, and the plane picks at most once in two cycles. A read therefore
-waits at most one cycle.
+A cell read has priority on the payload and check banks, and a write that
+meets it goes in the next cycle, to all eleven banks together. A refill of
+the bitmap and header banks yields to a write. The top writes a plane at
+most once in any two consecutive cycles, and the plane picks at most once
+in two cycles, so a write waits at most one cycle.
 
 The header bank is read at refill time together with the bitmap bank. The
 32-bit header then rides in the window entry and down the read pipeline.
@@ -182,10 +183,15 @@ Pipelines and latency
    * - R3, R4, R5
      - syndrome, correction, output register with the first beat at the port
 
-Release pick to the first beat at the plane output is 5 cycles, plus at most
-one cycle in which the read waits behind a write. The bound is 7, counted
-only over cycles in which ``out_tready`` is high, so we keep one cycle in
-hand. An assertion in ``mcw_plane`` checks the bound. Because the pick is
+Release pick to the first beat at the plane output is 5 cycles. The bound
+is 7, counted only over cycles in which ``out_tready`` is high, so we keep
+two cycles in hand. A cell read takes the banks in the cycle after its pick,
+always. A write that meets it waits one cycle in the plane's input register
+and then writes every bank of the cell together. Writes to one plane are at
+least two cycles apart, and so are reads, so a write never waits twice. The
+first plan gave the write priority, but then each read that waited cost the
+output a cycle for good, because picks are no faster than the output drains
+(the workload's plane rate fell to 43.8 per 100 cycles against 50). An assertion in ``mcw_plane`` checks the bound. Because the pick is
 internal, the testbench measures from a credit word at the ports and
 subtracts the credit-to-pick latency given in Interface, Release and plane
 outputs.

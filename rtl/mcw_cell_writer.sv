@@ -19,11 +19,13 @@ module mcw_cell_writer (
 
   // ARRIVAL
   output logic         bank_write,
+  output logic         write_wait,
   output logic [7:0]   arrive_slot,
   output logic [63:0]  arrive_bitmap,
   output logic [31:0]  arrive_header,
 
   // CELL READ
+  input  logic         cell_read_next,
   input  logic         cell_read,
   input  logic [7:0]   cell_slot,
   output logic [575:0] cell_rdata,
@@ -90,11 +92,16 @@ module mcw_cell_writer (
     end
   end
 
+  // A write that meets a cell read stays in the input register for one more
+  // cycle. The bank write is registered from the pick, so that its wide fanout
+  // starts at a flop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
+      bank_write  <= 1'b0;
     end else begin
-      input_valid <= wr_valid;
+      input_valid <= wr_valid || write_wait;
+      bank_write  <= (wr_valid || write_wait) && !cell_read_next;
     end
   end
 
@@ -115,7 +122,7 @@ module mcw_cell_writer (
     input_slot   <= first_slot;
   end
 
-  assign bank_write    = input_valid;
+  assign write_wait    = input_valid && !bank_write;
   assign arrive_slot   = input_slot;
   assign arrive_bitmap = input_bitmap;
   assign arrive_header = input_header;
@@ -158,17 +165,18 @@ module mcw_cell_writer (
   logic        refill_enable;
   logic [7:0]  refill_address;
 
-  // A write has the banks to itself, so the window and reader hold their reads
+  // A cell read takes the banks first, and a write that meets it goes to all
+  // eleven banks together in the next cycle. Refills yield to the write.
   assign cell_enable    = input_valid | cell_read;
-  assign cell_address   = input_valid ? input_slot : cell_slot;
-  assign refill_enable  = input_valid | refill_read;
-  assign refill_address = input_valid ? input_slot : refill_slot;
+  assign cell_address   = cell_read ? cell_slot : input_slot;
+  assign refill_enable  = bank_write | refill_read;
+  assign refill_address = bank_write ? input_slot : refill_slot;
 
   for (genvar bank = 0; bank < 9; bank++) begin : g_cell_bank
     mcw_sram_256x64 u_bank (
       .clk   (clk),
       .ce    (cell_enable),
-      .we    (input_valid),
+      .we    (bank_write),
       .addr  (cell_address),
       .wdata (stored[bank]),
       .rdata (cell_rdata[64*bank +: 64])
@@ -178,7 +186,7 @@ module mcw_cell_writer (
   mcw_sram_256x64 u_bitmap_bank (
     .clk   (clk),
     .ce    (refill_enable),
-    .we    (input_valid),
+    .we    (bank_write),
     .addr  (refill_address),
     .wdata (input_bitmap),
     .rdata (refill_bitmap)
@@ -187,7 +195,7 @@ module mcw_cell_writer (
   mcw_sram_256x32 u_header_bank (
     .clk   (clk),
     .ce    (refill_enable),
-    .we    (input_valid),
+    .we    (bank_write),
     .addr  (refill_address),
     .wdata (input_header),
     .rdata (refill_header)

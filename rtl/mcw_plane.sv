@@ -49,6 +49,7 @@ module mcw_plane #(
 
   // WRITER
   logic         bank_write;
+  logic         write_wait;
   logic [7:0]   arrive_slot;
   logic [63:0]  arrive_bitmap;
   logic [31:0]  arrive_header;
@@ -58,6 +59,7 @@ module mcw_plane #(
   logic [7:0]   refill_slot;
   logic [63:0]  refill_bitmap;
   logic [31:0]  refill_header;
+  logic         pick_send;
   logic         issue_read;
   logic [7:0]   issue_slot;
   logic [31:0]  issue_header;
@@ -78,9 +80,11 @@ module mcw_plane #(
     .free_valid      (free_valid),
     .free_slot       (free_slot),
     .bank_write      (bank_write),
+    .write_wait      (write_wait),
     .arrive_slot     (arrive_slot),
     .arrive_bitmap   (arrive_bitmap),
     .arrive_header   (arrive_header),
+    .cell_read_next  (pick_send),
     .cell_read       (issue_read),
     .cell_slot       (issue_slot),
     .cell_rdata      (cell_rdata),
@@ -91,9 +95,10 @@ module mcw_plane #(
   );
 
   // WINDOW
+  // A cell is admitted in the cycle that its write reaches the banks, after any
+  // wait behind a read, so neither its pick nor its refill can come first.
   logic             reader_room;
   logic             read_pending;
-  logic             pick_send;
   logic             pick_any;
   logic [63:0][1:0] refund;
   logic             overdraw;
@@ -176,6 +181,7 @@ module mcw_plane #(
   logic [2:0] age_pop;
   logic       picked_before;
   logic       written_before;
+  logic       waited_before;
   logic       beat_waiting;
   logic       first_beat;
   logic       checking;         // set by the first reset
@@ -188,11 +194,13 @@ module mcw_plane #(
       age_pop        <= '0;
       picked_before  <= 1'b0;
       written_before <= 1'b0;
+      waited_before  <= 1'b0;
       beat_waiting   <= 1'b0;
       checking       <= 1'b1;
     end else begin
       picked_before  <= pick_any;
       written_before <= wr_valid;
+      waited_before  <= write_wait;
       beat_waiting   <= out_tvalid && !out_tready;
       for (int slot = 0; slot < 8; slot++) begin
         if (out_tready && pick_age[slot] != 4'd15) begin
@@ -218,6 +226,10 @@ module mcw_plane #(
           else $error("mcw_plane: send from a credit counter at zero");
         assert (!(wr_valid && written_before))
           else $error("mcw_plane: writes in consecutive cycles");
+        assert (!(write_wait && waited_before))
+          else $error("mcw_plane: bank write waited twice");
+        assert (!(bank_write && issue_read))
+          else $error("mcw_plane: bank write and cell read in one cycle");
       end
     end
   end

@@ -115,8 +115,6 @@ module mcw_release_window #(
   logic [7:0]       pick_slot;
   logic [31:0]      pick_header;
   logic [63:0]      pick_subset;
-  logic             picked_last;
-  logic             issue;
   logic             pick_open;
   logic [63:0]      eligible [DEPTH];
   logic [DEPTH-1:0] sendable;
@@ -131,8 +129,7 @@ module mcw_release_window #(
 
   // A pick consumes the flags without arithmetic, so picks stay two cycles apart.
   // Entries emptied by the mask alone are picked without a read to return their slots.
-  assign issue     = pick_valid && (!pick_read || !bank_write);
-  assign pick_open = rst_n && !picked_last && (!pick_valid || issue);
+  assign pick_open = rst_n && !pick_valid;
 
   always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
@@ -160,13 +157,14 @@ module mcw_release_window #(
   assign pick_send = pick && pick_read_next;
   assign pick_any  = pick;
 
+  // The read always goes in the cycle after the pick, ahead of any bank write
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pick_valid  <= 1'b0;
-      picked_last <= 1'b0;
+      pick_valid <= 1'b0;
+      pick_read  <= 1'b0;
     end else begin
-      pick_valid  <= pick || (pick_valid && !issue);
-      picked_last <= pick;
+      pick_valid <= pick;
+      pick_read  <= pick_send;
     end
   end
 
@@ -180,15 +178,14 @@ module mcw_release_window #(
   );
 
   always_ff @(posedge pick_clk) begin
-    pick_read   <= pick_read_next;
     pick_final  <= |retire;
     pick_slot   <= pick_slot_next;
     pick_header <= pick_header_next;
     pick_subset <= sent;
   end
 
-  assign read_pending = pick_valid && pick_read;
-  assign issue_read   = issue && pick_read;
+  assign read_pending = pick_read;
+  assign issue_read   = pick_read;
   assign issue_slot   = pick_slot;
   assign issue_header = pick_header;
   assign issue_subset = pick_subset;
@@ -199,7 +196,7 @@ module mcw_release_window #(
     if (!rst_n) begin
       free_valid <= 1'b0;
     end else begin
-      free_valid <= issue && pick_final;
+      free_valid <= pick_valid && pick_final;
     end
   end
 
