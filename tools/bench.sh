@@ -58,7 +58,7 @@ for run in $RUNS; do
       "+test=$run" "+seed=$SEED" "+period_ns=0.94" >"$log" 2>&1
   fi
   status=$?
-  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  seconds=$(awk -v now="$(date +%s.%N)" -v start="$start" 'BEGIN { print now - start }')
   figures=$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
   # the simulator may add its own report after the bench's last line
   last=$(grep -v '^- ' "$log" | tail -n 1)
