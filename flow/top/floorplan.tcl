@@ -65,7 +65,7 @@ set column_channel 11.8          ;# plane 0 and 2 outputs; the 12 um cap less tr
 set sram_edge_gap 4.0            ;# west core edge to the group table
 set sram_lane 18.0               ;# logic lane between the SRAM pin edges
 set strip_gap 9.0                ;# reassembly SRAM to the plane array, north-south wires
-set east_gap 3.0                 ;# plane array to the east core edge
+set east_gap 8.0                 ;# plane array to the east core edge: halo and a 6 um row
 set halo 2.0                     ;# rows kept off every macro
 
 set strip [expr {$sram_edge_gap + $bank_width + $sram_lane + $reassembly_width + $strip_gap}]
@@ -141,7 +141,10 @@ set sram_top [lindex [box_um [lindex $group_banks end]] 3]
 set sram_bottom [lindex [box_um [lindex $group_banks 0]] 1]
 
 # ROWS AND TAPS
-# Row pieces under 5 um beside a macro are dropped, since they would get no tap.
+# Row pieces under 5 um beside a macro are dropped, since they would get no
+# tap. The east gap is therefore 8 um: at 3 um it held no row, and the reset
+# gates of the plane 1 and 3 outputs sat in the corridors, 75 um from their
+# pins.
 set tap_master TAPCELL_ASAP7_75t_[dict get {RVT R LVT L SLVT SL} [lindex $::env(SYNTH_VT) 0]]
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $halo -halo_width_y $halo -row_min_width 5

@@ -33,6 +33,19 @@ set_io_pin_constraint -pin_names [port_names s_axis_*] -region [edge left $sram_
 set_io_pin_constraint -pin_names [port_names reg_* {scan_in[40]} {scan_out[40]}] \
   -region [edge bottom [expr {$margin + 2}] [expr {$margin + 60}]]
 
+# READY AND VALID OF PLANES 1 AND 3
+# Each port faces its plane's own pin, so that the path through its reset
+# gate in the east gap runs straight across.
+set facing_pins {}
+foreach number {1 3} {
+  foreach {port pin} {tready out_tready tvalid out_tvalid} {
+    set box [[[dict get $planes $number] findITerm $pin] getBBox]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    place_pin -pin_name plane${number}_$port -layer M4 -location [list $die_width $y] -force_to_die_boundary
+    lappend facing_pins plane${number}_$port
+  }
+}
+
 # PLANE OUTPUTS AND CREDIT RETURNS
 # Planes 1 and 3 leave straight east. Planes 0 and 2 come up or down the
 # column channel and east along their corridor, so their pins take the
@@ -45,6 +58,9 @@ set plane_edges [dict create \
   2 [list 0 $south_y0]]
 dict for {number span} $plane_edges {
   set names [port_names plane${number}_*]
+  foreach name $facing_pins {
+    set names [lsearch -all -inline -not -exact $names $name]
+  }
   if {$number in {0 2}} {
     lappend names {*}[port_names credit${number}_* credit[expr {$number + 1}]_*]
   }

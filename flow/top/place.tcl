@@ -15,10 +15,73 @@ source $flow/layer_rc.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# PLANE CLOCK INSERTION
+# The view's setup and hold arcs carry each plane register's own insertion.
+# Under ideal clocks the timer takes it back out, the earliest insertion for
+# capture and the latest for launch, as if every plane register stood at the
+# top's. The top's tree balances its registers to the planes' mean insertion
+# instead, so the plane clock pins get the rest as early and late latency,
+# and each crossing loses here what it will lose behind the tree.
+set view [open $plane_views/mcw_plane_$corner.lib]
+set view_text [read $view]
+close $view
+foreach side {min max} {
+  set pattern [string map [list @SIDE@ $side] {timing_type : @SIDE@_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([0-9.]+)}]
+  if {![regexp $pattern $view_text -> insertion($side)]} {
+    error "place: the plane's $corner view gives no ${side}_clock_tree_path"
+  }
+}
+set spread [expr {($insertion(max) - $insertion(min)) / 2}]
+set_clock_latency -min [expr {-$spread}] [get_pins u_plane*/clk]
+set_clock_latency -max $spread [get_pins u_plane*/clk]
+puts [format "FLOW plane insertion %.1f to %.1f ps, top registers balanced to %.1f" \
+  $insertion(min) $insertion(max) [expr {$insertion(min) + $spread}]]
+
 # ROUTING LAYERS
 # Top signals stop at M7. M8 and M9 carry only the supply mesh.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+
+# PLANE ARRAY
+set array_west 1e9
+set array_bottom 1e9
+set array_top -1e9
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "mcw_plane"} {
+    set box [$inst getBBox]
+    set array_west [expr {min($array_west, [ord::dbu_to_microns [$box xMin]])}]
+    set array_bottom [expr {min($array_bottom, [ord::dbu_to_microns [$box yMin]])}]
+    set array_top [expr {max($array_top, [ord::dbu_to_microns [$box yMax]])}]
+  }
+}
+
+# WRITE BUS REGISTERS
+# Each row's write-bus registers and their clock gate are fenced at the
+# west end of their own corridor. Left free, the placer drew them up the
+# strip toward the pipeline that feeds them, and a bit for plane 3 spent
+# 260 ps in the strip before it reached the corridor. Their inputs are
+# plain wires with a whole cycle, and the crossing keeps its 600 ps for
+# the corridor.
+set fence_west 30.0              ;# um into the strip
+set fence_east 25.0              ;# um along the corridor
+set core [$block getCoreArea]
+set fences [dict create \
+  north [list $array_top [ord::dbu_to_microns [$core yMax]]] \
+  south [list [ord::dbu_to_microns [$core yMin]] $array_bottom]]
+dict for {row span} $fences {
+  set region [odb::dbRegion_create $block ${row}_write_bus]
+  lassign $span y0 y1
+  odb::dbBox_create $region [ord::microns_to_dbu [expr {$array_west - $fence_west}]] [ord::microns_to_dbu $y0] \
+    [ord::microns_to_dbu [expr {$array_west + $fence_east}]] [ord::microns_to_dbu $y1]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[regexp "^u_spray\\.(${row}_(data|bitmap|header|inject_\\w+)|u_${row}_gate\\.)" [$inst getName]]} {
+      $region addInst $inst
+      incr count
+    }
+  }
+  puts "FLOW $row write bus: $count cells fenced at the corridor's west end"
+}
 
 # GLOBAL PLACEMENT
 # The top's rows are less than a tenth full. A low target density spreads
@@ -102,15 +165,6 @@ foreach key [lsort [dict keys $units]] {
 # planes. The routes are not kept.
 global_route -allow_congestion -congestion_report_file $results/place_congestion.rpt -verbose
 
-set array_bottom 1e9
-set array_top -1e9
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "mcw_plane"} {
-    set box [$inst getBBox]
-    set array_bottom [expr {min($array_bottom, [ord::dbu_to_microns [$box yMin]])}]
-    set array_top [expr {max($array_top, [ord::dbu_to_microns [$box yMax]])}]
-  }
-}
 set overflow [dict create north 0 south 0 elsewhere 0]
 set type ""
 set report [open $results/place_congestion.rpt]

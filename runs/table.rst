@@ -1,0 +1,59 @@
+Runs
+====
+
+One row per layout run of either level. Setup figures are at SS (0.63 V,
+100 C) and hold at FF, from the flow's own final report on extracted wires
+unless the row says otherwise. Area is the standard-cell, tap and SRAM
+area over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - placement
+     - placed, 24,858 cells
+     - +34.2 (ideal clocks)
+     - 0
+     - not repaired
+     - 
+     - 
+     - 11,987 um2, 54%
+   * - plane_route_1
+     - routed and streamed
+     - +2.2 (sign-off +23.7)
+     - 0
+     - +3.6 (sign-off +2.0)
+     - 0
+     - 0
+     - 12,506 um2, 56%
+   * - plane_route_2
+     - routed and streamed, 34,801 cells
+     - +5.2
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 12,994 um2, 58%
+   * - top_placement, first
+     - top placed, 26,838 cells
+     - -79.2 (-63.4 ideal clocks)
+     - -141.1
+     - -2.7
+     - 3 north, 7 south, 21 elsewhere
+     - 
+     - 3,910 um2, 9.3% of the top's rows
+   * - top_placement
+     - top placed, 26,359 cells
+     - -25.4 (planes at their mean insertion)
+     - -25.4
+     - -3.0
+     - 3 north, 10 south, 207 elsewhere
+     - 
+     - 3,857 um2, 8.7% of the top's rows
