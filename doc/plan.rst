@@ -477,6 +477,21 @@ Die
 * Height: 4 + 126 + 550 + 40 + 550 + 126 + 4 rows = 1,400 rows = 378.0 um.
 * The die is therefore about 376 x 378 um, 0.142 mm2.
 
+As built at the first placement, the figures moved as follows, each for a
+reason that a run showed.
+
+* The plane's core is 148.93 x 149.04 um (552 rows, an even number), and
+  its utilization at the floorplan is 53.0%, from the first synthesis of
+  the plane with its scan flops. Its outline with the margins is 153.25 x
+  153.36 um.
+* The west strip is 68.05 um, with an 18 um logic lane and a 9 um gap to
+  the planes. At 62 um the first top global route overflowed in 1,608
+  gcells, most of them in the lane.
+* The corridors are 128 rows (34.56 um).
+* The east gap is 8 um. At 3 um the 2 um halo left no row beside planes 1
+  and 3, and the ``tready`` reset gates were placed 95 um from their ports.
+* The die is 396.52 x 388.80 um.
+
 Plane outlines (lower-left corner, um): ``u_plane0`` (63.13, 194.40) R0,
 ``u_plane1`` (223.47, 194.40) R0, ``u_plane2`` (63.13, 35.10) MX,
 ``u_plane3`` (223.47, 35.10) MX.
@@ -662,8 +677,9 @@ estimates and are set again from the runs named.
      - 144.0 x 144.18 um at 53%, 148.34 x 148.50 um
      - the first synthesis and plane floorplan
    * - ``WINDOW_DEPTH``
-     - 8
-     - the placed count after the clock tree and hold repair
+     - 4 (set)
+     - the first synthesis and placement counts, and the workload's plane
+       rate
    * - usable tracks per um, corridor width
      - 33, 34.02 um
      - the first congestion map (top global route with plane abstracts)
