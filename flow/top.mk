@@ -12,7 +12,7 @@ TOP_CHECK_LEFS := $(PLANE_VIEWS)/mcw_plane.lef $(PLATFORM_DIR)/lef/fakeram_256x6
                   $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
 PYTHON ?= python3
 
-.PHONY: floorplan-top place-top picture-top check-floorplan-top test-check-floorplan-top power-sources-top
+.PHONY: readme-picture floorplan-top place-top picture-top check-floorplan-top test-check-floorplan-top power-sources-top
 
 floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/3_place.odb $(TOP)/place.png
@@ -69,3 +69,11 @@ test-check-floorplan-top:
 # The power sources for sign-off's IR check, from the placed grid.
 power-sources-top: $(TOP)/3_place.odb
 	$(PYTHON) flow/top/power_sources.py $(TOP)/3_place.def > flow/top/power_sources.toml
+
+# The README's picture: the latest placed or routed top, drawn small
+readme-picture: $(TOP)/3_place.odb flow/top/picture.tcl
+	@mkdir -p doc/images
+	PICTURE_DEF=$(if $(wildcard $(TOP)/6_final.def),$(TOP)/6_final.def,$(TOP)/3_place.def) \
+	  PICTURE=doc/images/mcw_top.png PICTURE_WIDTH=520 PLANE_VIEWS=$(PLANE_VIEWS) \
+	  $(PICTURE_RUN) flow/top/picture.tcl > $(TOP)/logs/readme_picture.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/readme_picture.log; exit 1; }

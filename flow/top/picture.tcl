@@ -11,6 +11,10 @@ read_lef $::env(PLANE_VIEWS)/mcw_plane.lef
 read_def $::env(PICTURE_DEF)
 
 # Supplies hide the cells, so they are left out.
-save_image -width 1600 \
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(PICTURE)
