@@ -187,7 +187,7 @@ bench:
 bench-four-state:
 	tools/bench.sh --four-state
 
-# The protocol models take about five minutes and run outside CI.
+# The protocol models take about four minutes and run outside CI.
 model:
 	$(MAKE) -C model model
 

@@ -235,7 +235,9 @@ cycle. A counter saturates at 255. A return whose credits do not all fit
 (the counter and the returned credits together exceed 255) counts once in
 ``CREDIT_OVERFLOWS``. The two halves of one word count as one return when
 they name the same destination, and as two otherwise. A counter that
-reaches exactly 255 is not an overflow.
+reaches exactly 255 is not an overflow, and a return that saturates a
+counter while a core reset is in progress is not counted, since the reset
+clears ``CREDIT_OVERFLOWS`` too.
 
 The credit counters are cleared (no credit) only by the credit-initialize
 command, a write of ``CREDIT_INIT``. A core reset leaves them as they are, and

@@ -4,22 +4,25 @@ RUMUR ?= rumur
 ifeq ($(origin CC),default)
 CC := gcc
 endif
-THREADS ?= 4
+MODEL_THREADS ?= 4
 TIME_LIMIT ?= 300
 
-RUMUR_FLAGS := --threads $(THREADS) --deadlock-detection stuck
+RUMUR_FLAGS := --threads $(MODEL_THREADS) --deadlock-detection stuck
 CFLAGS_MODEL := -std=c11 -O2 -mcx16
 
 # CONFIGURATIONS THAT MUST PASS
-PASS := credit_messages release_window starved_masked
+PASS := credit_messages release_window starved_masked admit_in_register
 
 starved_masked.model := credit_messages
 starved_masked.set := STARVE_LAST=true MASK_STARVED=true
 
+admit_in_register.model := release_window
+admit_in_register.set := ADMIT_IN_REGISTER=true
+
 # VARIANTS THAT MUST FAIL, WITH THE EXPECTED MESSAGE
 FAIL := no_refund split_halves early_link starved wide_fabric \
-        admit_with_refill refill_on_empty free_at_pick pick_every_cycle \
-        write_every_cycle
+        admit_with_refill refill_on_empty admit_at_arrival free_at_first_read \
+        pick_every_cycle pick_past_wait write_every_cycle
 
 no_refund.model := credit_messages
 no_refund.set := REFUND_ON_RESET=false
@@ -46,20 +49,28 @@ admit_with_refill.set := ADMIT_WITH_REFILL=true
 admit_with_refill.expect := cell out of order or lost
 
 refill_on_empty.model := release_window
-refill_on_empty.set := REFILL_ON_EMPTY=true
+refill_on_empty.set := REFILL_ON_EMPTY=true SLOT_COUNT=3
 refill_on_empty.expect := liveness property "the other destination keeps its cells moving" violated
 
-free_at_pick.model := release_window
-free_at_pick.set := FREE_AT_PICK=true
-free_at_pick.expect := slot rewritten before its last read
+admit_at_arrival.model := release_window
+admit_at_arrival.set := ADMIT_AT_ARRIVAL=true
+admit_at_arrival.expect := read before its write reached the banks
+
+free_at_first_read.model := release_window
+free_at_first_read.set := FREE_AT_FIRST_READ=true
+free_at_first_read.expect := slot rewritten before its last read
 
 pick_every_cycle.model := release_window
 pick_every_cycle.set := PICK_EVERY_CYCLE=true
 pick_every_cycle.expect := send without credit
 
+pick_past_wait.model := release_window
+pick_past_wait.set := PICK_PAST_WAIT=true
+pick_past_wait.expect := write waits twice
+
 write_every_cycle.model := release_window
 write_every_cycle.set := WRITE_EVERY_CYCLE=true
-write_every_cycle.expect := read waits twice
+write_every_cycle.expect := write arrives while another waits
 
 .PHONY: model clean
 .SECONDEXPANSION:

@@ -6,10 +6,13 @@ const
   COUNTER_MAX: 3;
 
   -- VARIANTS
+  ADMIT_AT_ARRIVAL: false;        -- admitted at the plane's pins, not at the bank write
+  ADMIT_IN_REGISTER: false;       -- admitted on entering the input register
   ADMIT_WITH_REFILL: false;       -- straight into the window while a refill lands
   REFILL_ON_EMPTY: false;         -- refill only after an entry empties
-  FREE_AT_PICK: false;            -- slot returned at the pick, not at the read issue
-  PICK_EVERY_CYCLE: false;        -- picks one cycle apart, held while a read waits
+  FREE_AT_FIRST_READ: false;      -- slot returned after the cell's first read
+  PICK_EVERY_CYCLE: false;        -- picks one cycle apart, held while a write waits
+  PICK_PAST_WAIT: false;          -- picks one cycle apart, a waiting write or not
   WRITE_EVERY_CYCLE: false;       -- the top writes in back-to-back cycles
 
 type
@@ -25,12 +28,18 @@ type
   end;
 
 var
+  -- TOP
+  top_count: 0..SLOT_COUNT;       -- the top's count of this plane's cells
+  free_pulse: boolean;            -- on its way to the top
+  wrote: boolean;                 -- arrival in the previous cycle
+
   -- CELL WRITER
   free_map: array[Slot] of boolean;
   bitmap_bank: array[Slot] of DestSet;
-  wrote: boolean;                 -- write in the previous cycle
-  top_count: 0..SLOT_COUNT;       -- the top's count of this plane's cells
-  free_pulse: boolean;            -- on its way to the top
+  input_valid: boolean;           -- input register holds a write
+  input_slot: Slot;
+  input_bitmap: DestSet;
+  input_waited: boolean;          -- already waited behind a read
 
   -- SLOT QUEUE
   queue_count: 0..SLOT_COUNT;
@@ -49,11 +58,14 @@ var
   prepared: array[Dest] of boolean;
   picked: boolean;                -- pick in the previous cycle
 
-  -- READ ISSUE
-  issue_valid: boolean;
-  issue_slot: Slot;
-  issue_subset: DestSet;
-  issue_final: boolean;
+  -- CELL READ AND SLOT RETURN
+  read_valid: boolean;            -- picked last cycle, reads this cycle
+  read_slot: Slot;
+  read_subset: DestSet;
+  read_final: boolean;
+  read_first: boolean;            -- FREE_AT_FIRST_READ only
+  free_valid: boolean;            -- read last cycle, slot returns this cycle
+  free_slot: Slot;
 
   -- CHECKER
   live: array[Slot] of boolean;   -- written, final read not yet issued
@@ -63,14 +75,19 @@ var
 
 startstate "reset"
 begin
+  top_count := 0;
+  free_pulse := false;
+  wrote := false;
+
   for s: Slot do
     free_map[s] := true;
     live[s] := false;
     undefine bitmap_bank[s];
   end;
-  wrote := false;
-  top_count := 0;
-  free_pulse := false;
+  input_valid := false;
+  undefine input_slot;
+  undefine input_bitmap;
+  undefine input_waited;
 
   queue_count := 0;
   undefine queue;
@@ -90,10 +107,13 @@ begin
   end;
   picked := false;
 
-  issue_valid := false;
-  undefine issue_slot;
-  undefine issue_subset;
-  undefine issue_final;
+  read_valid := false;
+  undefine read_slot;
+  undefine read_subset;
+  undefine read_final;
+  undefine read_first;
+  free_valid := false;
+  undefine free_slot;
 
   starved := false;
 end;
@@ -105,26 +125,30 @@ begin
   starved := true;
 end;
 
--- One clock edge. The inputs are a write from the top (0 for none, else its
--- bitmap), one credit bit per destination, and whether the reader has room.
+-- One clock edge. The inputs are a write at the plane's pins (0 for none, else
+-- its bitmap), one credit bit per destination, and whether the reader has room.
 ruleset arrival: 0..DEST_SETS - 1; credit_in: 0..DEST_SETS - 1; room: boolean do
 rule "clock"
   (arrival = 0 | ((WRITE_EVERY_CYCLE | !wrote) & top_count < SLOT_COUNT))
   & (!starved | credit_in < DEST_SETS / 2)
 ==>
 var
-  write: boolean;
+  arrive: boolean;
   cell_bitmap: DestSet;
   new_slot: Slot;
   bits: 0..DEST_SETS - 1;
   found: boolean;
-  issue_now: boolean;
+  bank_write: boolean;
+  admit: boolean;
+  admit_slot: Slot;
+  admit_bitmap: DestSet;
   start_refill: boolean;
   head: Slot;
   pick: boolean;
   winner: EntryIndex;
   subset: DestSet;
   final: boolean;
+  first: boolean;
   picked_slot: Slot;
   straight_in: boolean;
   kept: array[EntryIndex] of Entry;
@@ -133,15 +157,15 @@ var
   credit: DestSet;
   spend: boolean;
 begin
-  -- WRITE, ALWAYS IN ITS CYCLE
-  write := arrival != 0;
+  -- ARRIVAL AND SLOT ALLOCATION
+  arrive := arrival != 0;
   bits := arrival;
   for d: Dest do
     cell_bitmap[d] := bits % 2 = 1;
     bits := bits / 2;
   end;
   found := false;
-  if write then
+  if arrive then
     for s: Slot do
       if !found & free_map[s] then
         new_slot := s;
@@ -151,22 +175,87 @@ begin
     if !found then
       error "write to a full plane";
     end;
-    if live[new_slot] then
-      error "slot rewritten before its last read";
+  end;
+
+  -- CELL READ, ALWAYS IN THE CYCLE AFTER ITS PICK
+  if read_valid then
+    if !live[read_slot] then
+      error "read before its write reached the banks";
+    end;
+    for d: Dest do
+      if read_subset[d] then
+        if pending_count[d] = 0 then
+          error "cell sent twice";
+        end;
+        if pending[d][0] != read_slot then
+          error "cell out of order or lost";
+        end;
+        for i: 0..SLOT_COUNT - 2 do
+          if i + 1 < pending_count[d] then
+            pending[d][i] := pending[d][i + 1];
+          end;
+        end;
+        pending_count[d] := pending_count[d] - 1;
+        undefine pending[d][pending_count[d]];
+      end;
+    end;
+    if read_final then
+      live[read_slot] := false;
+      undefine bitmap_bank[read_slot];
     end;
   end;
 
-  -- READ AND REFILL WAIT BEHIND A WRITE
-  issue_now := issue_valid & !write;
-  start_refill := !write & queue_count > 0
+  -- BANK WRITE, ONE CYCLE LATE WHEN IT MEETS A READ
+  bank_write := input_valid & !read_valid;
+  if input_valid & read_valid & input_waited then
+    error "write waits twice";
+  end;
+  if bank_write then
+    if live[input_slot] then
+      error "slot rewritten before its last read";
+    end;
+    live[input_slot] := true;
+    bitmap_bank[input_slot] := input_bitmap;
+  end;
+
+  -- ADMISSION
+  if ADMIT_AT_ARRIVAL then
+    admit := arrive;
+    if arrive then
+      admit_slot := new_slot;
+      admit_bitmap := cell_bitmap;
+    end;
+  elsif ADMIT_IN_REGISTER then
+    admit := input_valid & !input_waited;
+    if admit then
+      admit_slot := input_slot;
+      admit_bitmap := input_bitmap;
+    end;
+  else
+    admit := bank_write;
+    if bank_write then
+      admit_slot := input_slot;
+      admit_bitmap := input_bitmap;
+    end;
+  end;
+
+  -- REFILL, YIELDING TO A BANK WRITE
+  start_refill := !bank_write & queue_count > 0
                   & window_count + (refill_valid ? 1 : 0) < WINDOW_DEPTH;
   if REFILL_ON_EMPTY then
     start_refill := start_refill & refill_request;
   end;
+  if start_refill then
+    if !live[queue[0]] then
+      error "read before its write reached the banks";
+    end;
+  end;
 
   -- PICK
-  if PICK_EVERY_CYCLE then
-    pick := room & !(issue_valid & !issue_now);
+  if PICK_PAST_WAIT then
+    pick := room;
+  elsif PICK_EVERY_CYCLE then
+    pick := room & !(input_valid & read_valid);
   else
     pick := room & !picked;
   end;
@@ -195,8 +284,10 @@ begin
     end;
     final := forall d: Dest do window[winner].bitmap[d] -> subset[d] end;
     picked_slot := window[winner].slot;
-    if issue_valid & !issue_now then
-      error "read waits twice";
+    if FREE_AT_FIRST_READ then
+      first := forall d: Dest do
+                 window[winner].bitmap[d] = bitmap_bank[picked_slot][d]
+               end;
     end;
   end;
 
@@ -221,8 +312,8 @@ begin
   end;
 
   -- Admission reads the registered state only, so a pick that frees an
-  -- entry in this cycle does not let an arrival in.
-  straight_in := write & queue_count = 0 & window_count < WINDOW_DEPTH;
+  -- entry in this cycle does not let the cell in.
+  straight_in := admit & queue_count = 0 & window_count < WINDOW_DEPTH;
   if !ADMIT_WITH_REFILL then
     straight_in := straight_in & !refill_valid;
   end;
@@ -235,8 +326,8 @@ begin
     kept[kept_count].bitmap := bitmap_bank[refill_slot];
   end;
   if straight_in then
-    kept[kept_count].slot := new_slot;
-    kept[kept_count].bitmap := cell_bitmap;
+    kept[kept_count].slot := admit_slot;
+    kept[kept_count].bitmap := admit_bitmap;
   end;
   if refill_valid | straight_in then
     kept_count := kept_count + 1;
@@ -258,11 +349,11 @@ begin
     queue_count := queue_count - 1;
     undefine queue[queue_count];
   end;
-  if write & !straight_in then
+  if admit & !straight_in then
     if queue_count = SLOT_COUNT then
       error "slot queue overflow";
     end;
-    queue[queue_count] := new_slot;
+    queue[queue_count] := admit_slot;
     queue_count := queue_count + 1;
   end;
 
@@ -276,68 +367,69 @@ begin
   window := kept;
   window_count := kept_count;
 
-  -- READ ISSUE, DELIVERY CHECKED PER DESTINATION
-  free_next := false;
-  if issue_now then
-    for d: Dest do
-      if issue_subset[d] then
-        if pending_count[d] = 0 then
-          error "cell sent twice";
-        end;
-        if pending[d][0] != issue_slot then
-          error "cell out of order or lost";
-        end;
-        for i: 0..SLOT_COUNT - 2 do
-          if i + 1 < pending_count[d] then
-            pending[d][i] := pending[d][i + 1];
-          end;
-        end;
-        pending_count[d] := pending_count[d] - 1;
-        undefine pending[d][pending_count[d]];
-      end;
-    end;
-    if issue_final then
-      live[issue_slot] := false;
-      undefine bitmap_bank[issue_slot];
-      if !FREE_AT_PICK then
-        free_map[issue_slot] := true;
-        free_next := true;
-      end;
-    end;
-    issue_valid := false;
-    undefine issue_slot;
-    undefine issue_subset;
-    undefine issue_final;
+  -- SLOT RETURN
+  free_next := free_valid;
+  if free_valid then
+    free_map[free_slot] := true;
+  end;
+  if FREE_AT_FIRST_READ then
+    free_valid := read_valid & read_first;
+  else
+    free_valid := read_valid & read_final;
+  end;
+  if free_valid then
+    free_slot := read_slot;
+  else
+    undefine free_slot;
   end;
 
+  -- READ STAGE
+  read_valid := pick;
   if pick then
-    issue_valid := true;
-    issue_slot := picked_slot;
-    issue_subset := subset;
-    issue_final := final;
-    if FREE_AT_PICK & final then
-      free_map[picked_slot] := true;
-      free_next := true;
+    read_slot := picked_slot;
+    read_subset := subset;
+    read_final := final;
+    if FREE_AT_FIRST_READ then
+      read_first := first;
     end;
+  else
+    undefine read_slot;
+    undefine read_subset;
+    undefine read_final;
+    undefine read_first;
   end;
 
-  -- SLOT WRITE
-  if write then
+  -- INPUT REGISTER
+  -- The register holds one write, so a write that arrives while another
+  -- waits would overwrite it.
+  if arrive then
+    if input_valid & !bank_write then
+      error "write arrives while another waits";
+    end;
     free_map[new_slot] := false;
-    live[new_slot] := true;
-    bitmap_bank[new_slot] := cell_bitmap;
+    input_valid := true;
+    input_slot := new_slot;
+    input_bitmap := cell_bitmap;
+    input_waited := false;
     for d: Dest do
       if cell_bitmap[d] then
         pending[d][pending_count[d]] := new_slot;
         pending_count[d] := pending_count[d] + 1;
       end;
     end;
+  elsif input_valid & !bank_write then
+    input_waited := true;
+  else
+    input_valid := false;
+    undefine input_slot;
+    undefine input_bitmap;
+    undefine input_waited;
   end;
 
   -- TOP COUNT
-  top_count := top_count + (write ? 1 : 0) - (free_pulse ? 1 : 0);
+  top_count := top_count + (arrive ? 1 : 0) - (free_pulse ? 1 : 0);
   free_pulse := free_next;
-  wrote := write;
+  wrote := arrive;
   picked := pick;
 
   -- CREDITS
