@@ -16,9 +16,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.94, "target_ns": 0.94}
+    {
+      "port": "clk",
+      "period_ns": 0.94,
+      "target_ns": 0.94
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "mcw_tb",
     "instance": "dut.u_plane0",
@@ -39,13 +47,40 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=credits",
+      "+test=capacity",
+      "+test=latency",
+      "+test=mask",
+      "+test=idwrap",
+      "+test=ecc",
+      "+test=regs",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=window"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/mcw_ref_model.sv",
-  "macros": ["fakeram_256x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/mcw_plane.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/mcw_plane.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

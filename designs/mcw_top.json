@@ -25,27 +25,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.94, "target_ns": 0.94},
-    {"port": "reg_clk", "period_ns": 8.0, "target_ns": 8.0}
+    {
+      "port": "clk",
+      "period_ns": 0.94,
+      "target_ns": 0.94
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "mcw_tb",
-    "files": ["tb/mcw_ref_model.sv", "tb/mcw_tb.sv"],
+    "files": [
+      "tb/mcw_ref_model.sv",
+      "tb/mcw_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=credits",
+      "+test=capacity",
+      "+test=latency",
+      "+test=mask",
+      "+test=idwrap",
+      "+test=ecc",
+      "+test=regs",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=window"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/mcw_ref_model.sv",
-  "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeram7_2048x39"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram7_2048x39",
+    "mcw_plane"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/mcw_top.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/mcw_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -19,6 +19,9 @@ sdc = ["constraints/mcw_top.sdc"]
 name = "fakeram_256x64"
 
 [[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
 name = "fakeram7_2048x39"
 
 [[macro]]
