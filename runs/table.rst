@@ -34,13 +34,13 @@ area over the core.
      - 0
      - 12,506 um2, 56%
    * - plane_route_2
-     - routed and streamed, 34,801 cells
-     - +5.2
+     - whole sign-off, 34,080 cells
+     - -2.6 (sign-off +18.0)
+     - -10.9
+     - +10.9 (sign-off +11.3)
      - 0
-     - +10.7
      - 0
-     - 0
-     - 12,994 um2, 58%
+     - 12,826 um2, 57%
    * - top_placement, first
      - top placed, 26,838 cells
      - -79.2 (-63.4 ideal clocks)

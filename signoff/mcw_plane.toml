@@ -21,6 +21,11 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_256x32"
 
+# The plane is tested where it stands, in the top's testbench, which also
+# simulates the top's own SRAMs.
+[[macro]]
+name = "fakeram7_2048x39"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

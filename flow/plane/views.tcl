@@ -2,14 +2,7 @@ source flow/read_platform.tcl
 
 set design $::env(DESIGN)
 set results $::env(RESULTS_DIR)
-read_db $results/3_place.odb
-
-# scan_en is left open, so that the views carry the shift paths as well as
-# the func ones and serve both modes at the top.
-set scan_en_free 1
-read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+read_db $results/6_final.odb
 
 if {$::env(VIEW) eq "lef"} {
 
@@ -19,9 +12,20 @@ if {$::env(VIEW) eq "lef"} {
 } else {
 
   # TIMING VIEW
-  # One corner per session: with several loaded, every view takes the slow
-  # corner's clock-to-output.
+  # The routed plane is timed with its tree and extracted wires, so the
+  # view carries the real clock insertion and clock-to-output. scan_en is
+  # left open, so that the view holds the shift paths as well as the func
+  # ones and serves both modes at the top. One corner per session: with
+  # several loaded, every view takes the slow corner's clock-to-output.
   set corner $::env(VIEW_CORNER)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $results/views/$design.$corner.spef
+  read_spef $results/views/$design.$corner.spef
+  set scan_en_free 1
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
   write_timing_model -library_name ${design}_$corner -cell_name $design \
     $results/views/${design}_$corner.lib
 }

@@ -1,0 +1,116 @@
+source flow/plane/corners.tcl
+source flow/layout_checks.tcl
+source flow/plane/report.tcl
+
+set results $::env(RESULTS_DIR)
+read_db $results/3_place.odb
+
+set scan_en_free 1
+read_checked_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+# The platform's clock wire estimate (51 ohm/um) is far above M5's, where
+# the tree's upper levels run, and would size the tree for wire it never has.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# PORT BUFFERS
+# A port may meet buffers, inverters and registers, but never logic.
+# Placement leaves a few ports on logic, and each of those gets a buffer of
+# its own beside its pin. The buffers are kept from later repairs, which
+# would take them out again.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![regexp {^(BUF|INV|TIE|SDF|DFF|ICG)} [$master getName]]} {
+      incr logic
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+
+  # An input keeps its net, whose name the netlist gives the port, and its
+  # loads move behind the buffer.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] port_buffer_$port_buffers]
+  set buffered [odb::dbNet_create $block port_net_$port_buffers]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+  } else {
+    $bterm disconnect
+    $bterm connect $buffered
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+  }
+  set pin [$bterm getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [$buffer getName]
+  puts "FLOW port buffer on [$bterm getName]"
+  incr port_buffers
+}
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+detailed_placement
+
+# CLOCK TREE
+# The SRAM clock pins stay on the clock net. The tree builder takes them
+# as sinks of the register tree, each on a leaf of its own, and balances
+# them with the registers, so no separate macro tree is built.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
+  -max_skew 20
+
+# PORT BUDGETS AFTER THE TREE
+# The SDC is read again once the tree stands, so that each port budget
+# counts from the registers' mean clock arrival. The wires are estimated
+# first: the budget counts from the register nearest the mean when the SDC
+# is read, and without wires that register is the wrong one.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+read_checked_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_insertion cts
+report_corners "after the tree"
+
+# REPAIR
+# Hold is padded 10 ps past zero, since the plane reads a few ps worse in
+# the top's flat timing than alone. High effort recovers about 6 ps on the
+# output ports, whose flops lose part of their 120 ps to the late derate
+# on their clock.
+set_effort high
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_layout
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_corners cts
+report_insertion cts
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $results/cts_timing.rpt
+report_checks -path_delay min -scenes FF -fields {slew cap fanout} -digits 1 >> $results/cts_timing.rpt
+
+write_db $results/4_cts.odb
+write_def $results/4_cts.def

@@ -1,0 +1,12 @@
+name,figure,value
+mcw_plane,cell_area_um2,5352.67
+mcw_plane,core_area_um2,22552.2
+mcw_plane,die_area_um2,23868.4
+mcw_plane,excepted_endpoints,0
+mcw_plane,exceptions,1
+mcw_plane,hold_slack_ns,0.011271
+mcw_plane,period_ns,0.94
+mcw_plane,setup_slack_ns,0.018017
+mcw_plane,synth_cells,24662
+mcw_plane,timed_endpoints,29722
+mcw_plane,wire_length_um,272988
