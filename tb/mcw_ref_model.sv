@@ -9,6 +9,7 @@ package mcw_ref_pkg;
   localparam int PACKET_IDS = 2048;
   localparam int MAX_PACKET_CELLS = 256;
   localparam int PLANE_CELLS = 256;
+  localparam int WINDOW_DEPTH = 4;
   localparam int CREDIT_MAX = 255;
   localparam int INGRESS_DEPTH = 12;      // beats the port may take ahead of the lookup
 
@@ -341,20 +342,31 @@ package mcw_ref_pkg;
       end
     endfunction
 
-    // One half of a word as the plane counts it.
-    function void returned(int plane, int dest, int count);
-      if (count == 0) begin
-        return;
+    // One credit word as the plane counts it. Halves that name one
+    // destination make a single return.
+    function void returned(int plane, logic [15:0] word);
+      int dests [2];
+      int counts [2];
+      dests[0] = int'(word[7:2]);
+      counts[0] = int'(word[1:0]);
+      dests[1] = int'(word[15:10]);
+      counts[1] = int'(word[9:8]);
+      if (dests[0] == dests[1]) begin
+        counts[0] += counts[1];
+        counts[1] = 0;
       end
-      if (exact[plane]) begin
-        if (available[plane][dest] + count > CREDIT_MAX) begin
+      for (int half = 0; half < 2; half++) begin
+        int dest;
+        dest = dests[half];
+        if (counts[half] == 0) begin
+          continue;
+        end
+        if (exact[plane] && available[plane][dest] + counts[half] > CREDIT_MAX) begin
           overflows[plane]++;
           available[plane][dest] = CREDIT_MAX;
         end else begin
-          available[plane][dest] += count;
+          available[plane][dest] += counts[half];
         end
-      end else begin
-        available[plane][dest] += count;
       end
     endfunction
 
@@ -413,8 +425,7 @@ package mcw_ref_pkg;
         word[15:10] = 6'(random.below(DESTS));
       end
       valid = 1'b1;
-      returned(plane, dests[0], counts[0]);
-      returned(plane, dests[1], counts[1]);
+      returned(plane, word);
     endfunction
   endclass
 
@@ -658,7 +669,7 @@ package mcw_ref_pkg;
         dropped_packets++;
       end
       expected_beats = (current.length + 63) / 64;
-      if (current.length == 0 || current.length > 16384 || beat_count != expected_beats) begin
+      if (current.length == 0 || beat_count != expected_beats) begin
         length_errors++;
       end
       in_packet = 1'b0;

@@ -426,14 +426,27 @@ module mcw_tb;
     end
     length = 64 * (cells - 1) + random.between(1, 64);
     packet_beats = cells;
+    // Length cases at the edges of the 14-bit field, some of them valid
     if (profile_error_percent > 0 && random.chance(profile_error_percent)) begin
-      case (random.below(4))
+      case (random.below(7))
         0: length = 0;
         1: packet_beats = cells + 1;
         2: packet_beats = cells > 1 ? cells - 1 : cells + 2;
-        default: begin
+        3: begin
           length = 16383;
           packet_beats = MAX_PACKET_CELLS + random.between(1, 6);
+        end
+        4: begin
+          length = 16383;
+          packet_beats = MAX_PACKET_CELLS;
+        end
+        5: begin
+          length = 16383 - random.below(64);
+          packet_beats = MAX_PACKET_CELLS - 1;
+        end
+        default: begin
+          length = 64 * cells;
+          packet_beats = cells + random.below(2);
         end
       endcase
     end
@@ -504,8 +517,7 @@ module mcw_tb;
       direct_cycle[plane] = cycle;
       word = direct_word[plane];
       valid = 1'b1;
-      credits.returned(plane, int'(word[7:2]), int'(word[1:0]));
-      credits.returned(plane, int'(word[15:10]), int'(word[9:8]));
+      credits.returned(plane, word);
     end else begin
       credits.next_word(plane, word, valid);
     end
@@ -746,6 +758,24 @@ module mcw_tb;
     direct_pending[plane] = 1'b1;
     while (direct_pending[plane]) begin
       @(posedge clk);
+    end
+  endtask
+
+  task automatic credit_all(logic [15:0] word);
+    @(posedge clk);
+    for (int plane = 0; plane < PLANES; plane++) begin
+      direct_word[plane] = word;
+      direct_pending[plane] = 1'b1;
+    end
+    while (direct_pending[0] || direct_pending[1] || direct_pending[2] || direct_pending[3]) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic check_overflows(string when);
+    for (int plane = 0; plane < PLANES; plane++) begin
+      reg_expect(plane_register(plane, REG_CREDIT_OVERFLOWS), 32'(credits.overflows[plane]), '1,
+                 $sformatf("CREDIT_OVERFLOWS of plane %0d %s", plane, when));
     end
   endtask
 
@@ -996,7 +1026,7 @@ module mcw_tb;
   // BACKPRESSURE
   task automatic test_backpressure();
     bring_up(16, 0, 47, 1, 6, 48);
-    set_profile(1, 10, 2, 0);
+    set_profile(1, 10, 2, 12);
     ingress_on = 1'b1;
     for (int phase = 0; phase < 6; phase++) begin
       for (int plane = 0; plane < PLANES; plane++) begin
@@ -1077,15 +1107,15 @@ module mcw_tb;
     for (int plane = 0; plane < PLANES; plane++) begin
       int expected;
       reg_read(plane_register(plane, REG_PLANE_STATUS), status);
-      expected = status[8:0] < 8 ? int'(status[8:0]) : 8;
+      expected = status[8:0] < WINDOW_DEPTH ? int'(status[8:0]) : WINDOW_DEPTH;
       if (delivered_to(plane, 1) != expected) begin
-        mcw_log::error($sformatf("plane %0d holding %0d cells sent %0d of them with plenty of credit, window of 8",
-                                 plane, status[8:0], delivered_to(plane, 1)));
+        mcw_log::error($sformatf("plane %0d holding %0d cells sent %0d of them with plenty of credit, window of %0d",
+                                 plane, status[8:0], delivered_to(plane, 1), WINDOW_DEPTH));
       end
     end
 
     // partial credits go to the oldest cells
-    target = '{3, 5, 7, 0};
+    target = '{3, 2, 4, 0};
     for (int plane = 0; plane < PLANES; plane++) begin
       credits.grant(plane, 2, target[plane]);
     end
@@ -1107,26 +1137,31 @@ module mcw_tb;
     wait_quiet(40, 4000, "first drain");
     board.check_complete("partial credits");
 
-    // Both halves of one word for one destination count, and exactly two
-    // credits send exactly two cells.
+    // Both halves of one word for one destination count, so do halves for
+    // two destinations. Each destination gets its own packets in turn,
+    // because cells stuck without credit would keep the others out of the
+    // window.
     write_group(5, 64'(1) << 6);
     write_group(6, 64'(1) << 7);
+    write_group(7, 64'(1) << 8);
     for (int plane = 0; plane < PLANES; plane++) begin
       direct_credit(plane, 6, 1, 6, 1);
-      direct_credit(plane, 7, 2, 7, 0);
+      direct_credit(plane, 7, 2, 8, 2);
     end
-    profile_groups = '{5, 6};
-    send_packets(48, 2000);
-    wait_quiet(40, 2000, "two credits");
-    for (int plane = 0; plane < PLANES; plane++) begin
-      reg_read(plane_register(plane, REG_PLANE_STATUS), status);
-      if (delivered_to(plane, 6) != 2 || delivered_to(plane, 7) != 2) begin
-        mcw_log::error($sformatf("plane %0d sent %0d and %0d cells for two credits each (%0d held)", plane,
-                                 delivered_to(plane, 6), delivered_to(plane, 7), status[8:0]));
+    for (int dest = 6; dest <= 8; dest++) begin
+      profile_groups = '{dest - 1};
+      send_packets(48, 2000);
+      wait_quiet(40, 2000, "two credits");
+      for (int plane = 0; plane < PLANES; plane++) begin
+        reg_read(plane_register(plane, REG_PLANE_STATUS), status);
+        if (delivered_to(plane, dest) != 2 || status[8:0] == 0) begin
+          mcw_log::error($sformatf("plane %0d sent %0d cells to destination %0d for two credits (%0d held)", plane,
+                                   delivered_to(plane, dest), dest, status[8:0]));
+        end
       end
+      grant_all(dest, dest, 20);
+      wait_quiet(40, 2000, "two credits drain");
     end
-    grant_all(6, 7, 20);
-    wait_quiet(40, 2000, "two credits drain");
 
     // returns meeting sends
     profile_groups = '{1};
@@ -1165,37 +1200,63 @@ module mcw_tb;
     wait_quiet(40, 4000, "second drain");
     board.check_complete("returns meeting sends");
 
-    // saturation
+    // Saturation. Counters of destinations 9, 11 and 12 start at zero and
+    // are filled to exactly 255, which is no overflow.
     for (int plane = 0; plane < PLANES; plane++) begin
       credits.exact[plane] = 1'b1;
     end
-    for (int plane = 0; plane < PLANES; plane++) begin
-      direct_credit(plane, 9, 1, 9, 0);
+    for (int step = 0; step < 84; step++) begin
+      credit_all(credit_word(9, 3, 11, 3));
+      credit_all(credit_word(12, 3, 13, 0));
     end
-    for (int step = 0; step < 90; step++) begin
-      for (int plane = 0; plane < PLANES; plane++) begin
-        case (step)
-          84: direct_word[plane] = credit_word(9, 3, 11, 0);
-          85: direct_word[plane] = credit_word(9, 1, 9, 1);
-          86: direct_word[plane] = credit_word(11, 0, 9, 2);
-          default: direct_word[plane] = step < 84 ? credit_word(9, 3, 11, 0) : credit_word(9, 3, 9, 2);
-        endcase
-        direct_pending[plane] = 1'b1;
-      end
-      @(posedge clk);
-      while (direct_pending[0] || direct_pending[1] || direct_pending[2] || direct_pending[3]) begin
-        @(posedge clk);
-      end
-    end
-    direct_credit(0, 12, 3, 9, 1);
+    credit_all(credit_word(9, 1, 9, 1));
+    credit_all(credit_word(11, 2, 9, 1));
+    credit_all(credit_word(11, 1, 12, 3));
     wait_cycles(20);
+    check_overflows("with counters at 255");
+
+    // A word whose halves name one destination is one return.
+    credit_all(credit_word(9, 1, 11, 0));
+    credit_all(credit_word(9, 1, 9, 1));
+    credit_all(credit_word(9, 2, 11, 1));
+    credit_all(credit_word(11, 0, 9, 2));
+    credit_all(credit_word(13, 3, 9, 0));
     for (int plane = 0; plane < PLANES; plane++) begin
-      reg_expect(plane_register(plane, REG_CREDIT_OVERFLOWS), 32'(credits.overflows[plane]), '1,
-                 $sformatf("CREDIT_OVERFLOWS of plane %0d", plane));
+      for (int step = 0; step < plane; step++) begin
+        direct_credit(plane, 9, 3, 9, 2);
+      end
     end
+    wait_cycles(20);
+    check_overflows("after saturating returns");
     for (int plane = 0; plane < PLANES; plane++) begin
       credits.exact[plane] = 1'b0;
     end
+
+    // A zero count names no return, in either half, even in the cycle of a
+    // spend, so one credit sends one cell.
+    write_group(8, 64'(1) << 14);
+    profile_groups = '{8};
+    send_packets(48, 2000);
+    wait_quiet(40, 2000, "cells for destination 14");
+    for (int round = 0; round < 2; round++) begin
+      for (int step = 0; step < 40; step++) begin
+        for (int plane = 0; plane < PLANES; plane++) begin
+          direct_word[plane] = round == 0 ? credit_word(14, step == 10 ? 1 : 0, 15, 0)
+                                          : credit_word(15, 0, 14, step == 10 ? 1 : 0);
+          direct_pending[plane] = 1'b1;
+        end
+        @(posedge clk);
+      end
+      wait_quiet(40, 2000, "zero counts");
+      for (int plane = 0; plane < PLANES; plane++) begin
+        if (delivered_to(plane, 14) != round + 1) begin
+          mcw_log::error($sformatf("plane %0d sent %0d cells to destination 14 for %0d credits with zero counts",
+                                   plane, delivered_to(plane, 14), round + 1));
+        end
+      end
+    end
+    grant_all(14, 14, 20);
+    wait_quiet(40, 2000, "destination 14 drain");
 
     // CREDIT_INIT clears only its plane
     credits.grant(2, 10, 20);
@@ -1320,7 +1381,7 @@ module mcw_tb;
   // LATENCY
   task automatic test_latency();
     int worst;
-    int writes_met;
+    int filled;
     int trials;
     power_up();
     credit_start();
@@ -1338,7 +1399,7 @@ module mcw_tb;
     profile_groups = '{1};
     wait_quiet(40, 2000, "latency set-up");
     worst = 0;
-    writes_met = 0;
+    filled = 0;
     trials = 0;
     for (int trial = 0; trial < 192; trial++) begin
       int plane;
@@ -1349,8 +1410,10 @@ module mcw_tb;
       dest = (trial / PLANES) % 16;
       offset = trial % 11 - 7;
 
-      // filler cells timed around the credit so that some writes meet the read
+      // Filler cells are timed around the credit so that some writes meet
+      // the read, which must not delay the beat.
       if (trial % 3 != 2) begin
+        filled++;
         fork
           begin
             wait_cycles(offset + 8);
@@ -1376,15 +1439,9 @@ module mcw_tb;
       if (latency_user[plane][95:32] != 64'(1) << dest) begin
         mcw_log::error($sformatf("latency trial %0d sent to %016h", trial, latency_user[plane][95:32]));
       end
-      if (trial % 3 == 2 && latency != 9) begin
-        mcw_log::error($sformatf("latency trial %0d with no write: credit to first beat %0d cycles, expected 9",
-                                 trial, latency));
-      end else if (latency != 9 && latency != 10) begin
-        mcw_log::error($sformatf("latency trial %0d: credit to first beat %0d cycles, expected 9 or 10",
-                                 trial, latency));
-      end
-      if (latency == 10) begin
-        writes_met++;
+      if (latency != 9) begin
+        mcw_log::error($sformatf("latency trial %0d%s: credit to first beat %0d cycles, expected 9", trial,
+                                 trial % 3 != 2 ? " with filler writes" : "", latency));
       end
       if (latency > worst) begin
         worst = latency;
@@ -1392,13 +1449,10 @@ module mcw_tb;
       wait_quiet(12, 200, "latency trial");
     end
     figure_latency = worst - 4;
-    $display("latency: %0d trials, %0d with a write wait, worst credit to beat %0d", trials, writes_met, worst);
+    $display("latency: %0d trials, %0d with filler writes, worst credit to beat %0d", trials, filled, worst);
     $display("FIGURE pick_to_beat_cycles %0d", figure_latency);
     if (figure_latency > 7) begin
       mcw_log::error($sformatf("pick to beat %0d cycles exceeds 7", figure_latency));
-    end
-    if (writes_met == 0) begin
-      mcw_log::note("no trial met a bank write");
     end
     grant_all(0, 19, 250);
     drain_and_check(20000);
@@ -1408,6 +1462,10 @@ module mcw_tb;
   task automatic test_mask();
     localparam int DEAD = 7;
     logic [31:0] stall;
+    logic [31:0] value;
+    logic [31:0] written_before [PLANES];
+    logic [31:0] drops_before [PLANES];
+    logic [31:0] held [PLANES];
     longint start_cycle;
     longint start_beats;
     power_up();
@@ -1468,6 +1526,40 @@ module mcw_tb;
     end
     ingress_on = 1'b1;
     wait_cycles(3000);
+
+    // Each plane holds cells for every destination, in every window entry
+    // and in the queue, with the ingress idle and credit for destination 3
+    // alone. All other destinations are then disabled, so each plane's DROPS
+    // must grow by exactly 63 for every cell it holds.
+    stop_ingress();
+    wait_quiet(64, 20000, "before the held drops");
+    reg_write(REG_CREDIT_INIT, 32'hF);
+    grant_all(3, 3, 40);
+    write_group(13, '1);
+    for (int plane = 0; plane < PLANES; plane++) begin
+      reg_read(plane_register(plane, REG_CELLS_WRITTEN), written_before[plane]);
+      reg_read(plane_register(plane, REG_DROPS), drops_before[plane]);
+    end
+    profile_groups = '{13};
+    set_profile(1, 1, 0, 0);
+    send_packets(32, 2000);
+    wait_quiet(64, 4000, "held cells");
+    for (int plane = 0; plane < PLANES; plane++) begin
+      reg_read(plane_register(plane, REG_CELLS_WRITTEN), value);
+      held[plane] = value - written_before[plane];
+    end
+    reg_write(REG_DEST_ENABLE_LO, 32'd1 << 3);
+    reg_write(REG_DEST_ENABLE_HI, 32'd0);
+    wait_quiet(64, 4000, "held drops");
+    for (int plane = 0; plane < PLANES; plane++) begin
+      reg_read(plane_register(plane, REG_DROPS), value);
+      if (value - drops_before[plane] != 63 * held[plane] || held[plane] < WINDOW_DEPTH) begin
+        mcw_log::error($sformatf("plane %0d counted %0d drops for %0d held cells", plane,
+                                 value - drops_before[plane], held[plane]));
+      end
+    end
+    reg_write(REG_DEST_ENABLE_LO, 32'hFFFF_FFFF);
+    reg_write(REG_DEST_ENABLE_HI, 32'hFFFF_FFFF);
     drain_and_check(20000);
   endtask
 
@@ -1558,6 +1650,22 @@ module mcw_tb;
     reg_expect(REG_ERROR_INJECT, value & ~32'h8000_0000, ERROR_INJECT_FIELDS, "ERROR_INJECT after its cell");
   endtask
 
+  // Four single-cell packets in consecutive cycles, which the spray spreads
+  // over the planes, until one reaches the armed plane.
+  task automatic inject_quick(int plane, int bit_a);
+    reg_write(REG_ERROR_INJECT, {1'b1, 7'd0, 2'(plane), 12'd0, 10'(bit_a)});
+    for (int attempt = 0; attempt < 6; attempt++) begin
+      send_packets(4, 100);
+      for (int step = 0; step < 40 && board.injected_cell[plane] == null; step++) begin
+        @(posedge clk);
+      end
+      if (board.injected_cell[plane] != null) begin
+        return;
+      end
+    end
+    mcw_log::error($sformatf("ecc: no cell reached plane %0d", plane));
+  endtask
+
   task automatic test_ecc();
     bring_up(2, 20, 23, 1, 2, 40);
     write_group(4, 64'h3 << 30);   // destinations 30 and 31
@@ -1585,6 +1693,16 @@ module mcw_tb;
     inject(3, 40, 1'b0, 41, 1);
     inject(2, 575, 1'b1, 511, 0);
     inject(3, 513, 1'b1, 63, 1);
+
+    // One flip at every low index of bit A on each plane, each in a
+    // different word, so that every flip decoder and many syndrome columns
+    // are used.
+    profile_groups = '{0, 1};
+    for (int plane = 0; plane < PLANES; plane++) begin
+      for (int index = 0; index < 64; index++) begin
+        inject_quick(plane, 64 * ((index + plane) % 8) + index);
+      end
+    end
 
     // traffic after the injections is clean
     set_profile(1, 8, 0, 0);
@@ -1793,24 +1911,6 @@ module mcw_tb;
     wait_quiet(64, 20000, "core reset traffic");
     board.check_complete("after the core resets");
 
-    // One credit per destination and plane, with a reset timed at each cycle
-    // from before the pick to after the first beat of a cell.
-    write_group(102, 64'(1) << 50);
-    write_group(103, 64'(1) << 51);
-    grant_all(50, 51, 1);
-    for (int offset = 0; offset < 20; offset++) begin
-      profile_groups = '{102 + offset % 2};
-      send_packets(1, 200);
-      wait_cycles(offset);
-      core_reset_pulse(3);
-      wait_cycles(4);
-      profile_groups = '{102, 103};
-      send_packets(8, 400);
-      wait_quiet(40, 2000, "one credit through a reset");
-      board.check_complete($sformatf("reset %0d cycles after a cell", offset));
-    end
-    $display("core_reset: %0d cells cut after their first beat", cut_cells);
-
     // credits given before and during the first reset
     profile_groups = '{100};
     set_profile(1, 1, 0, 0);
@@ -1834,6 +1934,29 @@ module mcw_tb;
       end
     end
     grant_all(63, 63, 40);
+
+    // One credit per destination and plane, with a reset timed at each cycle
+    // from before the pick to after the first beat of a cell. The counters
+    // start from zero, so a refund lost or doubled for any destination shows
+    // as a stall or a send without credit.
+    wait_quiet(40, 4000, "before the refunds");
+    reg_write(REG_CREDIT_INIT, 32'hF);
+    write_group(102, 64'h1555_5555_5555_5555);
+    write_group(103, 64'h2AAA_AAAA_AAAA_AAAA);
+    grant_all(0, 61, 1);
+    set_profile(1, 3, 0, 0);
+    for (int offset = 0; offset < 20; offset++) begin
+      profile_groups = '{102 + offset % 2};
+      send_packets(1, 200);
+      wait_cycles(offset);
+      core_reset_pulse(3);
+      wait_cycles(4);
+      profile_groups = '{102, 103};
+      send_packets(8, 400);
+      wait_quiet(40, 2000, "one credit through a reset");
+      board.check_complete($sformatf("reset %0d cycles after a cell", offset));
+    end
+    $display("core_reset: %0d cells cut after their first beat", cut_cells);
     drain_and_check(20000);
   endtask
 
@@ -1852,13 +1975,20 @@ module mcw_tb;
     logic [31:0] value;
     longint refused_before;
     bring_up(16, 0, 47, 1, 4, 48);
-    set_profile(1, 10, 1, 0);
+    set_profile(1, 10, 1, 6);
     ingress_on = 1'b1;
     wait_cycles(1500);
     refused_before = refused_cycles;
     table_accesses = 0;
 
-    for (int variant = 0; variant < 4; variant++) begin
+    for (int variant = 0; variant < 5; variant++) begin
+      // The last access waits for the table behind a lookup in every cycle,
+      // so the reset drops its request while the core still holds it.
+      if (variant == 4) begin
+        set_profile(1, 1, 0, 0);
+        wait_cycles(100);
+      end
+
       // an access cut by the reset
       fork
         begin
@@ -1866,11 +1996,12 @@ module mcw_tb;
             0: reg_read(REG_ID, value);
             1: reg_write(REG_ERROR_INJECT, 32'h0012_3456);
             2: reg_read(group_register(profile_groups[0], 1'b0), value);
-            default: reg_read(REG_INGRESS_CELLS, value);
+            3: reg_read(REG_INGRESS_CELLS, value);
+            default: reg_read(group_register(profile_groups[1], 1'b1), value);
           endcase
         end
         begin
-          repeat (variant + 1) @(posedge reg_clk);
+          repeat (variant == 4 ? 1 : variant + 1) @(posedge reg_clk);
           reg_reset_pulse(3 + variant);
         end
       join
@@ -1911,7 +2042,7 @@ module mcw_tb;
     all_ready(READY_ON);
     set_profile(1, 1, 0, 0);
     profile_groups = '{0};
-    levels = '{1, 4, 5, 7, 8, 9, 11};
+    levels = '{1, 2, 3, 4, 5, 6, 8};
     foreach (levels[level]) begin
       // bring every plane near the level
       send_packets(PLANES * levels[level] + 4 - board.outstanding(), 4000);
