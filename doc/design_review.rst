@@ -4,11 +4,11 @@ Design review
 The review of the plan worked concrete cases through it and recomputed its
 budgets. Each row below gives a fault that was shown with a failing case,
 its severity, the fix that the plan now carries, and the test or run that
-covers it. R15 and R16 are later changes to the architecture, reviewed in
+covers it. R15 to R18 are later changes to the architecture, reviewed in
 the same way.
 
-The status column says whether the covering test or run has passed. None
-has been run yet, and the column is updated as the tests and runs land.
+The status column says whether the covering test or run has passed, as of
+the commit that last changed this table.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ has been run yet, and the column is updated as the tests and runs land.
        20,700 um2 (144.0 x 144.18 um), and the die derived again.
      - First synthesis and plane floorplan, where the utilization check
        reads 53%.
-     - not yet run
+     - passed: the plane floorplan reads 53.0% (148.93 x 149.04 um core)
    * - R2
      - The five top SRAMs stacked in one column are 334.6 um tall, more than
        the 308 um between the corridors.
@@ -38,7 +38,7 @@ has been run yet, and the column is updated as the tests and runs land.
        edges facing a 16 um logic lane, and a west strip of 62 um.
      - Top floorplan, with the macro placement check (inside the die, no
        overlap).
-     - not yet run
+     - passed: the top floorplan check finds every macro inside the die with no overlap
    * - R3
      - Where the north corridor passes plane 1's west edge it carries plane
        1's write bus and plane 0's outputs, over 1,000 wires, and a 22 um
@@ -48,7 +48,7 @@ has been run yet, and the column is updated as the tests and runs land.
        about 33 usable tracks per um), 126 rows or 34.02 um.
      - Top global route with plane abstracts, with no overflow on M2, M4 and
        M6 in the corridors.
-     - not yet run
+     - open: the top's placement-stage global route leaves 3 gcells north and 10 south
    * - R4
      - With one source point per bump on a 50 um pitch, the planes' SRAM
        power alone (about 1.8 W/mm2 at the first plane size) reads about
@@ -71,7 +71,7 @@ has been run yet, and the column is updated as the tests and runs land.
        function is cut.
      - Instances per module at synthesis, and placed cells per plane after
        the clock tree.
-     - not yet run
+     - counted: 23,732 cells at depth 4 against 27,202 at depth 8 at synthesis, 34,080 routed at depth 4, so the planned plane size is corrected to about 34,000
    * - R6
      - A core reset clears credits that the fabric still counts as granted,
        and credit returns during the reset are lost, so a destination can
@@ -82,7 +82,7 @@ has been run yet, and the column is updated as the tests and runs land.
      - Testbench run that pulses ``rst_n`` in mid-traffic with a fabric
        model returning one credit per delivered cell. Every destination
        keeps receiving.
-     - not yet run
+     - passed on the RTL (core-reset run)
    * - R7
      - A destination that never gets credit fills the window and stops its
        plane, then every plane, and ``s_axis_tready`` stays low.
@@ -92,7 +92,7 @@ has been run yet, and the column is updated as the tests and runs land.
        Per-plane stall counter.
      - Testbench run that withholds one destination's credits for 20,000
        cycles. The other destinations keep their rate once it is masked.
-     - not yet run
+     - passed on the RTL (mask run)
    * - R8
      - 11-bit packet ids wrap while a plane still holds a cell of the old
        packet (one-cell packets, plane 0 stopped for 3,200 cycles), and the
@@ -103,7 +103,7 @@ has been run yet, and the column is updated as the tests and runs land.
        not alias.
      - Id-wrap run: one-cell packets with one plane stopped for 4,000
        cycles. Every delivered cell matches its live packet.
-     - not yet run
+     - passed on the RTL (id-wrap run)
    * - R9
      - With a synchronous-only reset, ``s_axis_tready``,
        ``plane<p>_tvalid`` and ``reg_ack`` complete handshakes for two or
@@ -116,7 +116,7 @@ has been run yet, and the column is updated as the tests and runs land.
      - Reset-alone runs for each domain, checking that no handshake
        completes at any edge while a reset is low and that the window is
        empty after the reset.
-     - not yet run
+     - passed on the RTL (core-reset and register-reset runs)
    * - R10
      - The assertion of the 7-cycle pick-to-beat bound fails whenever the
        output's ready falls.
@@ -125,7 +125,7 @@ has been run yet, and the column is updated as the tests and runs land.
        high.
      - Backpressure run with the assertion on, and the figure of the
        latency run.
-     - not yet run
+     - passed on the RTL (backpressure run, pick to first beat 5)
    * - R11
      - A registered ``out_tready`` loses or repeats beats, and a skid of one
        cell cannot hold the three cells in flight. Reserving room before
@@ -136,7 +136,7 @@ has been run yet, and the column is updated as the tests and runs land.
        hold.
      - Full-load run with one-cycle and long ready drops and a beat-by-beat
        scoreboard, with ``plane_rate_pct`` at 50.
-     - not yet run
+     - passed on the RTL (backpressure run, plane rate 50)
    * - R12
      - In window admission, a refill in flight and an arrival in the same
        cycle load one free entry twice and lose a cell, and a refill
@@ -147,7 +147,7 @@ has been run yet, and the column is updated as the tests and runs land.
        in only with an empty queue and no refill in flight.
      - Window Murphi model at depth 2 with a one-entry queue, and a
        directed run that times an arrival against the last send.
-     - not yet run
+     - passed (both models, and the window run)
    * - R13
      - A fixed plane share of 40% of the period (376 ps) leaves the top
        66 ps for plane 0's outputs across 150 um of corridor, and 116 ps for
@@ -158,7 +158,7 @@ has been run yet, and the column is updated as the tests and runs land.
        credits are registered beside the east edge.
      - Early flat timing on the placed top for plane 0's output and credit
        paths.
-     - not yet run
+     - partly: at the top placement plane 0's outputs have +65 ps and the credits +300 ps; flat timing not yet run
    * - R14
      - The pick is internal, so the testbench cannot measure pick to first
        beat at the ports.
@@ -166,7 +166,7 @@ has been run yet, and the column is updated as the tests and runs land.
      - The specification states the credit-to-pick latency. The testbench
        measures credit to first beat and subtracts it.
      - Latency run on the RTL and on both netlists.
-     - not yet run
+     - passed on the RTL (5 cycles); netlists not yet run
    * - R15
      - Refills of the header bank would compete with cell reads on a
        single-port bank at full write and read rate. A write and a read
@@ -178,7 +178,7 @@ has been run yet, and the column is updated as the tests and runs land.
        bank.
      - Sustained workload run with refills active, with
        ``plane_rate_pct`` at 50.
-     - not yet run
+     - passed on the RTL (plane rate 50)
    * - R16
      - A plane whose window is empty while its queue holds cells cannot
        name its oldest packet id, because the id of a queued cell is not
@@ -188,4 +188,32 @@ has been run yet, and the column is updated as the tests and runs land.
        ``st_held``. While a plane holds cells with no valid oldest id, the
        top holds every new packet.
      - The id-wrap run of R8.
-     - not yet run
+     - passed on the RTL (id-wrap run)
+   * - R17
+     - With the bank write first, every cell read that meets a write waits a
+       cycle, and since picks are no faster than the output drains, each
+       wait is an output cycle lost for good. The workload's plane rate was
+       43.84 per 100 cycles at depth 4 and 49.61 at depth 8.
+     - serious
+     - The cell read takes the banks first, always in the cycle after its
+       pick. A meeting write waits one cycle in the plane's input register
+       and then writes all eleven banks. Pick to first beat is exactly 5
+       cycles.
+     - Workload run (``plane_rate_pct`` 50), latency run, the window model
+       with its ``admit_at_arrival`` and ``pick_past_wait`` variants, and the
+       plane's assertions that a write never waits twice.
+     - passed on the RTL
+   * - R18
+     - Keeping the credit path through a core reset is not enough. A cell
+       picked before the reset has spent its credit, the reset clears it
+       from the read pipeline, and the fabric never sees it, so a
+       destination with one credit never receives again (credit-message
+       model, ``no_refund``).
+     - serious
+     - At a core reset the plane gives back the credit of every cell picked
+       but whose beat 0 was not transferred. The planes take their reset on
+       the clock, two cycles after the synchronizer, so every plane flop
+       sees the same first reset cycle.
+     - Core-reset run with one credit per destination and a reset at each
+       of 20 offsets after a pick, and the credit-message model.
+     - passed on the RTL

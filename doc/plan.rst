@@ -617,8 +617,11 @@ depth 8 and 23,732 at depth 4, of which the credit bank took about 4,500,
 the slot queue about 4,000 and the reader with its ECC decoders about
 4,600. The first placement at depth 4 held 24,858 cells before the clock
 tree and hold repair, so every depth overshoots 24,000 and depth 4 lands
-nearest. We set ``WINDOW_DEPTH`` to 4 and correct the planned plane to the
-placed count after the tree and hold repair, as the run records give it.
+nearest. We set ``WINDOW_DEPTH`` to 4. The routed plane holds 34,080
+cells, of which 7,297 are hold buffers, most of them on scan paths between
+neighbouring flops and on the input pins, whose minimum delay we take as 0.
+The planned plane is therefore corrected to about 34,000 instances, and
+about 163,000 placed in all with the top's own cells. No function was cut.
 The top's own logic came to about 16,600 instances at synthesis against the
 planned 12,000, most of it the 512-bit ingress pipeline registered seven
 times on its way to the two corridor buses and the 32 counters of the
