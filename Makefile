@@ -46,6 +46,7 @@ all: place-plane views-plane
 
 include tools/tools.mk
 -include flow/top.mk
+-include checks/checks.mk
 
 # PLATFORM
 platform: $(PLATFORM_READY)

@@ -1,0 +1,75 @@
+#!/usr/bin/env bash
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+out=${OWN_CHECKS:-build/own_checks}/cases
+make=${MAKE:-make}
+lefs=${TARGETS_LEFS:?TARGETS_LEFS is not set}
+mkdir -p "$out"
+passed=0
+failed=0
+
+# Each case must make its check fail, with every line named after it in
+# the output.
+expect_fail() {
+  local name=$1 patterns=$2
+  shift 2
+  "$@" >"$out/$name.log" 2>&1
+  local status=$?
+  local missing=""
+  while IFS= read -r pattern; do
+    [ -n "$pattern" ] && ! grep -q -e "$pattern" "$out/$name.log" && missing="$missing '$pattern'"
+  done <<<"$patterns"
+  if [ $status -ne 0 ] && [ -z "$missing" ]; then
+    passed=$((passed + 1))
+    echo "$name: failed as it must"
+  else
+    failed=$((failed + 1))
+    echo "$name: FAIL, exit $status, missing in the output:${missing:- none}"
+  fi
+}
+
+lef_options=()
+for lef in $lefs tests/cases/targets_blocks.lef; do
+  lef_options+=(--lef "$lef")
+done
+
+# SCAN SHIFT
+expect_fail scan_stuck_enable "SCAN FAIL chain 1
+SCAN FAIL 1 of 2 chains" \
+  checks/scan_shift.sh scan_case 2 "$out/scan" tests/cases/scan_shift_stuck_enable.v
+expect_fail scan_missing "is missing" \
+  checks/scan_shift.sh mcw_plane 8 "$out/scan_missing" "$out/no_such_netlist.v"
+
+# FOUR-STATE RESET CHECK
+{ grep -v -e '^-' -e '^tb/mcw_' tb/bench.f | sed 's|^rtl/mcw_reset_sync.sv$|tests/cases/x_check_reset_sync.sv|'
+  echo checks/x_check_tb.sv; } >"$out/x_check.f"
+expect_fail x_check_reset_sync "s_axis_tready is x
+reg_ack is x
+plane0_tvalid is x
+X CHECK FAIL" \
+  tools/four_state.sh "$out/x_check.f" x_check_tb
+
+# TARGETS
+expect_fail targets_misses "plane utilization
+channel column_u_plane0_u_plane1
+plane SLVT share
+top SLVT share
+names fakeram_256x128" \
+  python3 checks/targets.py --plane-floorplan tests/cases/targets_plane.def --plane tests/cases/targets_plane.def \
+  --top tests/cases/targets_top.def "${lef_options[@]}" --netlist tests/cases/scan_shift_stuck_enable.v
+expect_fail targets_missing "no_such_floorplan.def" \
+  python3 checks/targets.py --plane-floorplan "$out/no_such_floorplan.def" --plane tests/cases/targets_plane.def \
+  --top tests/cases/targets_top.def "${lef_options[@]}" --netlist tests/cases/scan_shift_stuck_enable.v
+
+# FLAT TIMING
+# These take as long as the check itself and need both levels' netlists,
+# which FLAT_TOP_NETLIST and the other settings of flat-timing can name.
+expect_fail flat_timing_slow_tree "insertion at SS
+skew at SS" \
+  "$make" --no-print-directory flat-timing OWN_CHECKS="$out" FLAT_EXTRA_SDC=tests/cases/flat_timing_slow_tree.sdc
+expect_fail flat_timing_missing "is missing or empty" \
+  "$make" --no-print-directory flat-timing OWN_CHECKS="$out" FLAT_PLANE_SPEF="$out/no_such.spef"
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

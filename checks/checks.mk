@@ -1,0 +1,74 @@
+# OWN CHECKS
+# What sign-off does not check: flat timing over both levels, the scan
+# chains, unknown control outputs after reset and the targets it does not
+# measure. Each target fails when an input is missing.
+OWN_CHECKS := $(BUILD)/own_checks
+PYTHON ?= python3
+OWN_CHECK_NAMES := flat-timing scan-shift-plane scan-shift-top x-check targets
+CHECK_THREADS := $(if $(filter 1 2 3,$(THREADS)),$(THREADS),4)
+
+# The latest netlist and DEF of each level, routed where it exists
+PLANE_LATEST = $(firstword $(wildcard $(PLANE)/6_final.v) $(PLANE)/3_place.v)
+TOP_LATEST = $(firstword $(wildcard $(TOP)/6_final.v) $(TOP)/3_place.v)
+
+FLAT_TOP_NETLIST ?= $(TOP)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP)/6_final.spef
+FLAT_PLANE_NETLIST ?= $(PLANE)/6_final.v
+FLAT_PLANE_SPEF ?= $(PLANE)/6_final.spef
+SCAN_PLANE_NETLIST ?= $(PLANE_LATEST)
+SCAN_TOP_NETLIST ?= $(TOP_LATEST)
+TARGETS_PLANE_DEF ?= $(PLANE_LATEST:.v=.def)
+TARGETS_TOP_DEF ?= $(TOP_LATEST:.v=.def)
+TARGETS_LEFS = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+               $(wildcard $(PLATFORM_DIR)/lef/fakeram*.lef) $(or $(PLANE_VIEWS),$(PLANE)/views)/mcw_plane.lef
+
+.PHONY: own-checks flat-timing scan-shift-plane scan-shift-top x-check targets test-own-checks
+
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECK_NAMES); do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "$$check: FAIL"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# FLAT TIMING
+flat-timing:
+	@mkdir -p $(OWN_CHECKS)
+	@FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  FLAT_PLANE_NETLIST=$(FLAT_PLANE_NETLIST) FLAT_PLANE_SPEF=$(FLAT_PLANE_SPEF) \
+	  FLAT_SDC=$(TOP_SDC) FLAT_EXTRA_SDC=$(FLAT_EXTRA_SDC) \
+	  sta -no_init -exit -threads $(CHECK_THREADS) checks/flat_timing.tcl > $(OWN_CHECKS)/flat_timing.log 2>&1; \
+	  status=$$?; grep -v -e '^Warning' -e '^OpenSTA' -e '^License' -e 'free software' -e 'certain conditions' -e 'WARRANTY' \
+	    $(OWN_CHECKS)/flat_timing.log | grep -v '^ *$$' | cut -c1-160; \
+	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $(OWN_CHECKS)/flat_timing.log)" = "flat_timing: PASS" ]
+
+# SCAN SHIFT
+scan-shift-plane:
+	@THREADS=$(CHECK_THREADS) checks/scan_shift.sh mcw_plane 8 $(OWN_CHECKS)/scan_plane $(SCAN_PLANE_NETLIST)
+
+scan-shift-top:
+	@THREADS=$(CHECK_THREADS) checks/scan_shift.sh mcw_top 41 $(OWN_CHECKS)/scan_top $(SCAN_TOP_NETLIST) $(SCAN_PLANE_NETLIST)
+
+# FOUR-STATE RESET CHECK
+# The RTL and macro models of the testbench's file list, without the
+# testbench itself
+x-check:
+	@mkdir -p $(OWN_CHECKS)/x_check
+	@{ grep -v -e '^-' -e '^tb/mcw_' tb/bench.f; echo checks/x_check_tb.sv; } > $(OWN_CHECKS)/x_check/files.f
+	@tools/four_state.sh $(OWN_CHECKS)/x_check/files.f x_check_tb > $(OWN_CHECKS)/x_check/run.log 2>&1; \
+	  status=$$?; grep -E "X CHECK|FIGURE" $(OWN_CHECKS)/x_check/run.log | head -40; \
+	  [ $$status -eq 0 ] && grep -qx "X CHECK PASS" $(OWN_CHECKS)/x_check/run.log
+
+# TARGETS
+targets:
+	@$(PYTHON) checks/targets.py --plane-floorplan $(PLANE)/2_floorplan.def --plane $(TARGETS_PLANE_DEF) \
+	  --top $(TARGETS_TOP_DEF) $(foreach lef,$(TARGETS_LEFS),--lef $(lef)) \
+	  --netlist $(PLANE_LATEST) --netlist $(TOP_LATEST)
+
+# BAD INPUTS
+# Every own check must fail on its case under tests/cases, and on a
+# missing input.
+test-own-checks:
+	@OWN_CHECKS=$(OWN_CHECKS) TARGETS_LEFS="$(TARGETS_LEFS)" MAKE="$(MAKE)" checks/bad_inputs.sh
