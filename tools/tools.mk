@@ -3,6 +3,8 @@ SYNTH_TOOL := gatesyn
 LAYOUT_TOOL := laypnr
 EQUIV_TOOL := eqcheck
 SYNTH_SCRIPT := tools/synth.tcl
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+export LAYOUT_HOOKS
 
 LAYOUT_RUN = $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(THREADS)
 

@@ -1,0 +1,20 @@
+proc layout_without_noise_repair {} {
+  set_signoff_parts -noise_cures 0
+}
+
+proc layout_area_price {price} {
+  set_opt_config -area_per_period $price
+}
+
+proc layout_net_layers {layers nets} {
+  set_net_routing -layers $layers $nets
+}
+
+proc layout_high_effort {} {
+  set_effort high
+}
+
+proc layout_repair_routed {rules} {
+  repair_routed_timing -setup_margin 5 -hold_margin 10 \
+    -extract_args [list -ext_model_file $rules] -route_args {-droute_end_iter 64}
+}
