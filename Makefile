@@ -18,7 +18,7 @@ TOP_RTL ?= $(wildcard rtl/*_pkg.sv) $(filter-out rtl/%_pkg.sv,$(wildcard rtl/*.s
 PLANE_SDC := constraints/mcw_plane.sdc
 TOP_SDC := constraints/mcw_top.sdc
 
-LAYOUT_COMMON := flow/read_platform.tcl
+LAYOUT_COMMON := flow/read_platform.tcl tools/layout_hooks.tcl
 PLANE_FLOORPLAN_SCRIPTS := flow/plane/floorplan.tcl flow/plane/macros.tcl flow/plane/pins.tcl \
                            flow/plane/grid.tcl flow/plane/scan_swap.tcl $(LAYOUT_COMMON)
 PLANE_PLACE_SCRIPTS := flow/plane/place.tcl flow/plane/scan_stitch.tcl flow/layout_checks.tcl $(LAYOUT_COMMON)

@@ -26,6 +26,11 @@ foreach lib [lsort [glob $platform/lib/NLDM/fakeram*.lib]] {
 }
 source $platform/liberty_suppressions.tcl
 
+# TOOL HOOKS
+# Settings and repairs that only our router has are kept apart, in procs
+# that the stages call.
+source $::env(LAYOUT_HOOKS)
+
 # CELL CHOICE
 # The first Vt gives every flop, latch and clock gate, as in synthesis.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*}

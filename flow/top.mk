@@ -7,12 +7,17 @@ TOP_FLOORPLAN_SCRIPTS := flow/top/floorplan.tcl flow/top/read_plane.tcl flow/top
                          flow/top/pins.tcl flow/plane/scan_swap.tcl flow/layout_checks.tcl $(LAYOUT_COMMON)
 TOP_PLACE_SCRIPTS := flow/top/place.tcl flow/top/read_plane.tcl flow/top/scan_stitch.tcl \
                      flow/top/layer_rc.tcl flow/layout_checks.tcl $(LAYOUT_COMMON)
+TOP_BACK_COMMON := flow/plane/corners.tcl flow/plane/report.tcl flow/top/layer_rc.tcl flow/top/levels.tcl
+TOP_CTS_SCRIPTS := flow/top/cts.tcl flow/layout_checks.tcl $(TOP_BACK_COMMON)
+TOP_ROUTE_SCRIPTS := flow/top/route.tcl $(TOP_BACK_COMMON)
+TOP_FINISH_SCRIPTS := flow/top/finish.tcl flow/layout_checks.tcl $(TOP_BACK_COMMON)
+TOP_BACK_VIEWS := $(TOP_PLANE_VIEWS) $(PLANE_VIEWS)/mcw_plane_FF.lib
 TOP_LAYOUT_SETTINGS := TOP_NETLIST=$(TOP_NETLIST) PLANE_VIEWS=$(PLANE_VIEWS)
 TOP_CHECK_LEFS := $(PLANE_VIEWS)/mcw_plane.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                   $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
 PYTHON ?= python3
 
-.PHONY: readme-picture floorplan-top place-top picture-top check-floorplan-top test-check-floorplan-top power-sources-top
+.PHONY: readme-picture floorplan-top place-top cts-top route-top final-top gds-top picture-top check-floorplan-top test-check-floorplan-top power-sources-top
 
 floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/3_place.odb $(TOP)/place.png
@@ -28,6 +33,53 @@ $(TOP)/place-top.stamp: $(TOP)/2_floorplan.odb FORCE
 
 $(TOP)/3_place.odb: $(TOP)/place-top.stamp
 	$(call run_layout,mcw_top,$(TOP),flow/top/place.tcl,$(TOP_SDC),3_place,$(TOP_LAYOUT_SETTINGS))
+
+# CLOCK TREE, ROUTE AND FINISH
+# The stamps record the thread count, since the tree comes out
+# differently with another.
+cts-top: $(TOP)/4_cts.odb
+route-top: $(TOP)/5_route.odb
+final-top: $(TOP)/6_final.odb $(TOP)/6_final.gds
+
+$(TOP)/cts-top.stamp: $(TOP)/3_place.odb $(TOP_BACK_VIEWS) FORCE
+	@flow/stamp.sh $@ $(TOP)/3_place.odb $(TOP_BACK_VIEWS) $(TOP_SDC) $(TOP_CTS_SCRIPTS) -- "VT=$(SYNTH_VT)" "THREADS=$(THREADS)"
+
+$(TOP)/4_cts.odb: $(TOP)/cts-top.stamp
+	$(call run_layout,mcw_top,$(TOP),flow/top/cts.tcl,$(TOP_SDC),4_cts,$(TOP_LAYOUT_SETTINGS))
+
+$(TOP)/route-top.stamp: $(TOP)/4_cts.odb FORCE
+	@flow/stamp.sh $@ $(TOP)/4_cts.odb $(TOP_BACK_VIEWS) $(TOP_SDC) $(TOP_ROUTE_SCRIPTS) -- "VT=$(SYNTH_VT)" "THREADS=$(THREADS)"
+
+$(TOP)/5_route.odb: $(TOP)/route-top.stamp
+	$(call run_layout,mcw_top,$(TOP),flow/top/route.tcl,$(TOP_SDC),5_route,$(TOP_LAYOUT_SETTINGS))
+
+$(TOP)/final-top.stamp: $(TOP)/5_route.odb FORCE
+	@flow/stamp.sh $@ $(TOP)/5_route.odb $(TOP_BACK_VIEWS) $(TOP_SDC) $(TOP_FINISH_SCRIPTS) -- "VT=$(SYNTH_VT)" "THREADS=$(THREADS)"
+
+$(TOP)/6_final.odb: $(TOP)/final-top.stamp
+	$(call run_layout,mcw_top,$(TOP),flow/top/finish.tcl,$(TOP_SDC),6_final,$(TOP_LAYOUT_SETTINGS))
+
+$(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb
+
+# GDS
+# The routed DEF is streamed with the platform's layer map, and the cells'
+# and the plane's layouts are merged in. The SRAMs have none and stay
+# black boxes. The plane's GDS is the copy that stands beside its views.
+PLANE_GDS ?= $(PLANE_VIEWS)/mcw_plane.gds
+TOP_LEFS = $(PLANE_LEFS) $(PLANE_VIEWS)/mcw_plane.lef
+
+gds-top: $(TOP)/6_final.gds
+
+$(TOP)/gds-top.stamp: $(TOP)/6_final.odb $(PLANE_GDS) FORCE
+	@flow/stamp.sh $@ $(TOP)/6_final.def flow/top/merge_gds.py $(PLANE_GDS_LIBS) $(PLANE_GDS) -- "LEF=$(TOP_LEFS)"
+
+$(TOP)/6_final.gds: $(TOP)/gds-top.stamp
+	klayout -zz -rd def_file=$(TOP)/6_final.def -rd gds_out=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(abspath $(TOP_LEFS))" \
+	  -rd gds_files="$(abspath $(PLANE_GDS_LIBS))" -rd block_gds="$(abspath $(PLANE_GDS))" \
+	  -rd allow_empty='fakeram.*' -r flow/top/merge_gds.py > $(TOP)/logs/6_final_gds.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/6_final_gds.log; exit 1; }
+	@tail -1 $(TOP)/logs/6_final_gds.log
 
 # PICTURE
 picture-top: $(TOP)/place.png

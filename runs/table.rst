@@ -57,3 +57,19 @@ area over the core.
      - 3 north, 10 south, 207 elsewhere
      - 
      - 3,857 um2, 8.7% of the top's rows
+   * - top_route_1, committed floorplan
+     - top routed, stopped on 3 markers between stacked SRAMs
+     - -21.9 (at detailed route)
+     - -2,277
+     - +10.1
+     - 0
+     - 3
+     - 
+   * - top_route_1
+     - top routed and streamed, 45,534 cells (16,415 hold buffers)
+     - -47.5 (sign-off -60.5)
+     - -97.2
+     - +10.5
+     - 0
+     - 0
+     - 6,270 um2, 14.0% of the top's rows

@@ -27,7 +27,7 @@ name = "fakeram7_2048x39"
 [[macro]]
 name = "mcw_plane"
 lef = "build/mcw_plane/views/mcw_plane.lef"
-gds = "build/mcw_plane/6_final.gds"
+gds = "build/mcw_plane/views/mcw_plane.gds"
 lib = { slow = "build/mcw_plane/views/mcw_plane_SS.lib", typical = "build/mcw_plane/views/mcw_plane_TT.lib", fast = "build/mcw_plane/views/mcw_plane_FF.lib" }
 
 [[inserted]]

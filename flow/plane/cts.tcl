@@ -95,7 +95,7 @@ report_corners "after the tree"
 # the top's flat timing than alone. High effort recovers about 6 ps on the
 # output ports, whose flops lose part of their 120 ps to the late derate
 # on their clock.
-set_effort high
+layout_high_effort
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10

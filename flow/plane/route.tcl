@@ -25,7 +25,7 @@ if {[catch {global_route -congestion_report_file $results/congestion.rpt} messag
 puts "FLOW global route: no overflow"
 
 # REPAIR ON GLOBAL ROUTES
-set_effort high
+layout_high_effort
 estimate_parasitics -global_routing
 report_corners "global route"
 global_route -start_incremental
@@ -46,8 +46,7 @@ detailed_route -droute_end_iter 64 -verbose 1
 # plane is repaired again with the same margins and rerouted where it
 # changed.
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_routed_timing -setup_margin 5 -hold_margin 10 \
-  -extract_args [list -ext_model_file $rules] -route_args {-droute_end_iter 64}
+layout_repair_routed $rules
 extract_parasitics -ext_model_file $rules
 write_spef $results/5_route.spef
 read_spef $results/5_route.spef

@@ -122,10 +122,14 @@ foreach number {0 1 2 3} {
 # that both columns face the logic lane between them.
 set array_middle [expr {($south_y1 + $north_y0) / 2}]
 set bank_x [expr {$margin + $sram_edge_gap}]
+# Stacked edge to edge, each bank's rd_out[0] pin lay 48 nm from the
+# obstruction of the bank below, closer than M4 spacing allows, so the
+# banks are kept two placement rows apart.
+set bank_gap 0.54
 set bank_y [expr {$array_middle - 2 * $bank_height}]
 foreach bank $group_banks {
   place_fixed $bank $bank_x $bank_y MY
-  set bank_y [lindex [box_um $bank] 3]
+  set bank_y [expr {[lindex [box_um $bank] 3] + $bank_gap}]
 }
 set reassembly_x [expr {$bank_x + $bank_width + $sram_lane}]
 set reassembly_y [expr {$array_middle - $reassembly_height / 2}]

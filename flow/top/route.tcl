@@ -1,0 +1,99 @@
+source flow/plane/corners.tcl
+source flow/plane/report.tcl
+
+set results $::env(RESULTS_DIR)
+set flow [file dirname [file normalize [info script]]]
+
+set plane_views $::env(PLANE_VIEWS)
+read_lef $plane_views/mcw_plane.lef
+foreach corner {SS FF} {
+  read_liberty -corner $corner $plane_views/mcw_plane_$corner.lib
+}
+read_db $results/4_cts.odb
+
+# Wires before constraints, for the port budgets' reference register.
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $flow/layer_rc.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set ::scan_en_free 1
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $flow/levels.tcl
+
+# GLOBAL ROUTE
+# Signals on M2 to M7. M8 and M9 hold only the supply mesh.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+if {[catch {global_route -congestion_report_file $results/congestion.rpt} message]} {
+  puts "FLOW global route: overflow left, no detailed route ($message)"
+  exit 1
+}
+puts "FLOW global route: no overflow"
+
+# REPAIR ON GLOBAL ROUTES
+# Setup only. Global routes read hold about 70 ps worse than the extracted
+# wires did, and hold repair on them took some 9,000 buffers, up to twelve
+# on one credit input, which then missed setup by 50 ps. Hold is repaired
+# on the extracted wires instead.
+layout_high_effort
+estimate_parasitics -global_routing
+report_corners "global route"
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_corners "global route, repaired"
+
+# DETAILED ROUTE
+detailed_route -droute_end_iter 64 -verbose 1
+
+# REPAIR ON EXTRACTED WIRES
+# The port buffers are kept from setup repair, which would take them out,
+# and free in a second pass, since hold repair adds no buffer behind a kept
+# cell.
+proc free_port_buffers {free} {
+  foreach inst [get_cells -quiet port_buffer_*] {
+    if {$free} {
+      unset_dont_touch $inst
+    } else {
+      set_dont_touch $inst
+    }
+  }
+}
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+layout_repair_routed $rules
+free_port_buffers 1
+layout_repair_routed $rules
+free_port_buffers 0
+extract_parasitics -ext_model_file $rules
+write_spef $results/5_route.spef
+read_spef $results/5_route.spef
+report_corners "detailed route"
+report_insertion "detailed route"
+report_levels "detailed route"
+
+# Violations left by the router stop the stage. The database is kept
+# beside it.
+detailed_route -check_only -output_drc $results/5_route_drc.rpt
+set violations 0
+if {[file exists $results/5_route_drc.rpt]} {
+  set report [open $results/5_route_drc.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "violation type*" $line]} {
+      incr violations
+    }
+  }
+  close $report
+}
+puts "FLOW detailed route: $violations violations"
+if {$violations} {
+  write_db $results/5_route_failed.odb
+  exit 1
+}
+
+write_db $results/5_route.odb
+write_def $results/5_route.def
