@@ -19,7 +19,7 @@ step() {
 
 for level in mcw_plane mcw_top; do
   if [ -f signoff/$level.toml ]; then
-    step "$level sign-off lock, design, bench, mutants" signoff run signoff/$level.toml --only lock,design,bench,mutants
+    step "$level sign-off lock, design, bench, coverage, mutants" signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants
   fi
 done
 
