@@ -7,7 +7,7 @@ TOP_FLOORPLAN_SCRIPTS := flow/top/floorplan.tcl flow/top/read_plane.tcl flow/top
                          flow/top/pins.tcl flow/plane/scan_swap.tcl flow/layout_checks.tcl $(LAYOUT_COMMON)
 TOP_PLACE_SCRIPTS := flow/top/place.tcl flow/top/read_plane.tcl flow/top/scan_stitch.tcl \
                      flow/top/layer_rc.tcl flow/layout_checks.tcl $(LAYOUT_COMMON)
-TOP_BACK_COMMON := flow/plane/corners.tcl flow/plane/report.tcl flow/top/layer_rc.tcl flow/top/levels.tcl
+TOP_BACK_COMMON := flow/plane/corners.tcl flow/plane/report.tcl flow/top/layer_rc.tcl flow/top/levels.tcl tools/layout_hooks.tcl
 TOP_CTS_SCRIPTS := flow/top/cts.tcl flow/layout_checks.tcl $(TOP_BACK_COMMON)
 TOP_ROUTE_SCRIPTS := flow/top/route.tcl $(TOP_BACK_COMMON)
 TOP_FINISH_SCRIPTS := flow/top/finish.tcl flow/layout_checks.tcl $(TOP_BACK_COMMON)

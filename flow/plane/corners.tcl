@@ -1,3 +1,6 @@
+# TOOL HOOKS
+source $::env(LAYOUT_HOOKS)
+
 set platform $::env(PLATFORM_DIR)
 
 # LEF
