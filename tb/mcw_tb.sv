@@ -1650,20 +1650,43 @@ module mcw_tb;
     reg_expect(REG_ERROR_INJECT, value & ~32'h8000_0000, ERROR_INJECT_FIELDS, "ERROR_INJECT after its cell");
   endtask
 
-  // Four single-cell packets in consecutive cycles, which the spray spreads
-  // over the planes, until one reaches the armed plane.
-  task automatic inject_quick(int plane, int bit_a);
-    reg_write(REG_ERROR_INJECT, {1'b1, 7'd0, 2'(plane), 12'd0, 10'(bit_a)});
-    for (int attempt = 0; attempt < 6; attempt++) begin
-      send_packets(4, 100);
-      for (int step = 0; step < 40 && board.injected_cell[plane] == null; step++) begin
-        @(posedge clk);
-      end
-      if (board.injected_cell[plane] != null) begin
-        return;
-      end
+  // Codeword index of position j (0 to 71) of word w, check bits last.
+  function automatic int codeword_index(int word, int position);
+    return position < 64 ? 64 * word + position : 512 + 8 * word + position - 64;
+  endfunction
+
+  // Four single-cell packets in consecutive cycles reach every empty plane.
+  // They are offered as soon as reg_ack rises for the arming write, while
+  // the handshake finishes, and the next arming waits until the flipped cell
+  // has come out.
+  task automatic inject_fast(int plane, int bit_a, bit use_b, int bit_b);
+    int waited;
+    fork
+      reg_write(REG_ERROR_INJECT, {1'b1, 7'd0, 2'(plane), 1'b0, use_b, 10'(bit_b), 10'(bit_a)});
+    join_none
+    waited = 0;
+    while (!board.inject_pending[plane] && waited < 200) begin
+      @(posedge clk);
+      waited++;
     end
-    mcw_log::error($sformatf("ecc: no cell reached plane %0d", plane));
+    waited = 0;
+    while (board.injected_cell[plane] == null && waited < 300) begin
+      if (packets_left == 0 && !packet_active && !beat_valid && waited % 50 == 0) begin
+        packets_left = 4;
+        ingress_on = 1'b1;
+      end
+      @(posedge clk);
+      waited++;
+    end
+    ingress_on = 1'b0;
+    packets_left = 0;
+    wait (agent_busy == 1'b0);
+    if (board.injected_cell[plane] == null) begin
+      mcw_log::error($sformatf("ecc: no cell reached plane %0d for flips %0d and %0d (%0b)", plane, bit_a, bit_b,
+                               use_b));
+    end else if (!board.injected_cell[plane].corrected) begin
+      mcw_log::error($sformatf("bench: flips %0d and %0d (%0b) do not make corrected words", bit_a, bit_b, use_b));
+    end
   endtask
 
   task automatic test_ecc();
@@ -1694,14 +1717,32 @@ module mcw_tb;
     inject(2, 575, 1'b1, 511, 0);
     inject(3, 513, 1'b1, 63, 1);
 
-    // One flip at every low index of bit A on each plane, each in a
-    // different word, so that every flip decoder and many syndrome columns
-    // are used.
+    // Every codeword index once on planes 0 and 1, and every ninth position
+    // of each word on planes 2 and 3 to save time. A data bit j of word w is
+    // paired with bit j of word w ^ d, with d from 1 to 7 in turn, so that
+    // every word meets every other. Check bits go alone, because
+    // ECC_CORRECTED counts a cell once however many words it corrects, and
+    // only a lone flip shows a flip that was lost or a correction that was
+    // not counted.
     profile_groups = '{0, 1};
     for (int plane = 0; plane < PLANES; plane++) begin
-      for (int index = 0; index < 64; index++) begin
-        inject_quick(plane, 64 * ((index + plane) % 8) + index);
+      for (int position = 0; position < 72; position++) begin
+        int distance;
+        if (plane >= 2 && position % 9 != plane) begin
+          continue;
+        end
+        distance = 1 + position % 7;
+        for (int word = 0; word < 8; word++) begin
+          if (position >= 64) begin
+            inject_fast(plane, codeword_index(word, position), 1'b0, 0);
+          end else if (word < (word ^ distance)) begin
+            inject_fast(plane, codeword_index(word, position), 1'b1, codeword_index(word ^ distance, position));
+          end
+        end
       end
+      wait_quiet(16, 400, "ecc sweep");
+      reg_expect(plane_register(plane, REG_ECC_CORRECTED), 32'(board.ecc_corrected[plane]), '1,
+                 $sformatf("ECC_CORRECTED of plane %0d after the sweep", plane));
     end
 
     // traffic after the injections is clean
