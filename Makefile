@@ -39,7 +39,7 @@ export PLATFORM_DIR SYNTH_VT THREADS
 
 .PHONY: all platform synth-plane floorplan-plane place-plane cts-plane route-plane final-plane \
         views-plane picture-plane synth-top \
-        equivalence-plane check-floorplan check-floorplan-plane check-macros ci model bench bench-four-state test-layout-checks clean FORCE
+        equivalence-plane check-floorplan check-floorplan-plane check-macros ci signoff model bench bench-four-state test-layout-checks clean FORCE
 .DELETE_ON_ERROR:
 
 all: place-plane views-plane
@@ -187,6 +187,15 @@ bench:
 
 bench-four-state:
 	tools/bench.sh --four-state
+
+# Every level from RTL to GDS, the sign-off command on each, then the
+# project's own checks. It runs outside CI, and every part runs even after
+# an earlier one fails.
+signoff: final-plane views-plane gds-top
+	signoff run signoff/mcw_plane.toml; plane=$$?; \
+	  signoff run signoff/mcw_top.toml; top=$$?; \
+	  $(MAKE) own-checks; own=$$?; \
+	  [ $$plane -eq 0 ] && [ $$top -eq 0 ] && [ $$own -eq 0 ]
 
 # The protocol models take about four minutes and run outside CI.
 model:

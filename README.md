@@ -12,54 +12,71 @@ cell to every subset of its destinations that holds fabric credit, as two
 of each plane sits on eight 256x64 macros, since the memory release
 withdrew the 256x128 macro.
 
-![placed top](doc/images/mcw_top.png)
+![routed top](doc/images/mcw_top.png)
 
-The picture is the placed top with its four plane abstracts and the two
-SRAM columns of the west strip.
+The picture is the routed top with its four plane abstracts, the two SRAM
+columns of the west strip and the write buses in the north and south
+corridors.
 
 ## Status
 
-Not signed off. Both levels are placed at 940 ps, the plane is routed, and
-the testbench passes on the RTL. The figures below come from commit
-`1db6ee6` and the runs named in `runs/table.rst`.
+Not signed off. The plane gives SIGNOFF PASS on its routed layout. The top
+is routed to GDS and misses setup at SS. The RTL is frozen at commit
+`4a11c15`; later RTL changes need a reason from a report, a review or a
+failing test. Figures come from the runs in `runs/table.rst`: the plane's
+from its whole sign-off run on the layout of commit `046a07c`
+(`signoff/excerpts/mcw_plane.txt`), the top's from the flow's final report
+of the layout of commit `896a49d` and from its sign-off run
+(`signoff/excerpts/mcw_top.txt`).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock, SS | 940 ps | plane routed: WNS +5.2 ps, hold +10.7 ps (flow report) | run plane_route_2 |
-| clock, top placement | WNS within 47 ps (5%) | -25.4 ps, planes at their mean insertion | run top_placement |
+| plane sign-off | SIGNOFF PASS | PASS, 28 checks | plane sign-off run |
+| plane setup at SS, hold at FF | 0 ps | +18.0 ps, +11.3 ps | plane sign-off run |
+| top setup at SS | 0 ps | -77.7 ps (flow report), on the ready inputs and stream outputs of planes 0 and 2 | top route run |
+| top hold at FF | 0 ps | +9.4 ps (flow report) | top route run |
+| insertion from the corner pin | at most 600 ps | 597 ps latest register at SS, mean 558 ps (flow report) | top route run |
+| skew across both levels | at most 100 ps | 69 ps at SS, 45 ps at FF (flow report) | top route run |
+| static IR drop | 0.6% plane, 2.4% top | plane 0.22% | plane sign-off run |
 | ingress rate | 100 cells per 100 cycles | 100 | testbench, workload run |
 | plane rate | 50 cells per 100 cycles | 50 | testbench, workload run |
 | release pick to first beat | at most 7 cycles | 5 | testbench, latency run |
 | capacity | 256 cells per plane | 256 | testbench, capacity run |
-| withdrawn 256x128 macro | no instance | none in any netlist or DEF | `make check-macros` |
+| withdrawn 256x128 macro | no instance | none in any netlist or DEF | `make check-macros`, `make targets` |
 | plane utilization at the floorplan | 53% | 53.0% | plane floorplan |
-| channels between planes | at most 12 um | 11.77 (column), 10.82 (row) | top floorplan |
-| SLVT share per level | at most 28% | 0% (plane placed) | plane placement |
-| corridor overflow | 0 | 3 gcells north, 10 south | top placement |
-| plane instances | about 24,000 | 24,858 placed, 34,801 routed | plane runs |
-| top instances of its own | about 12,000 | 26,359 placed | top placement |
-| insertion from the corner pin, skew | 600 ps, 100 ps | not yet measured | |
-| static IR drop | 3% (0.6% plane, 2.4% top) | not yet measured | |
+| channels between planes | at most 12 um | 11.77 (column), 10.78 (row) | top floorplan |
+| SLVT share per level | at most 28% | 0% at both levels | `make targets` |
+| coverage of the RTL | 90% of lines and branches | plane 100% and 98.9%, top 100% and 99.6% | sign-off coverage |
+| plane instances | about 24,000 | 34,080 routed, 7,297 of them hold buffers | plane sign-off run |
+| top instances of its own | about 12,000 | about 27,000 placed, 45,500 routed | top runs |
 
 What is closed:
 
 * The specification (`doc/interface.rst`, `doc/plan.rst`), the protocol
   models (`doc/models.rst`) and the review table (`doc/design_review.rst`).
-* Full RTL of both levels and the top-level testbench with its reference
-  model.
-* Constraints by mode, synthesis, floorplan, power grid, scan and placement
-  of both levels, and the plane's clock tree, routing and GDS.
-* Equivalence of the plane's placed netlist with the RTL.
+* Full RTL of both levels, frozen, and the top-level testbench with its
+  reference model. All twelve runs pass in the two-state and four-state
+  simulators.
+* The plane, from RTL to GDS, with SIGNOFF PASS.
+* The top's floorplan, grid, scan, clock trunk, routing and GDS, with no
+  router violations.
+* The project's own checks: scan shift through every chain of both levels,
+  the four-state check after reset, the floorplan and scan targets, and the
+  targets that the sign-off command does not measure.
 
-What is open:
+What is open (each with its figure in `signoff/pending`):
 
-* The top's clock tree, routing and GDS, and the flat timing across both
-  levels.
-* A whole sign-off run of each level, and `make signoff`.
-* Corridor overflow at the top, and the instance counts above the planned
-  sizes (see `doc/plan.rst`, Instance counts).
-* Coverage, netlist simulation and the project's own scan shift and
-  four-state checks.
+* Setup at SS at the top, on the ready inputs and the stream outputs of
+  planes 0 and 2, whose wires cross about 300 um of corridor and column
+  channel against the plan's split (570 ps for `tready` at the plane's pin,
+  322 ps of top wire after the plane's outputs). The fix is a register
+  stage with a skid at the east edge for those two planes, an RTL change
+  that the frozen RTL does not yet have.
+* Flat timing across both levels on the routed top.
+* The top's mutant score and the instance counts above the planned sizes
+  (see `doc/plan.rst`, Instance counts).
+* Corridor overflow at the top's placement, which the routed top no longer
+  shows.
 
 ## Running it
 
@@ -75,9 +92,12 @@ Other targets:
 * `make bench` and `make bench-four-state` run the testbench on the RTL.
 * `make model` runs the two protocol models (about five minutes, outside
   CI).
-* `make place-plane`, `make views-plane` and `make place-top` build the
-  layout stages into `build/`. A stage is redone when the content of its
-  inputs changes.
+* `make place-plane`, `make final-plane`, `make views-plane`,
+  `make place-top` and `make gds-top` build the layout stages into `build/`.
+  A stage is redone when the content of its inputs changes.
+* `make own-checks` runs the project's own sign-off scripts.
+* `make signoff` rebuilds every level to GDS, runs the sign-off command on
+  the plane and then the top, and runs the project's own checks.
 
 `build/` is best a link to a folder on a large disk. Nothing in it is
 committed.
