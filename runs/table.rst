@@ -73,3 +73,11 @@ area over the core.
      - 0
      - 0
      - 6,270 um2, 14.0% of the top's rows
+   * - top_route_2, plane views of the signed-off plane
+     - top routed and streamed
+     - -77.7
+     - -1,078
+     - +9.4
+     - 0
+     - 0
+     - 
