@@ -30,10 +30,11 @@ Diagnosis
 These planes sit away from the east edge, so their ready input and their
 stream outputs cross the corridor and the column channel, about 300 um of
 top wire. The plan gave that crossing 150 ps for ``tready`` (570 ps at the
-plane's pin) and 322 ps after the plane's output flop. With the signed-off
-plane's views the plane's registers are clocked about 40 ps later than in
-the views of the first top routes, and the mean insertion rose from 497 to
-558 ps, so the margin that route 1 had on these paths is gone.
+plane's pin) and 322 ps after the plane's output flop. Route 1 met them
+with little to spare (-60.5 ps at sign-off on the two ready inputs). On the
+new views the mean insertion rose from 497 to 558 ps, and we have not
+taken apart how much of the change comes from the views and how much from
+the tree.
 
 Next step
 ---------
