@@ -184,9 +184,15 @@ module mcw_plane #(
   logic       waited_before;
   logic       beat_waiting;
   logic       first_beat;
-  logic       checking;         // set by the first reset
+  logic [15:0] reset_mark;      // written by every reset
+  logic        checking;
 
   assign first_beat = out_tvalid && !out_tlast && !beat_waiting;
+
+  // A simulation that starts from random or all-one states must not be
+  // checked before its first reset, so a one-bit flag set by the reset is
+  // not enough: the checks wait for a 16-bit mark that only a reset writes.
+  assign checking = reset_mark == 16'hA55A;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -196,7 +202,7 @@ module mcw_plane #(
       written_before <= 1'b0;
       waited_before  <= 1'b0;
       beat_waiting   <= 1'b0;
-      checking       <= 1'b1;
+      reset_mark     <= 16'hA55A;
     end else begin
       picked_before  <= pick_any;
       written_before <= wr_valid;
@@ -214,7 +220,6 @@ module mcw_plane #(
       if (first_beat) begin
         age_pop <= age_pop + 3'd1;
       end
-      // The state is unknown until the first reset, so nothing is checked before it
       if (checking && first_beat) begin
         assert (age_push != age_pop && 5'(pick_age[age_pop]) + 5'(out_tready) <= 5'd7)
           else $error("mcw_plane: first beat later than 7 ready cycles after its pick");
