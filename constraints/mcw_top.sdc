@@ -65,6 +65,18 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] $register_period
 set_false_path -hold -from [get_ports reg_rst_n]
 
+# SCAN CHAINS BY DOMAIN
+set core_scan_in_names {}
+set core_scan_out_names {}
+for {set chain 0} {$chain < 40} {incr chain} {
+  lappend core_scan_in_names "scan_in\[$chain\]"
+  lappend core_scan_out_names "scan_out\[$chain\]"
+}
+set core_scan_in [get_ports $core_scan_in_names]
+set core_scan_out [get_ports $core_scan_out_names]
+set register_scan_in [get_ports {scan_in[40]}]
+set register_scan_out [get_ports {scan_out[40]}]
+
 if {$mode eq "func"} {
 
   # INGRESS
@@ -100,11 +112,16 @@ if {$mode eq "func"} {
   set_input_delay {*}$core -min 0 [get_ports scan_en]
   # The tester neither drives scan_in nor reads scan_out in func mode.
   # 200 ps outside leaves 270 ps of top wire to the planes' scan pins,
-  # which count on 470 ps outside the plane.
-  set_input_delay {*}$core -max 200 [get_ports scan_in*]
-  set_input_delay {*}$core -min 0 [get_ports scan_in*]
-  set_output_delay {*}$core -max 200 [get_ports scan_out*]
-  set_output_delay {*}$core -min 0 [get_ports scan_out*]
+  # which count on 470 ps outside the plane. Chain 40 is the register
+  # domain's, so its ports are timed on reg_clk like the register port.
+  set_input_delay {*}$core -max 200 $core_scan_in
+  set_input_delay {*}$core -min 0 $core_scan_in
+  set_output_delay {*}$core -max 200 $core_scan_out
+  set_output_delay {*}$core -min 0 $core_scan_out
+  set_input_delay {*}$register -max 4000 $register_scan_in
+  set_input_delay {*}$register -min 0 $register_scan_in
+  set_output_delay {*}$register -max 4000 $register_scan_out
+  set_output_delay {*}$register -min 0 $register_scan_out
 
 } else {
 
@@ -112,8 +129,8 @@ if {$mode eq "func"} {
   # The tester takes 4 ns on each side of the 10 ns shift cycle, as at the
   # planes. Every port has that budget on the clock of its own logic.
   set register_ports [get_ports {reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*}]
-  set core_inputs [delete_from_list [all_inputs -no_clocks] [concat $register_ports [get_ports {rst_n reg_rst_n}]]]
-  set core_outputs [delete_from_list [all_outputs] $register_ports]
+  set core_inputs [delete_from_list [all_inputs -no_clocks] [concat $register_ports $register_scan_in [get_ports {rst_n reg_rst_n}]]]
+  set core_outputs [delete_from_list [all_outputs] [concat $register_ports $register_scan_out]]
   set_input_delay {*}$core -max 4000 $core_inputs
   set_input_delay {*}$core -min 0 $core_inputs
   set_output_delay {*}$core -max 4000 $core_outputs
@@ -122,4 +139,8 @@ if {$mode eq "func"} {
   set_input_delay {*}$register -min 0 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
   set_output_delay {*}$register -max 4000 [get_ports {reg_ack reg_rdata*}]
   set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata*}]
+  set_input_delay {*}$register -max 4000 $register_scan_in
+  set_input_delay {*}$register -min 0 $register_scan_in
+  set_output_delay {*}$register -max 4000 $register_scan_out
+  set_output_delay {*}$register -min 0 $register_scan_out
 }

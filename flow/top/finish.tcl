@@ -28,6 +28,21 @@ if {[catch {check_placement} message]} {
   exit 1
 }
 
+# PORT NET NAMES
+# A buffer put on a port leaves the port's name on the net behind it, and
+# a netlist written from the layout then joins that net to the port, which
+# makes a loop through the buffer. Such nets take another name.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  set namesake [$block findNet $port]
+  if {$namesake ne "NULL" && [$namesake getName] ne [[$bterm getNet] getName]} {
+    set inner [string map {[ _ ] _} $port]_inner
+    $namesake rename $inner
+    puts "FLOW port net: $port behind its buffer renamed $inner"
+  }
+}
+
 # FINAL VIEWS
 # Written before extraction, which drops the router's patches.
 write_db $results/6_final.odb
