@@ -48,7 +48,7 @@ the commit that last changed this table.
        about 33 usable tracks per um), 126 rows or 34.02 um.
      - Top global route with plane abstracts, with no overflow on M2, M4 and
        M6 in the corridors.
-     - open: the top's placement-stage global route leaves 3 gcells north and 10 south
+     - passed at the routed top (global route without overflow, no router violations); the placement-stage estimate still showed 13 gcells north and 11 south
    * - R4
      - With one source point per bump on a 50 um pitch, the planes' SRAM
        power alone (about 1.8 W/mm2 at the first plane size) reads about
@@ -59,7 +59,7 @@ the commit that last changed this table.
        plane's expected 0.3%.
      - IR check of the top with those sources and 3 mW per SRAM, and IR
        check of the plane.
-     - not yet run
+     - plane passed (0.22% against its 0.6% share, in its sign-off run); the top's IR check not yet passed
    * - R5
      - Window depth moves the plane by only about 6% either way, while the
        slot queue (about 4,600 instances), the ECC logic and hold buffers
@@ -158,7 +158,7 @@ the commit that last changed this table.
        credits are registered beside the east edge.
      - Early flat timing on the placed top for plane 0's output and credit
        paths.
-     - partly: at the top placement plane 0's outputs have +65 ps and the credits +300 ps; flat timing not yet run
+     - failed: flat timing of the routed top gives -62.1 ps at SS on the ready inputs of planes 2 and 0, and plane 0's outputs miss by up to 52.6 ps in the top's own report; the credit paths pass (+126 ps); see the run record top_route_2
    * - R14
      - The pick is internal, so the testbench cannot measure pick to first
        beat at the ports.
@@ -166,7 +166,7 @@ the commit that last changed this table.
      - The specification states the credit-to-pick latency. The testbench
        measures credit to first beat and subtracts it.
      - Latency run on the RTL and on both netlists.
-     - passed on the RTL (5 cycles); netlists not yet run
+     - passed on the RTL (5 cycles) and on the plane's synthesized and final netlists (gate-level runs of its sign-off); the top's netlists not yet
    * - R15
      - Refills of the header bank would compete with cell reads on a
        single-port bank at full write and read rate. A write and a read
