@@ -158,7 +158,7 @@ the commit that last changed this table.
        credits are registered beside the east edge.
      - Early flat timing on the placed top for plane 0's output and credit
        paths.
-     - failed: flat timing of the routed top gives -62.1 ps at SS on the ready inputs of planes 2 and 0, and plane 0's outputs miss by up to 52.6 ps in the top's own report; the credit paths pass (+126 ps); see the run record top_route_2
+     - partly: flat timing of the routed top (SS) gives plane 0's longest output path +5.2 ps, its credit input +137.4 ps and its decoded credits +298.3 ps, but the ready inputs of planes 2 and 0 miss by up to 62.1 ps (run record top_route_2)
    * - R14
      - The pick is internal, so the testbench cannot measure pick to first
        beat at the ports.
