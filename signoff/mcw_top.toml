@@ -36,6 +36,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own chains are stitched by location after global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "byte lanes of the word-wide register port, which the interface ignores"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
