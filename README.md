@@ -21,34 +21,39 @@ corridors.
 ## Status
 
 Not signed off. The plane gives SIGNOFF PASS on its routed layout. The top
-is routed to GDS and misses setup at SS. The RTL is frozen at commit
-`4a11c15`; later RTL changes need a reason from a report, a review or a
-failing test. Figures come from the runs in `runs/table.rst`: the plane's
-from its whole sign-off run on the layout of commit `046a07c`
-(`signoff/excerpts/mcw_plane.txt`), the top's from the flow's final report
-of the layout of commit `896a49d` and from its sign-off run
-(`signoff/excerpts/mcw_top.txt`).
+is routed to GDS and misses setup at SS on the ready inputs of planes 0 and
+2, and the insertion limit by 32 ps. The RTL is frozen at commit `4a11c15`,
+with one later change (commit `dac6d6a`) to assertion logic only, for the
+top's gate-level runs; later RTL changes need a reason from a report, a
+review or a failing test.
+
+Figures come from the runs in `runs/table.rst` and the excerpts in
+`signoff/excerpts/`: the plane's from its whole sign-off run on the layout
+of commit `046a07c`, the top's from its route at commit `896a49d` (record
+`runs/top_route_2.rst`, final stage rerun with the scripts of commit
+`d6a17ff`), the flat timing from `make flat-timing` on both routed levels.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | plane sign-off | SIGNOFF PASS | PASS, 28 checks | plane sign-off run |
 | plane setup at SS, hold at FF | 0 ps | +18.0 ps, +11.3 ps | plane sign-off run |
-| top setup at SS | 0 ps | -77.7 ps (flow report), on the ready inputs and stream outputs of planes 0 and 2 | top route run |
-| top hold at FF | 0 ps | +9.4 ps (flow report) | top route run |
-| insertion from the corner pin | at most 600 ps | 597 ps latest register at SS, mean 558 ps (flow report) | top route run |
-| skew across both levels | at most 100 ps | 69 ps at SS, 45 ps at FF (flow report) | top route run |
+| setup at SS across both levels | 0 ps | -62.1 ps, on the ready inputs of planes 2 and 0 | flat timing |
+| hold at FF across both levels | 0 ps | +7.4 ps | flat timing |
+| insertion from the corner pin | at most 600 ps | 632 ps latest, 559 ps earliest, at SS | flat timing |
+| skew across both levels | at most 100 ps | 73 ps at SS, 47 ps at FF | flat timing |
 | static IR drop | 0.6% plane, 2.4% top | plane 0.22% | plane sign-off run |
 | ingress rate | 100 cells per 100 cycles | 100 | testbench, workload run |
 | plane rate | 50 cells per 100 cycles | 50 | testbench, workload run |
 | release pick to first beat | at most 7 cycles | 5 | testbench, latency run |
 | capacity | 256 cells per plane | 256 | testbench, capacity run |
-| withdrawn 256x128 macro | no instance | none in any netlist or DEF | `make check-macros`, `make targets` |
-| plane utilization at the floorplan | 53% | 53.0% | plane floorplan |
-| channels between planes | at most 12 um | 11.77 (column), 10.78 (row) | top floorplan |
+| withdrawn 256x128 macro | no instance | none in any netlist or DEF | `make targets` |
+| plane utilization at the floorplan | 53% | 53.0% | `make targets` |
+| channels between planes | at most 12 um | 11.77 (column), 10.78 (row) | `make targets` |
 | SLVT share per level | at most 28% | 0% at both levels | `make targets` |
 | coverage of the RTL | 90% of lines and branches | plane 100% and 98.9%, top 100% and 99.6% | sign-off coverage |
+| mutants caught | 85% of 30, 70% of 20 in control | plane 93% and 100%, top 87% and 85% | sign-off mutants |
 | plane instances | about 24,000 | 34,080 routed, 7,297 of them hold buffers | plane sign-off run |
-| top instances of its own | about 12,000 | about 27,000 placed, 45,500 routed | top runs |
+| top instances of its own | about 12,000 | 46,685 routed | `make targets` |
 
 What is closed:
 
@@ -59,24 +64,24 @@ What is closed:
   simulators.
 * The plane, from RTL to GDS, with SIGNOFF PASS.
 * The top's floorplan, grid, scan, clock trunk, routing and GDS, with no
-  router violations.
+  router violations, and the top's function, logic and crossing checks.
 * The project's own checks: scan shift through every chain of both levels,
-  the four-state check after reset, the floorplan and scan targets, and the
-  targets that the sign-off command does not measure.
+  the four-state check after reset, and the targets that the sign-off
+  command does not measure.
 
 What is open (each with its figure in `signoff/pending`):
 
-* Setup at SS at the top, on the ready inputs and the stream outputs of
-  planes 0 and 2, whose wires cross about 300 um of corridor and column
-  channel against the plan's split (570 ps for `tready` at the plane's pin,
-  322 ps of top wire after the plane's outputs). The fix is a register
-  stage with a skid at the east edge for those two planes, an RTL change
-  that the frozen RTL does not yet have.
-* Flat timing across both levels on the routed top.
-* The top's mutant score and the instance counts above the planned sizes
-  (see `doc/plan.rst`, Instance counts).
-* Corridor overflow at the top's placement, which the routed top no longer
-  shows.
+* Setup at SS on the ready inputs of planes 0 and 2, whose wires cross
+  about 300 um of corridor and column channel against the plan's split
+  (570 ps for `tready` at the plane's pin). The fix is a register stage
+  with a skid at the east edge for those two planes' streams, an RTL change
+  that needs a review first.
+* Insertion from the corner pin (632 ps against 600).
+* The instance counts above the planned sizes (see `doc/plan.rst`,
+  Instance counts), and the locked cell figures, which are twice the
+  requirements' estimates.
+* A `make signoff` run from a clean checkout. The sign-off runs above were
+  made on builds of the committed flow, one level at a time.
 
 ## Running it
 
