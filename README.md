@@ -41,7 +41,7 @@ of commit `046a07c`, the top's from its route at commit `896a49d` (record
 | hold at FF across both levels | 0 ps | +7.4 ps | flat timing |
 | insertion from the corner pin | at most 600 ps | 632 ps latest, 559 ps earliest, at SS | flat timing |
 | skew across both levels | at most 100 ps | 73 ps at SS, 47 ps at FF | flat timing |
-| static IR drop | 0.6% plane, 2.4% top | plane 0.22% | plane sign-off run |
+| static IR drop | 0.6% plane, 2.4% top | plane 0.22%, top 2.55% on VSS | sign-off runs |
 | ingress rate | 100 cells per 100 cycles | 100 | testbench, workload run |
 | plane rate | 50 cells per 100 cycles | 50 | testbench, workload run |
 | release pick to first beat | at most 7 cycles | 5 | testbench, latency run |
@@ -63,8 +63,9 @@ What is closed:
   reference model. All twelve runs pass in the two-state and four-state
   simulators.
 * The plane, from RTL to GDS, with SIGNOFF PASS.
-* The top's floorplan, grid, scan, clock trunk, routing and GDS, with no
-  router violations, and the top's function, logic and crossing checks.
+* The top's floorplan, grid, scan, clock trunk, routing and GDS. In its
+  whole sign-off run the function, logic, crossing, clock, electrical,
+  DRC and LVS checks pass (`signoff/excerpts/mcw_top.txt`).
 * The project's own checks: scan shift through every chain of both levels,
   the four-state check after reset, and the targets that the sign-off
   command does not measure.
@@ -77,6 +78,8 @@ What is open (each with its figure in `signoff/pending`):
   with a skid at the east edge for those two planes' streams, an RTL change
   that needs a review first.
 * Insertion from the corner pin (632 ps against 600).
+* The top's static drop on VSS (2.55% against its 2.4% share), worst at the
+  group-table SRAMs in the west strip, farthest from a VSS pad.
 * The instance counts above the planned sizes (see `doc/plan.rst`,
   Instance counts), and the locked cell figures, which are twice the
   requirements' estimates.
