@@ -59,7 +59,7 @@ the commit that last changed this table.
        plane's expected 0.3%.
      - IR check of the top with those sources and 3 mW per SRAM, and IR
        check of the plane.
-     - plane passed (0.22% against its 0.6% share, in its sign-off run); the top's IR check not yet passed
+     - plane passed (0.22% against its 0.6% share); the top failed on VSS (2.55% against its 2.4% share, worst at the group-table SRAMs, farthest from a VSS pad)
    * - R5
      - Window depth moves the plane by only about 6% either way, while the
        slot queue (about 4,600 instances), the ECC logic and hold buffers

@@ -81,3 +81,11 @@ area over the core.
      - 0
      - 0
      - 
+   * - top_route_2, sign-off
+     - whole sign-off run of the top
+     - -86.3 (sign-off)
+     - -148.9
+     - met at FF
+     - 0
+     - 0
+     - IR 2.55% on VSS
