@@ -172,10 +172,16 @@ wrap.
 Packet ids
 ----------
 
-A packet id is live while any plane still holds a cell of that packet. The
-block holds a new packet at the ingress while its id is still live, so no two
-live packets share an id and the reassembly entry of a live packet is never
-overwritten. With at most 2,048 live packets of at most 256 cells, the 20-bit
+A packet id is live while any plane still holds a cell of that packet. A
+cell whose last send has been picked is held until the beat with
+``plane<p>_tlast`` of that send is transferred, although its slot is already
+free. The block holds a new packet at the ingress while its id is still
+live, so no two live packets share an id and the reassembly entry of a live
+packet is never overwritten. ``ID_STALL_CYCLES`` counts the cycles in which
+the first beat of a packet waits for its id, and each plane's oldest held
+cell can be read (``PLANE_STATUS`` and ``OLDEST_BITMAP``), so a cell that
+waits for a destination without credit can be found and the destination
+disabled. With at most 2,048 live packets of at most 256 cells, the 20-bit
 sequence numbers never alias.
 
 Plane choice
@@ -306,6 +312,11 @@ access needs the core. A write has taken effect when ``reg_ack`` rises.
      - 0
      - [9:0] bit A, [19:10] bit B, [20] flip bit B too, [23:22] plane,
        [31] armed
+   * - ``0x0018``
+     - ``INGRESS_INIT``
+     - WO
+     -
+     - [0] writing 1 sets the ingress to between packets
    * - ``0x0100``
      - ``INGRESS_CELLS``
      - RO
@@ -326,6 +337,16 @@ access needs the core. A write has taken effect when ``reg_ack`` rises.
      - RO
      - 0
      - packets that failed the length check
+   * - ``0x0110``
+     - ``ID_STALL_CYCLES``
+     - RO
+     - 0
+     - cycles in which a first beat waited for its packet id
+   * - ``0x0114``
+     - ``DISCARDED_BEATS``
+     - RO
+     - 0
+     - beats of a packet cut by a core reset, discarded after it
    * - ``0x0200 + 0x20p``
      - ``CELLS_WRITTEN``
      - RO
@@ -367,6 +388,16 @@ access needs the core. A write has taken effect when ``reg_ack`` rises.
      - 0
      - [8:0] cells held, [26:16] oldest packet id, [27] oldest id valid,
        [28] holding cells
+   * - ``0x0300 + 8p``
+     - ``OLDEST_BITMAP_LO``
+     - RO
+     - 0
+     - destinations 31 to 0 still to be sent of plane ``p``'s oldest held cell
+   * - ``0x0304 + 8p``
+     - ``OLDEST_BITMAP_HI``
+     - RO
+     - 0
+     - destinations 63 to 32 of the same
    * - ``0x4000 + 8g``
      - ``GROUP_LO``
      - RW
@@ -391,7 +422,13 @@ access needs the core. A write has taken effect when ``reg_ack`` rises.
 
 Counters are 32 bits and wrap. They are cleared by a core reset, and writes
 to them are ignored. ``PLANE_STATUS`` shows the top's count of the plane's
-cells and the plane's report of its oldest held packet.
+cells and the plane's report of its oldest held packet. The oldest held
+cell is the one that entered the plane first among the cells that it still
+holds (see Packet ids). ``OLDEST_BITMAP`` gives that cell's destinations
+that have not been sent yet. It reads 0 while the oldest cell's last send is
+on its way out, while the plane holds no cell, and while the oldest id is
+not valid. The plane status follows the plane within 12 cycles, and the two
+halves of ``OLDEST_BITMAP`` may come from different cycles.
 
 Group table writes are staged. A write of ``GROUP_LO`` holds the value in a
 staging register, and a write of ``GROUP_HI`` writes the staged low half and
@@ -454,9 +491,12 @@ Where two requests meet on one resource, the outcome is as below.
 Resets
 ------
 
-``rst_n`` and ``reg_rst_n`` are asynchronous, and each acts on its own
-domain at once and ends on that domain's clock, two cycles after the input
-rises.
+``rst_n`` and ``reg_rst_n`` are asynchronous. Each is synchronized in its
+own domain and then passes two more flops, so that a reset both starts and
+ends at an edge of that domain's clock. A reset takes effect just after the
+second rising edge of the domain's clock after its input falls (the third
+when the input falls close to an edge), and the logic is reset from the next
+edge on. It ends four edges after the input rises.
 
 A core reset alone:
 
@@ -466,10 +506,13 @@ A core reset alone:
 * keeps the group and reassembly tables and every credit counter, and keeps
   accepting credit words (the counters also take back the credit of cells
   picked but not yet begun, as below),
-* drives ``s_axis_tready`` and every ``plane<p>_tvalid`` low as soon as
-  ``rst_n`` falls, so no ingress or plane beat is transferred at any edge
-  while ``rst_n`` is low,
+* drives ``s_axis_tready`` and every ``plane<p>_tvalid`` low from the
+  moment it takes effect until it ends, so no ingress or plane beat is
+  transferred while the logic behind the port is in reset,
 * holds a register access until the core reset has ended, then completes it.
+
+Ingress and plane beats transferred at the edges before the reset takes
+effect are accepted and then lost with the other cells in flight.
 
 A cell whose beat 0 was sent before the reset loses its beat 1. The fabric
 discards a beat 0 that is not followed by its beat 1 (see Integration).
@@ -480,13 +523,33 @@ same cycle as any credit word. A cell whose beat 0 was transferred keeps its
 spent credit, and the fabric returns it when it discards the cut cell.
 
 A register-port reset alone returns the handshake to idle and drives
-``reg_ack`` low as soon as ``reg_rst_n`` falls. An access whose request had
+``reg_ack`` low from the moment it takes effect. An access whose request had
 reached the core is completed by the core, and a write then takes effect.
 Traffic is not disturbed. A new request may be raised in the first
 ``reg_clk`` cycle after the reset ends, and it is served normally.
 
-After a core reset ends, the ingress may accept a beat from the third
-``clk`` edge on, and a register access held during the reset completes.
+After a core reset ends, the ingress may accept a beat from the next
+``clk`` edge on (the fifth after ``rst_n`` rises), and a register access held
+during the reset completes.
+
+Packet cut by a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The packet processor is not reset with the block, so after a core reset it
+goes on with the packet that it was sending. The ingress therefore keeps one
+bit through a core reset, which says whether the source is inside a packet.
+It is set by every transferred beat without ``s_axis_tlast`` and cleared by
+every transferred beat with it. When a core reset ends inside a packet, the
+ingress accepts the rest of that packet up to and including its
+``s_axis_tlast`` beat and discards it. Each such beat counts in
+``DISCARDED_BEATS``, and in ``INGRESS_CELLS`` and ``INGRESS_PACKETS`` as
+usual. A discarded beat takes no packet id, no lookup and no length check,
+and the next beat starts a packet.
+
+The bit is undefined from power-up until a write of 1 to ``INGRESS_INIT``
+bit 0, which sets it to between packets. Software writes it once, after the
+first core reset has ended and before the packet processor starts sending,
+and never while a packet is being transferred.
 
 Scan
 ----
