@@ -25,6 +25,10 @@ module mcw_cell_reader
   output logic         st_ecc_corrected,
   output logic         st_ecc_uncorrectable,
 
+  // CELLS IN FLIGHT
+  output logic [5:0]       flight_valid,
+  output logic [5:0][31:0] flight_header,
+
   // REFUND
   output logic [63:0][1:0] refund      // cells picked and not yet begun
 );
@@ -124,17 +128,24 @@ module mcw_cell_reader
   // CORRECTION STAGE
   logic            stage_valid;
   logic            stage_beat;
+  logic            stage_loaded;
   logic [511:0]    stage_data;
   logic [7:0][7:0] stage_syndrome;
   logic [95:0]     stage_info;
   logic            stage_uncorrectable;
-  logic            stage_clk;
+  logic            stage_corrected;
   logic            output_free;
   logic            stage_done;
+  logic            advance_without_ready;
+  logic            advance_with_ready;
 
-  assign output_free = !out_tvalid || out_tready;
-  assign stage_done  = stage_valid && stage_beat && output_free;
-  assign advance     = held != 2'd0 && (!stage_valid || stage_done);
+  // out_tready comes from across the top late in the cycle, so it enters
+  // the stage control last.
+  assign output_free           = !out_tvalid || out_tready;
+  assign stage_done            = stage_valid && stage_beat && output_free;
+  assign advance_without_ready = held != 2'd0 && (!stage_valid || (stage_beat && !out_tvalid));
+  assign advance_with_ready    = held != 2'd0 && stage_valid && stage_beat;
+  assign advance               = advance_without_ready || (advance_with_ready && out_tready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -152,27 +163,42 @@ module mcw_cell_reader
     end
   end
 
+  // The gate opens whenever the stage may load, and out_tready only selects
+  // the new cell at the flops. A gate's clock runs ahead of its flops, so an
+  // enable that waited for out_tready would lose that lead and the gate's
+  // setup on top.
+  logic stage_may_load;
+  logic stage_clk;
+
+  assign stage_may_load = held != 2'd0 && (!stage_valid || stage_beat);
+
   mcw_clock_gate u_stage_gate (
     .clk     (clk),
-    .enable  (advance || !rst_n),
+    .enable  (stage_may_load || !rst_n),
     .scan_en (scan_en),
     .gclk    (stage_clk)
   );
 
   always_ff @(posedge stage_clk) begin
-    stage_data          <= head[511:0];
-    stage_syndrome      <= syndrome;
-    stage_info          <= captured_info[read_pointer];
-    stage_uncorrectable <= cell_uncorrectable;
+    if (advance) begin
+      stage_data          <= head[511:0];
+      stage_syndrome      <= syndrome;
+      stage_info          <= captured_info[read_pointer];
+      stage_uncorrectable <= cell_uncorrectable;
+      stage_corrected     <= cell_corrected;
+    end
   end
 
+  // ECC events are counted from the stage a cycle after it loads
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      stage_loaded         <= 1'b0;
       st_ecc_corrected     <= 1'b0;
       st_ecc_uncorrectable <= 1'b0;
     end else begin
-      st_ecc_corrected     <= advance && cell_corrected;
-      st_ecc_uncorrectable <= advance && cell_uncorrectable;
+      stage_loaded         <= advance;
+      st_ecc_corrected     <= stage_loaded && stage_corrected;
+      st_ecc_uncorrectable <= stage_loaded && stage_uncorrectable;
     end
   end
 
@@ -193,6 +219,7 @@ module mcw_cell_reader
   end
 
   // OUTPUT REGISTER
+  // Gated by the stage alone, with out_tready at the flops, as the stage
   logic output_clk;
 
   always_ff @(posedge clk) begin
@@ -205,15 +232,17 @@ module mcw_cell_reader
 
   mcw_clock_gate u_output_gate (
     .clk     (clk),
-    .enable  ((stage_valid && output_free) || !rst_n),
+    .enable  (stage_valid || !rst_n),
     .scan_en (scan_en),
     .gclk    (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    out_tdata <= half_corrected;
-    out_tuser <= {stage_uncorrectable, stage_info};
-    out_tlast <= stage_beat;
+    if (output_free) begin
+      out_tdata <= half_corrected;
+      out_tuser <= {stage_uncorrectable, stage_info};
+      out_tlast <= stage_beat;
+    end
   end
 
   // ROOM
@@ -239,5 +268,12 @@ module mcw_cell_reader
                    + 2'(stage_valid && stage_info[32 + dest]);
     end
   end
+
+  // CELLS IN FLIGHT
+  // Every cell from its read to the transfer of its last beat, for the
+  // plane's oldest-cell report.
+  assign flight_valid  = {out_tvalid, stage_valid, capture_live, landing, read_pending};
+  assign flight_header = {out_tuser[31:0], stage_info[31:0], captured_info[1][31:0],
+                          captured_info[0][31:0], landing_info[31:0], issue_header};
 
 endmodule

@@ -32,6 +32,8 @@ module mcw_plane #(
   output logic [10:0]  st_oldest_id,
   output logic         st_held,
   output logic         st_oldest_valid,
+  input  logic [1:0]   st_select,         // quarter of the oldest cell's bitmap
+  output logic [15:0]  st_oldest_bits,
 
   // OUTPUT STREAM
   output logic [255:0] out_tdata,
@@ -102,6 +104,10 @@ module mcw_plane #(
   logic             pick_any;
   logic [63:0][1:0] refund;
   logic             overdraw;
+  logic             stored;
+  logic             window_oldest_valid;
+  logic [31:0]      window_oldest_header;
+  logic [63:0]      window_oldest_bitmap;
 
   mcw_release_window #(
     .WINDOW_DEPTH (WINDOW_DEPTH)
@@ -137,9 +143,10 @@ module mcw_plane #(
     .st_credit_overflow (st_credit_overflow),
     .st_drop            (st_drop),
     .st_stall           (st_stall),
-    .st_oldest_id       (st_oldest_id),
-    .st_oldest_valid    (st_oldest_valid),
-    .st_held            (st_held),
+    .stored             (stored),
+    .oldest_valid       (window_oldest_valid),
+    .oldest_header      (window_oldest_header),
+    .oldest_bitmap      (window_oldest_bitmap),
     .refund             (refund),
     .overdraw           (overdraw)
   );
@@ -147,6 +154,9 @@ module mcw_plane #(
   assign st_free = free_valid;
 
   // READER
+  logic [5:0]       flight_valid;
+  logic [5:0][31:0] flight_header;
+
   mcw_cell_reader u_reader (
     .clk                  (clk),
     .rst_n                (rst_n),
@@ -164,8 +174,65 @@ module mcw_plane #(
     .out_tready           (out_tready),
     .st_ecc_corrected     (st_ecc_corrected),
     .st_ecc_uncorrectable (st_ecc_uncorrectable),
+    .flight_valid         (flight_valid),
+    .flight_header        (flight_header),
     .refund               (refund)
   );
+
+  // OLDEST CELL
+  // A cell whose last send is under way has left the window but still holds
+  // its packet id, so the cells in the reader compete with the window's
+  // oldest. Sequence numbers of held cells span less than half their range,
+  // so the sign of a difference orders any two. On a tie the window's copy
+  // wins, because only it has the bitmap still to be sent.
+  typedef struct packed {
+    logic        valid;
+    logic        window;
+    logic [31:0] header;
+  } candidate_t;
+
+  function automatic logic precedes(input logic [19:0] first, input logic [19:0] second);
+    return 20'(first - second) >= 20'h80000;
+  endfunction
+
+  function automatic candidate_t older(input candidate_t first, input candidate_t second);
+    logic take_second;
+    take_second = second.valid && (!first.valid || precedes(second.header[30:11], first.header[30:11])
+                  || (second.window && !precedes(first.header[30:11], second.header[30:11])));
+    return take_second ? second : first;
+  endfunction
+
+  candidate_t [6:0] candidate;
+  candidate_t [2:0] round_one;
+  candidate_t [1:0] round_two;
+  candidate_t       oldest;
+
+  always_comb begin
+    candidate[0] = '{valid: window_oldest_valid, window: 1'b1, header: window_oldest_header};
+    for (int position = 0; position < 6; position++) begin
+      candidate[position + 1] = '{valid: flight_valid[position], window: 1'b0, header: flight_header[position]};
+    end
+    for (int pair = 0; pair < 3; pair++) begin
+      round_one[pair] = older(candidate[2 * pair], candidate[2 * pair + 1]);
+    end
+    round_two[0] = older(round_one[0], round_one[1]);
+    round_two[1] = older(round_one[2], candidate[6]);
+    oldest       = older(round_two[0], round_two[1]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      st_held         <= 1'b0;
+      st_oldest_valid <= 1'b0;
+      st_oldest_id    <= '0;
+      st_oldest_bits  <= '0;
+    end else begin
+      st_held         <= stored || |flight_valid;
+      st_oldest_valid <= oldest.valid;
+      st_oldest_id    <= oldest.header[10:0];
+      st_oldest_bits  <= oldest.valid && oldest.window ? window_oldest_bitmap[16 * st_select +: 16] : 16'd0;
+    end
+  end
 
   // SCAN
   // Chains are stitched after placement, so scan_in has no load in the RTL

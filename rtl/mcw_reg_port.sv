@@ -19,6 +19,8 @@ module mcw_reg_port (
   input  logic             packet_accepted,
   input  logic             packet_dropped,
   input  logic             length_error,
+  input  logic             id_stall,
+  input  logic             beat_discarded,
 
   // PLANE EVENTS
   input  logic [3:0]       cell_written,
@@ -34,6 +36,8 @@ module mcw_reg_port (
   input  logic [3:0]       held,
   input  logic [3:0]       oldest_valid,
   input  logic [3:0][10:0] oldest_id,
+  output logic [1:0]       st_select,      // quarter of each plane's oldest bitmap
+  input  logic [3:0][15:0] st_oldest_bits,
 
   // CONTROLS
   output logic [63:0]      dest_enable,
@@ -45,6 +49,7 @@ module mcw_reg_port (
   output logic [9:0]       inject_bit_b,
   input  logic             inject_taken,
   output logic             bubble,
+  output logic             ingress_init,
 
   // GROUP TABLE
   input  logic             group_free,
@@ -295,7 +300,9 @@ module mcw_reg_port (
       inject_flip_b <= 1'b0;
       inject_bit_a  <= '0;
       inject_bit_b  <= '0;
+      ingress_init  <= 1'b0;
     end else begin
+      ingress_init <= register_write && command_addr == 14'h0006 && command_wdata[0];
       if (register_write && command_addr == 14'h0002) begin
         dest_enable[31:0] <= command_wdata;
       end
@@ -336,8 +343,8 @@ module mcw_reg_port (
   logic [3:0][7:0]       status_drop;
   logic [3:0]            status_stall;
   logic [3:0]            status_sent;
-  logic [3:0]            ingress_event;
-  logic [31:0]           ingress_counter [4];
+  logic [5:0]            ingress_event;
+  logic [31:0]           ingress_counter [6];
   logic [3:0][6:0][7:0]  plane_increment;
   logic [31:0]           plane_counter [4][7];
 
@@ -359,9 +366,9 @@ module mcw_reg_port (
     end
   end
 
-  assign ingress_event = {length_error, packet_dropped, packet_accepted, cell_accepted};
+  assign ingress_event = {beat_discarded, id_stall, length_error, packet_dropped, packet_accepted, cell_accepted};
 
-  for (genvar k = 0; k < 4; k++) begin : g_ingress
+  for (genvar k = 0; k < 6; k++) begin : g_ingress
     logic        counter_enable;
     logic        counter_clk;
     logic [31:0] count;
@@ -424,6 +431,37 @@ module mcw_reg_port (
   end
 
   // ---------------------------------------------------------------------------
+  // OLDEST BITMAPS
+  // ---------------------------------------------------------------------------
+
+  // Each plane returns the selected quarter two cycles after the select, so
+  // the copies here are refreshed a quarter at a time.
+  logic [1:0]           select_delayed [2];
+  logic [3:0][3:0][15:0] oldest_bitmap;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      st_select         <= '0;
+      select_delayed[0] <= '0;
+      select_delayed[1] <= '0;
+    end else begin
+      st_select         <= st_select + 2'd1;
+      select_delayed[0] <= st_select;
+      select_delayed[1] <= select_delayed[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      oldest_bitmap <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        oldest_bitmap[p][select_delayed[1]] <= st_oldest_bits[p];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // REGISTER READ
   // ---------------------------------------------------------------------------
 
@@ -440,9 +478,12 @@ module mcw_reg_port (
         default: read_value = 32'd0;
       endcase
     end else if (command_addr[15:8] == 8'h01) begin
-      if (command_addr[7:4] == 4'h0) begin
-        read_value = ingress_counter[command_addr[3:2]];
+      if (command_addr[7:5] == 3'd0 && command_addr[4:2] < 3'd6) begin
+        read_value = ingress_counter[command_addr[4:2]];
       end
+    end else if (command_addr[15:5] == 11'h018) begin
+      read_value = command_addr[2] ? {oldest_bitmap[command_addr[4:3]][3], oldest_bitmap[command_addr[4:3]][2]}
+                                   : {oldest_bitmap[command_addr[4:3]][1], oldest_bitmap[command_addr[4:3]][0]};
     end else if (command_addr[15:7] == 9'h004) begin
       case (command_addr[4:2])
         3'd0: read_value = plane_counter[plane_select][0];

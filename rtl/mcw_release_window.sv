@@ -45,9 +45,10 @@ module mcw_release_window #(
   output logic [1:0]  st_credit_overflow,
   output logic [7:0]  st_drop,
   output logic        st_stall,
-  output logic [10:0] st_oldest_id,
-  output logic        st_oldest_valid,
-  output logic        st_held,
+  output logic        stored,            // a cell in the window, queue or refill
+  output logic        oldest_valid,      // the window holds a cell
+  output logic [31:0] oldest_header,     // of the window's oldest cell
+  output logic [63:0] oldest_bitmap,
 
   // REFUND AND CHECK
   input  logic [63:0][1:0] refund,     // cells picked and not yet begun
@@ -350,15 +351,18 @@ module mcw_release_window #(
 
   // STATUS
   logic [DEPTH-1:0] oldest;
-  logic [10:0]      oldest_id;
+  logic [31:0]      oldest_header_next;
+  logic [63:0]      oldest_bitmap_next;
   logic [6:0]       insert_drops;
   logic [6:0]       sweep_drops;
 
   always_comb begin
-    oldest_id = '0;
+    oldest_header_next = '0;
+    oldest_bitmap_next = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      oldest[entry] = valid[entry] && (valid & younger[entry]) == '0;
-      oldest_id    |= {11{oldest[entry]}} & entry_header[entry][10:0];
+      oldest[entry]       = valid[entry] && (valid & younger[entry]) == '0;
+      oldest_header_next |= {32{oldest[entry]}} & entry_header[entry];
+      oldest_bitmap_next |= {64{oldest[entry]}} & entry_bitmap[entry];
     end
   end
 
@@ -369,18 +373,21 @@ module mcw_release_window #(
       sweep_drops     <= '0;
       st_drop         <= '0;
       st_stall        <= 1'b0;
-      st_held         <= 1'b0;
-      st_oldest_valid <= 1'b0;
-      st_oldest_id    <= '0;
+      stored          <= 1'b0;
+      oldest_valid    <= 1'b0;
     end else begin
       insert_drops    <= insert ? count_ones(insert_bitmap & ~enabled) : 7'd0;
       sweep_drops     <= count_ones(swept);
       st_drop         <= 8'(insert_drops) + 8'(sweep_drops);
       st_stall        <= valid_count == 5'(DEPTH) && !pick;
-      st_held         <= |valid || !queue_empty || refill_pending;
-      st_oldest_valid <= |valid;
-      st_oldest_id    <= oldest_id;
+      stored          <= |valid || !queue_empty || refill_pending;
+      oldest_valid    <= |valid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    oldest_header <= oldest_header_next;
+    oldest_bitmap <= oldest_bitmap_next;
   end
 
 endmodule

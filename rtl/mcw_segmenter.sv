@@ -14,6 +14,7 @@ module mcw_segmenter (
   // PIPELINE CONTROL
   input  logic             advance,
   input  logic             bubble,
+  input  logic             ingress_init,     // the source is between packets
 
   // PLANE STATUS
   input  logic [3:0]       st_held,
@@ -35,7 +36,9 @@ module mcw_segmenter (
   // EVENTS
   output logic             cell_accepted,
   output logic             packet_accepted,
-  output logic             length_error
+  output logic             length_error,
+  output logic             id_stall,
+  output logic             beat_discarded
 );
 
   // I0 AND SKID REGISTERS
@@ -56,9 +59,15 @@ module mcw_segmenter (
   logic [10:0]  next_id;       // id of the open packet, or of the next one
 
   logic         accept;
+  logic         in_packet;     // the source is inside a packet, kept through a core reset
+  logic         discard;       // the rest of a packet cut by a core reset
+  logic         take;
   logic         i0_open;
   logic         i0_first;
   logic         id_live;
+  logic         live_same;     // the open id, by the plane status of the last cycle
+  logic         live_next;     // the id after it
+  logic         id_advanced;   // the id moved on at the last edge
   logic         id_block;
   logic         advance_i0;
   logic         move;
@@ -78,22 +87,61 @@ module mcw_segmenter (
 
   // HANDSHAKE
   assign accept = s_axis_tvalid & ready;
+  assign take = accept & ~discard;
   assign i0_first = (beat_count == 9'd0);
 
-  always_comb begin
-    id_live = 1'b0;
-    for (int p = 0; p < 4; p++) begin
-      if (held[p] && (!oldest_valid[p] || oldest_id[p] == next_id)) begin
-        id_live = 1'b1;
-      end
+  // PACKET CUT BY A RESET
+  // The source is not reset with the block and resumes inside its packet,
+  // so these two flops have no reset. A start-up command sets them.
+  always_ff @(posedge clk) begin
+    if (ingress_init) begin
+      in_packet <= 1'b0;
+    end else if (accept) begin
+      in_packet <= ~s_axis_tlast;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      discard <= in_packet;
+    end else if (ingress_init) begin
+      discard <= 1'b0;
+    end else if (accept && s_axis_tlast) begin
+      discard <= 1'b0;
+    end
+  end
+
+  // ID CHECK
+  // The comparison is registered for the open id and the one after it, so
+  // that the clock-gate enables below see only a select. The plane status
+  // is then a cycle older, and an older report only holds a packet longer.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      live_same   <= 1'b0;
+      live_next   <= 1'b0;
+      id_advanced <= 1'b0;
+    end else begin
+      live_same   <= 1'b0;
+      live_next   <= 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        if (held[p] && (!oldest_valid[p] || oldest_id[p] == next_id)) begin
+          live_same <= 1'b1;
+        end
+        if (held[p] && (!oldest_valid[p] || oldest_id[p] == next_id + 11'd1)) begin
+          live_next <= 1'b1;
+        end
+      end
+      id_advanced <= move & i0_last;
+    end
+  end
+
+  assign id_live = id_advanced ? live_next : live_same;
 
   assign id_block = i0_valid & i0_first & id_live;
   assign advance_i0 = advance & ~id_block;
   assign move = i0_valid & advance_i0;
   assign i0_open = ~i0_valid | advance_i0;
-  assign skid_valid_next = (skid_valid | accept) & ~i0_open;
+  assign skid_valid_next = (skid_valid | take) & ~i0_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -104,13 +152,16 @@ module mcw_segmenter (
       ready      <= ~skid_valid_next & ~bubble;
       skid_valid <= skid_valid_next;
       if (i0_open) begin
-        i0_valid <= skid_valid | accept;
+        i0_valid <= skid_valid | take;
       end
     end
   end
 
-  assign skid_enable = (accept & ~i0_open) | ~rst_n;
-  assign i0_enable = (i0_open & (skid_valid | accept)) | ~rst_n;
+  // Neither gate waits for s_axis_tvalid, which arrives late. The skid
+  // loads whenever it is empty and i0 is blocked, and i0 whenever it is
+  // open. A load without a beat leaves its valid flag low.
+  assign skid_enable = (~skid_valid & ~i0_open) | ~rst_n;
+  assign i0_enable = i0_open | ~rst_n;
 
   mcw_clock_gate u_skid_gate (
     .clk     (clk),
@@ -221,10 +272,14 @@ module mcw_segmenter (
       cell_accepted   <= 1'b0;
       packet_accepted <= 1'b0;
       length_error    <= 1'b0;
+      id_stall        <= 1'b0;
+      beat_discarded  <= 1'b0;
     end else begin
       cell_accepted   <= accept;
       packet_accepted <= accept & s_axis_tlast;
       length_error    <= move & i0_last & beats_wrong;
+      id_stall        <= id_block;
+      beat_discarded  <= accept & discard;
     end
   end
 

@@ -62,13 +62,19 @@ module mcw_top (
   // RESETS
   // ---------------------------------------------------------------------------
 
-  logic core_rst_n;
-  logic reg_core_rst_n;
+  // Separate copies drive the top's logic, the planes and the gate of each
+  // plane output at the east edge.
+  logic       core_rst_n;
+  logic       plane_rst_n;
+  logic [3:0] output_rst_n;
+  logic       reg_core_rst_n;
 
-  mcw_reset_sync u_core_reset (
+  mcw_reset_sync #(
+    .COPIES (6)
+  ) u_core_reset (
     .clk       (clk),
     .rst_n_in  (rst_n),
-    .rst_n_out (core_rst_n)
+    .rst_n_out ({output_rst_n, plane_rst_n, core_rst_n})
   );
 
   mcw_reset_sync u_reg_reset (
@@ -76,30 +82,6 @@ module mcw_top (
     .rst_n_in  (reg_rst_n),
     .rst_n_out (reg_core_rst_n)
   );
-
-  // Each plane output has its own synchronizer, placed at the east edge, so
-  // that its gate drops tvalid at once without a path across the die.
-  logic [3:0] output_rst_n;
-
-  for (genvar plane = 0; plane < 4; plane++) begin : g_output_reset
-    mcw_reset_sync u_sync (
-      .clk       (clk),
-      .rst_n_in  (rst_n),
-      .rst_n_out (output_rst_n[plane])
-    );
-  end
-
-  // The planes take their reset two cycles after the synchronizer, asserted
-  // on the clock, so that every plane flop sees the same first reset cycle.
-  // The credit refund of cells in flight depends on that single cycle.
-  logic [1:0] plane_reset_pipe;
-  logic       plane_rst_n;
-
-  always_ff @(posedge clk) begin
-    plane_reset_pipe <= {plane_reset_pipe[0], core_rst_n};
-  end
-
-  assign plane_rst_n = plane_reset_pipe[1];
 
   // ---------------------------------------------------------------------------
   // NETS
@@ -145,6 +127,11 @@ module mcw_top (
   logic               packet_accepted;
   logic               packet_dropped;
   logic               length_error;
+  logic               id_stall;
+  logic               beat_discarded;
+  logic               ingress_init;
+  logic [1:0]         st_select;
+  logic [3:0][15:0]   st_oldest_bits;
 
   logic [3:0][8:0]    plane_count;
   logic [3:0]         held;
@@ -204,7 +191,7 @@ module mcw_top (
   // PORTS
   // ---------------------------------------------------------------------------
 
-  // Gated by the synchronized resets so that they drop as soon as a reset input falls
+  // Gated by the resets, so that no transfer is taken while the logic is held
   assign s_axis_tready = ingress_ready & core_rst_n;
   assign reg_ack = ack & reg_core_rst_n;
   assign tvalid = out_tvalid & output_rst_n;
@@ -264,6 +251,7 @@ module mcw_top (
     .ready           (ingress_ready),
     .advance         (advance),
     .bubble          (bubble),
+    .ingress_init    (ingress_init),
     .st_held         (st_held),
     .st_oldest_valid (st_oldest_valid),
     .st_oldest_id    (st_oldest_id),
@@ -279,7 +267,9 @@ module mcw_top (
     .i1_data         (i1_data),
     .cell_accepted   (cell_accepted),
     .packet_accepted (packet_accepted),
-    .length_error    (length_error)
+    .length_error    (length_error),
+    .id_stall        (id_stall),
+    .beat_discarded  (beat_discarded)
   );
 
   mcw_group_lookup u_group_lookup (
@@ -384,6 +374,8 @@ module mcw_top (
     .packet_accepted      (packet_accepted),
     .packet_dropped       (packet_dropped),
     .length_error         (length_error),
+    .id_stall             (id_stall),
+    .beat_discarded       (beat_discarded),
     .cell_written         (wr_valid),
     .cell_sent            (cell_sent),
     .st_ecc_corrected     (st_ecc_corrected),
@@ -395,6 +387,8 @@ module mcw_top (
     .held                 (held),
     .oldest_valid         (oldest_valid),
     .oldest_id            (oldest_id),
+    .st_select            (st_select),
+    .st_oldest_bits       (st_oldest_bits),
     .dest_enable          (dest_enable),
     .cr_init              (cr_init),
     .inject_armed         (inject_armed),
@@ -404,6 +398,7 @@ module mcw_top (
     .inject_bit_b         (inject_bit_b),
     .inject_taken         (inject_taken),
     .bubble               (bubble),
+    .ingress_init         (ingress_init),
     .group_free           (group_free),
     .group_issue          (group_issue),
     .group_write          (group_write),
@@ -445,6 +440,8 @@ module mcw_top (
     .st_oldest_id         (st_oldest_id[0]),
     .st_held              (st_held[0]),
     .st_oldest_valid      (st_oldest_valid[0]),
+    .st_select            (st_select),
+    .st_oldest_bits       (st_oldest_bits[0]),
     .out_tdata            (out_tdata[0]),
     .out_tuser            (out_tuser[0]),
     .out_tlast            (out_tlast[0]),
@@ -480,6 +477,8 @@ module mcw_top (
     .st_oldest_id         (st_oldest_id[1]),
     .st_held              (st_held[1]),
     .st_oldest_valid      (st_oldest_valid[1]),
+    .st_select            (st_select),
+    .st_oldest_bits       (st_oldest_bits[1]),
     .out_tdata            (out_tdata[1]),
     .out_tuser            (out_tuser[1]),
     .out_tlast            (out_tlast[1]),
@@ -515,6 +514,8 @@ module mcw_top (
     .st_oldest_id         (st_oldest_id[2]),
     .st_held              (st_held[2]),
     .st_oldest_valid      (st_oldest_valid[2]),
+    .st_select            (st_select),
+    .st_oldest_bits       (st_oldest_bits[2]),
     .out_tdata            (out_tdata[2]),
     .out_tuser            (out_tuser[2]),
     .out_tlast            (out_tlast[2]),
@@ -550,6 +551,8 @@ module mcw_top (
     .st_oldest_id         (st_oldest_id[3]),
     .st_held              (st_held[3]),
     .st_oldest_valid      (st_oldest_valid[3]),
+    .st_select            (st_select),
+    .st_oldest_bits       (st_oldest_bits[3]),
     .out_tdata            (out_tdata[3]),
     .out_tuser            (out_tuser[3]),
     .out_tlast            (out_tlast[3]),
