@@ -42,24 +42,28 @@ set outside [at_mean_arrival clk]
 
 if {$mode eq "func"} {
 
-  # WRITE BUS AND CREDITS
+  # WRITE BUS, CREDITS AND CONTROLS
   # Top flops at the corridor ends drive these across up to 300 um of
   # corridor (600 ps with their clock-to-output), and the plane registers
-  # them at its pins in the remaining 312 ps.
-  set registered_inputs [get_ports {wr_* cr_* dest_enable*}]
+  # them at its pins in the remaining 312 ps. The status select only picks
+  # a quarter of a register's input.
+  set registered_inputs [get_ports {wr_* cr_* dest_enable* st_select*}]
   set_input_delay {*}$outside -max 600 $registered_inputs
   set_input_delay {*}$outside -min 0 $registered_inputs
 
   # OUTPUT STREAM AND STATUS
-  # Every output leaves a flop next to its pin within 120 ps. The top keeps
-  # 792 ps: its own 470 ps port budget and 322 ps for the corridor.
-  set stream_outputs [get_ports {out_tdata* out_tuser* out_tlast out_tvalid st_*}]
-  set_output_delay {*}$outside -max 792 $stream_outputs
+  # Every output leaves a flop near its pin within 156 ps, the last 40 ps in
+  # the buffer that parts the pin from the flop's own hold loop. The top
+  # keeps 756 ps: its own 470 ps port budget and 286 ps for the corridor.
+  set stream_outputs [get_ports {out_tdata* out_tuser* out_tlast out_tvalid st_free st_ecc_* st_credit_* st_drop* st_stall st_oldest_* st_held}]
+  set_output_delay {*}$outside -max 756 $stream_outputs
   set_output_delay {*}$outside -min 0 $stream_outputs
 
-  # out_tready comes in after the top's 420 ps port budget and about 150 ps
-  # of top wire, and enables the output register directly.
-  set_input_delay {*}$outside -max 570 [get_ports out_tready]
+  # out_tready comes in after the top's 420 ps port budget and up to 180 ps
+  # of top wire (planes 0 and 2 take it from the east end of their corridor
+  # to the pin at the outer end of the plane's east edge). In the plane it
+  # selects the next cell at the output and stage registers.
+  set_input_delay {*}$outside -max 600 [get_ports out_tready]
   set_input_delay {*}$outside -min 0 [get_ports out_tready]
 
   # RESET AND SCAN

@@ -36,19 +36,19 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # The plane's own budgets, split from each crossing's top-level budget;
 # the reasons stand in the SDC.
 [[timing.port]]
-name = ["wr_*", "cr_*", "dest_enable*"]
+name = ["wr_*", "cr_*", "dest_enable*", "st_select*"]
 modes = ["func"]
 input_ns = [0.0, 0.6]
 
 [[timing.port]]
-name = ["out_tdata*", "out_tuser*", "out_tlast", "out_tvalid", "st_*"]
+name = ["out_tdata*", "out_tuser*", "out_tlast", "out_tvalid", "st_free", "st_ecc_*", "st_credit_*", "st_drop*", "st_stall", "st_oldest_*", "st_held"]
 modes = ["func"]
-output_ns = [0.0, 0.792]
+output_ns = [0.0, 0.756]
 
 [[timing.port]]
 name = "out_tready"
 modes = ["func"]
-input_ns = [0.0, 0.57]
+input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = ["rst_n", "scan_en"]

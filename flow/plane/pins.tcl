@@ -14,7 +14,14 @@ set middle [expr {$die_width / 2}]
 place_pin -pin_name clk -layer M5 -location [list $middle 0] -force_to_die_boundary
 
 set_io_pin_constraint -pin_names {wr_* cr_* dest_enable* st_*} -region top:*
-set_io_pin_constraint -pin_names {out_*} -region right:*
+
+# The stream's ready and valid sit at the outer end of the east edge. Planes
+# 0 and 2 take both from the corner of their corridor, so these pins save
+# them about 90 um of column channel.
+set die_height [expr {[$die dy] / double($dbu)}]
+place_pin -pin_name out_tready -layer M4 -location [list $die_width [expr {$die_height - 6.0}]] -force_to_die_boundary
+place_pin -pin_name out_tvalid -layer M4 -location [list $die_width [expr {$die_height - 7.0}]] -force_to_die_boundary
+set_io_pin_constraint -pin_names {out_tdata* out_tuser* out_tlast} -region right:*
 set_io_pin_constraint -pin_names {rst_n scan_en scan_in* scan_out*} \
   -region bottom:[expr {$middle - 20}]-[expr {$middle + 20}]
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 4 -min_distance 2 -min_distance_in_tracks

@@ -69,7 +69,9 @@ detailed_placement
 # A switching port may meet buffers, inverters and register D pins, never
 # logic. A scan input or a reset pin counts as logic. Each port that still
 # meets logic gets a buffer beside its pin, kept from later repairs, which
-# would take it out again.
+# would take it out again. The reset inputs always get one, since later
+# repairs took out the buffers that placement had put on them, and left the
+# ports on the synchronizers' clear pins.
 set core [$block getCoreArea]
 set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
 set port_buffers 0
@@ -79,7 +81,7 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk reg_clk}} {
     continue
   }
-  set logic 0
+  set logic [expr {[$bterm getName] in {rst_n reg_rst_n}}]
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
     set pin [[$iterm getMTerm] getName]
@@ -135,8 +137,14 @@ foreach number {0 1 2 3} {
   dict set plane_pins $number $pin
   $pin disconnect
 }
+# The skew limit is 60 ps. At 20 ps the builder padded the registers in the
+# west strip, next to the clock pin, to the far ones at the east edge and
+# the corridor ends, and the tree's latency rose from about 515 ps to 620 ps,
+# beyond the 600 ps that insertion may take in all. Register clock pins
+# stay under 50 ps of slew, for the 60 ps limit at the typical corner.
 set tree_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers -max_skew 20 -apply_ndr half
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers -max_skew 60 -max_sink_slew 50 \
+  -apply_ndr half
 set tree_roots {}
 foreach iterm [[$clock_port getNet] getITerms] {
   lappend tree_roots "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -258,8 +266,9 @@ puts [format "FLOW levels before matching: top registers %.1f ps, plane register
 set delay_master BUFx4_ASAP7_75t_L
 set delays 0
 set gap [expr {$planes - $top_mean}]
-set step 0.0
-while {$delays < 40 && ($step == 0.0 || abs($gap) > $step / 2)} {
+# One delay buffer adds about 26 ps, so a gap under half of that is left.
+set step 26.0
+while {$delays < 40 && abs($gap) > $step / 2} {
   if {$gap > 0} {
     set loads [lmap pin $tree_roots {get_pins $pin}]
     lassign [center_of [$clock_port getBBox]] x y

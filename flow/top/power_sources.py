@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 # Power sources of the top for sign-off's IR check: each rail's bump pads
-# (16 um on a 50 um pitch, the VSS array offset by half a pitch in both
-# directions) feed the M9 straps of their net that run under them.
+# (16 um on a 50 um pitch, the VSS array offset by half a pitch along the
+# rows, so that each row alternates the rails) feed the M9 straps of their
+# net that run under them. An offset in both directions left the die's
+# south-west corner 35 um farther from a VSS pad than from a VDD pad.
 import re
 import sys
 
@@ -9,7 +11,7 @@ PITCH = 50.0
 PAD = 16.0
 FIRST = 25.0
 POINT_STEP = 4.0
-OFFSETS = {"VDD": 0.0, "VSS": PITCH / 2}
+OFFSETS = {"VDD": (0.0, 0.0), "VSS": (PITCH / 2, 0.0)}
 
 
 def straps(text, net, units):
@@ -41,9 +43,9 @@ def main():
             sys.exit("power_sources: no M9 straps on %s" % net)
         points = []
         pads = 0
-        y = die[1] + FIRST + offset
+        y = die[1] + FIRST + offset[1]
         while y + PAD / 2 <= die[3]:
-            x = die[0] + FIRST + offset
+            x = die[0] + FIRST + offset[0]
             while x + PAD / 2 <= die[2]:
                 under = [strap for strap in lines if abs(strap[0] - x) <= PAD / 2
                          and strap[2] <= y - PAD / 2 and strap[3] >= y + PAD / 2]

@@ -168,8 +168,10 @@ foreach port {clk reg_clk} {
     if {$source eq "NULL"} {
       continue
     }
+    # A flop that takes a reset synchronizer's cleared output samples a
+    # signal that falls at any time, so it counts as a first stage too.
     set source_port [clock_port [[$source findITerm CLK] getNet]]
-    if {$source_port ne $port} {
+    if {$source_port ne $port || [string match DFFASR* [[$source getMaster] getName]]} {
       lappend first_stages $inst
     }
   }
