@@ -50,6 +50,13 @@ plane0_tvalid is x
 X CHECK FAIL" \
   tools/four_state.sh "$out/x_check.f" x_check_tb
 
+# RESET PATHS
+expect_fail reset_paths_bypass "sync_out reaches gate
+reset_paths: FAIL" \
+  python3 checks/reset_paths.py tests/cases/reset_paths_bypass.v --top reset_case --reset rst_n
+expect_fail reset_paths_missing "cannot read" \
+  python3 checks/reset_paths.py "$out/no_such_netlist.v" --top mcw_top --reset rst_n
+
 # TARGETS
 expect_fail targets_misses "plane utilization
 channel column_u_plane0_u_plane1

@@ -1,10 +1,10 @@
 # OWN CHECKS
 # What sign-off does not check: flat timing over both levels, the scan
-# chains, unknown control outputs after reset and the targets it does not
-# measure. Each target fails when an input is missing.
+# chains, unknown control outputs after reset, the reset paths and the
+# targets it does not measure. Each target fails when an input is missing.
 OWN_CHECKS := $(BUILD)/own_checks
 PYTHON ?= python3
-OWN_CHECK_NAMES := flat-timing scan-shift-plane scan-shift-top x-check targets
+OWN_CHECK_NAMES := flat-timing scan-shift-plane scan-shift-top x-check reset-paths targets
 CHECK_THREADS := $(if $(filter 1 2 3,$(THREADS)),$(THREADS),4)
 
 # The latest netlist and DEF of each level, routed where it exists
@@ -17,12 +17,13 @@ FLAT_PLANE_NETLIST ?= $(PLANE)/6_final.v
 FLAT_PLANE_SPEF ?= $(PLANE)/6_final.spef
 SCAN_PLANE_NETLIST ?= $(PLANE_LATEST)
 SCAN_TOP_NETLIST ?= $(TOP_LATEST)
+RESET_NETLIST ?= $(TOP_LATEST)
 TARGETS_PLANE_DEF ?= $(PLANE_LATEST:.v=.def)
 TARGETS_TOP_DEF ?= $(TOP_LATEST:.v=.def)
 TARGETS_LEFS = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
                $(wildcard $(PLATFORM_DIR)/lef/fakeram*.lef) $(or $(PLANE_VIEWS),$(PLANE)/views)/mcw_plane.lef
 
-.PHONY: own-checks flat-timing scan-shift-plane scan-shift-top x-check targets test-own-checks
+.PHONY: own-checks flat-timing scan-shift-plane scan-shift-top x-check reset-paths targets test-own-checks
 
 own-checks:
 	@passed=0; failed=0; \
@@ -60,6 +61,10 @@ x-check:
 	@tools/four_state.sh $(OWN_CHECKS)/x_check/files.f x_check_tb > $(OWN_CHECKS)/x_check/run.log 2>&1; \
 	  status=$$?; grep -E "X CHECK|FIGURE" $(OWN_CHECKS)/x_check/run.log | head -40; \
 	  [ $$status -eq 0 ] && grep -qx "X CHECK PASS" $(OWN_CHECKS)/x_check/run.log
+
+# RESET PATHS
+reset-paths:
+	@$(PYTHON) checks/reset_paths.py $(RESET_NETLIST) --top mcw_top --reset rst_n --reset reg_rst_n
 
 # TARGETS
 targets:

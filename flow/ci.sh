@@ -28,6 +28,7 @@ step "plane equivalence" make -s equivalence-plane
 step "plane floorplan and scan targets" make -s check-floorplan-plane
 step "top synthesis" make -s synth-top
 step "withdrawn macro" make -s check-macros
+step "reset paths of the top" make -s reset-paths RESET_NETLIST=build/mcw_top/1_synth.v
 if [ -f signoff/mcw_plane.toml ]; then
   step "plane early sign-off" signoff run signoff/mcw_plane.toml --early build/mcw_plane/3_place.def
 fi
