@@ -50,7 +50,8 @@ command again once the fabric has cleared its own count for that link.
 Cells cut by a reset
 --------------------
 
-A core reset drops ``plane<p>_tvalid`` at once. A cell whose beat 0 was
+A core reset drops ``plane<p>_tvalid`` two ``clk`` edges after ``rst_n``
+falls (three when it falls close to an edge). A cell whose beat 0 was
 transferred before the reset then never gets its beat 1 (the beat with
 ``tlast``). The fabric must discard a beat 0 that is followed by another
 beat 0 instead of a beat 1. All cells held in the planes are lost in a core
@@ -62,16 +63,23 @@ delivered one, so that both counts stay in step. The fabric grants at most
 255 credits per destination and plane, which is what a plane's counter
 holds.
 
-On the ingress side, a packet cut by a core reset is simply lost. The packet
-processor should restart at a packet boundary once ``s_axis_tready`` rises
-again.
+On the ingress side, a packet cut by a core reset is lost. The packet
+processor is not reset with the writer and goes on with the packet once
+``s_axis_tready`` rises again. The writer accepts and discards the rest of
+that packet up to its ``tlast`` beat and counts the beats in
+``DISCARDED_BEATS``. For this the writer keeps one bit through a core reset,
+which is undefined from power-up: software writes ``INGRESS_INIT`` once
+after the first core reset and before the packet processor starts.
 
 Destination enable mask
 -----------------------
 
 A destination that never returns credit would fill a plane's release window
-and stop that plane, and then every plane, through the ingress. Software
-watches ``STALL_CYCLES`` of each plane. When a destination is known to be
+and stop that plane, and then every plane, through the ingress. A single
+cell waiting for it also stops the ingress once the packet ids have wrapped,
+with the window far from full. Software watches ``STALL_CYCLES`` of each
+plane and ``ID_STALL_CYCLES``, and reads the oldest held cell of each plane
+(``PLANE_STATUS`` and ``OLDEST_BITMAP``) to find the destination. When a destination is known to be
 dead, software clears its bit in ``DEST_ENABLE``. Its bits are then removed
 from every held cell and from new packets, each removed bit counts in the
 plane's ``DROPS``, and the other destinations keep their rate. Setting the

@@ -252,11 +252,27 @@ of at most 256 cells, at most 524,288 (2^19) sequence numbers are live, half
 of the 20-bit space, so sequence numbers do not alias.
 
 Each plane reports ``st_held`` (it holds cells), ``st_oldest_id`` and
-``st_oldest_valid``. The id comes from the oldest window entry. The packet
-id of a cell waiting in the slot queue is not stored, so when a plane holds
-cells but its window is empty (for example while a refill is in flight),
-``st_oldest_valid`` is low. The top then holds every new packet until that
-plane's window reports an id.
+``st_oldest_valid``. A cell whose last send has been picked leaves the
+window and frees its slot before its beats go out, and while the plane's
+ready is low it can wait in the reader for any time. The oldest held cell
+is therefore chosen among the oldest window entry and the up to six cells
+in the reader (pick register, read, two capture places, correction stage
+and output register). The choice compares sequence numbers. Held cells
+span less than half of the 20-bit space, so the sign of the 20-bit
+difference orders any two. Two register stages follow, which only delay
+the report, and a late report names an older cell, which is safe. The
+packet id of a cell waiting in the slot queue is not stored, so when a
+plane holds cells but has none in its window or reader (for example while
+a refill is in flight), ``st_oldest_valid`` is low. The top then holds every
+new packet until that plane reports an id.
+
+A cell waiting for a destination without credit keeps its id live, so
+after 2,047 further packets the ingress stops, while the window may be far
+from full. The top therefore counts the cycles in which a first beat waits
+for its id (``ID_STALL_CYCLES``), and each plane returns its oldest cell's
+remaining bitmap a quarter at a time (``st_select``, ``st_oldest_bits``) to
+copies in the register port (``OLDEST_BITMAP``), so that software can find
+the destination and clear it in ``DEST_ENABLE``.
 
 Clocks, resets and modes
 ------------------------
@@ -281,14 +297,23 @@ The modes are ``func`` and ``shift``. Setup uncertainty is 28 ps and hold
 uncertainty 8 ps in both.
 
 * ``rst_n`` and ``reg_rst_n`` are asynchronous inputs. Each has a
-  ``mcw_reset_sync`` in its domain that asserts at once and releases on
-  the clock, built from plain flops with an asynchronous clear.
-* All other flops take the synchronizer's output as a synchronous reset,
+  ``mcw_reset_sync`` in its domain. Two flops with an asynchronous clear
+  assert at once and release on the clock, and two plain flops follow, so
+  that the reset reaches the logic only from a clock edge. The cleared pair
+  falls at any point in the cycle, and a write enable and an address
+  register that saw it fall on different sides of an edge would write a
+  wrong table entry.
+* All other flops take the last stage's output as a synchronous reset,
   because ASAP7 scan flops have no asynchronous reset. Clock-gate enables
-  include the reset so that gated flops see it.
+  include the reset so that gated flops see it. The core synchronizer has
+  six copies of its last stage: the top's logic, the planes, and one gate
+  per plane output at the east edge.
 * ``s_axis_tready``, the four ``plane<p>_tvalid`` and ``reg_ack`` are gated by
-  their domain's synchronizer output at the top, so they fall as soon as the
-  reset input falls.
+  those outputs, so they fall just after an edge, two edges after the reset
+  input falls, and every reset path is timed as a synchronous one.
+* The ingress keeps one bit without reset, set by a start-up register
+  command, which says whether the packet source is inside a packet. After a
+  core reset in mid-packet, the rest of that packet is discarded.
 * A core reset alone keeps the group and reassembly tables and the credit
   path, which the fabric still counts. What each reset does at the ports is
   given in Interface, Resets.
@@ -523,12 +548,12 @@ setup uncertainty.
      -
    * - ``plane<p>_t*`` out (470 ps outside)
      - 940 - 470 - 28 = 442 ps
-     - 322 ps, for up to 300 um of corridor
-     - 120 ps, from a flop at the pin (output delay 792 ps)
+     - 286 ps, for up to 300 um of corridor
+     - 156 ps, from a flop near the pin through a port buffer (output delay 756 ps)
    * - ``plane<p>_tready`` in (420 ps outside)
      - 940 - 420 - 28 = 492 ps
-     - 150 ps of wire
-     - 342 ps to the output register enable (input delay 570 ps)
+     - 180 ps of wire, to a pin at the outer end of the plane's east edge
+     - 312 ps to the output and stage register selects (input delay 600 ps)
    * - ``credit<p>_*`` in (420 ps outside)
      - 492 ps
      - all, to a register beside the east edge
@@ -547,7 +572,7 @@ setup uncertainty.
      -
 
 The plane's ``st_*`` outputs also leave flops at the pins, under the same
-output delay of 792 ps. The top's share includes the clock skew between its
+output delay of 756 ps. The top's share includes the clock skew between its
 flops and the plane's.
 Early flat timing on the placed top checks plane 0's output and credit
 paths, the longest of each.
