@@ -434,20 +434,19 @@ module mcw_reg_port (
   // OLDEST BITMAPS
   // ---------------------------------------------------------------------------
 
-  // Each plane returns the selected quarter two cycles after the select, so
-  // the copies here are refreshed a quarter at a time.
-  logic [1:0]           select_delayed [2];
+  // Each plane registers the selected quarter, which is taken here at the
+  // second edge after the select, under the select as it was a cycle ago.
+  // The copies are refreshed a quarter at a time.
+  logic [1:0]            select_delayed;
   logic [3:0][3:0][15:0] oldest_bitmap;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      st_select         <= '0;
-      select_delayed[0] <= '0;
-      select_delayed[1] <= '0;
+      st_select      <= '0;
+      select_delayed <= '0;
     end else begin
-      st_select         <= st_select + 2'd1;
-      select_delayed[0] <= st_select;
-      select_delayed[1] <= select_delayed[0];
+      st_select      <= st_select + 2'd1;
+      select_delayed <= st_select;
     end
   end
 
@@ -456,7 +455,7 @@ module mcw_reg_port (
       oldest_bitmap <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        oldest_bitmap[p][select_delayed[1]] <= st_oldest_bits[p];
+        oldest_bitmap[p][select_delayed] <= st_oldest_bits[p];
       end
     end
   end

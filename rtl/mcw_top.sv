@@ -225,9 +225,10 @@ module mcw_top (
   assign plane1_tlast = out_tlast[1];
   assign plane2_tlast = out_tlast[2];
   assign plane3_tlast = out_tlast[3];
-  // A plane sees no ready while its output is held by a reset, so that it
-  // never counts a beat as sent that the port did not transfer.
-  assign out_tready = {plane3_tready, plane2_tready, plane1_tready, plane0_tready} & output_rst_n;
+  // The ready inputs go to the planes ungated. A plane output is held by a
+  // reset exactly while its plane is reset, since both take copies of one
+  // synchronizer stage, so a plane counts no beat that its port held.
+  assign out_tready = {plane3_tready, plane2_tready, plane1_tready, plane0_tready};
 
   assign credit_data = {credit3_data, credit2_data, credit1_data, credit0_data};
   assign credit_valid = {credit3_valid, credit2_valid, credit1_valid, credit0_valid};
