@@ -6,6 +6,7 @@ module x_check_tb;
   localparam int PLANES = 4;
   localparam int TRAFFIC_CYCLES = 400;
   localparam logic [15:0] CREDIT_INIT = 16'h0010;
+  localparam logic [15:0] INGRESS_INIT = 16'h0018;
   localparam logic [15:0] GROUP_BASE = 16'h4000;
   localparam logic [15:0] ID = 16'h0000;
 
@@ -88,9 +89,11 @@ module x_check_tb;
 
   // CONTROL OUTPUTS
   // Sampled in the middle of every core cycle. The outputs that a reset
-  // forces low are watched from the moment both resets fall, and tlast,
-  // which no reset defines, from the release.
-  bit in_reset = 1'b0;
+  // forces low are watched from the third edge of their clock after the
+  // resets fall, when the reset has taken effect, and tlast, which no reset
+  // defines, from the end of the core reset.
+  bit core_watched = 1'b0;
+  bit register_watched = 1'b0;
   bit released = 1'b0;
   int unknown_count = 0;
   longint cycle = 0;
@@ -111,9 +114,11 @@ module x_check_tb;
   // and ready are both high, since inputs change only after rising edges.
   always @(negedge clk) begin
     cycle++;
-    if (in_reset || released) begin
-      expect_known("s_axis_tready", s_axis_tready);
+    if (register_watched) begin
       expect_known("reg_ack", reg_ack);
+    end
+    if (core_watched) begin
+      expect_known("s_axis_tready", s_axis_tready);
       for (int plane = 0; plane < PLANES; plane++) begin
         expect_known($sformatf("plane%0d_tvalid", plane), plane_tvalid[plane]);
         if (released) begin
@@ -195,26 +200,36 @@ module x_check_tb;
 
   initial begin
     // RESETS
-    // Both resets fall just after a rising edge, so that the gated outputs
-    // must be low before any edge has clocked the reset in.
+    // Each reset ends four edges of its clock after its input rises.
     repeat (2) @(posedge clk);
     #0.1;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
-    in_reset = 1'b1;
-    repeat (3) @(posedge reg_clk);
+    fork
+      begin
+        repeat (3) @(posedge clk);
+        core_watched = 1'b1;
+      end
+      begin
+        repeat (3) @(posedge reg_clk);
+        register_watched = 1'b1;
+      end
+    join
+    @(posedge reg_clk);
     #0.2;
     reg_rst_n = 1'b1;
     repeat (4) @(posedge clk);
     #0.2;
     rst_n = 1'b1;
-    in_reset = 1'b0;
+    repeat (4) @(posedge clk);
     released = 1'b1;
-    repeat (8) @(posedge clk);
+    repeat (4) @(posedge reg_clk);
 
     // SET-UP
+    // The port's packet state is set before the first packet.
     reg_access(1'b0, ID, '0);
     reg_access(1'b1, CREDIT_INIT, 32'hF);
+    reg_access(1'b1, INGRESS_INIT, 32'h1);
     for (int group = 0; group < 4; group++) begin
       reg_access(1'b1, GROUP_BASE + 16'(group * 8), 32'h0000_000F << (4 * group));
       reg_access(1'b1, GROUP_BASE + 16'(group * 8 + 4), '0);

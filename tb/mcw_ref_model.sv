@@ -19,10 +19,13 @@ package mcw_ref_pkg;
   localparam logic [15:0] REG_DEST_ENABLE_HI = 16'h000C;
   localparam logic [15:0] REG_CREDIT_INIT = 16'h0010;
   localparam logic [15:0] REG_ERROR_INJECT = 16'h0014;
+  localparam logic [15:0] REG_INGRESS_INIT = 16'h0018;
   localparam logic [15:0] REG_INGRESS_CELLS = 16'h0100;
   localparam logic [15:0] REG_INGRESS_PACKETS = 16'h0104;
   localparam logic [15:0] REG_DROPPED_PACKETS = 16'h0108;
   localparam logic [15:0] REG_LENGTH_ERRORS = 16'h010C;
+  localparam logic [15:0] REG_ID_STALL_CYCLES = 16'h0110;
+  localparam logic [15:0] REG_DISCARDED_BEATS = 16'h0114;
   localparam logic [15:0] REG_CELLS_WRITTEN = 16'h0200;
   localparam logic [15:0] REG_CELLS_SENT = 16'h0204;
   localparam logic [15:0] REG_ECC_CORRECTED = 16'h0208;
@@ -31,6 +34,7 @@ package mcw_ref_pkg;
   localparam logic [15:0] REG_DROPS = 16'h0214;
   localparam logic [15:0] REG_STALL_CYCLES = 16'h0218;
   localparam logic [15:0] REG_PLANE_STATUS = 16'h021C;
+  localparam logic [15:0] REG_OLDEST_BITMAP = 16'h0300;
   localparam logic [15:0] REG_GROUP_BASE = 16'h4000;
   localparam logic [15:0] REG_REASSEMBLY_BASE = 16'h8000;
 
@@ -39,6 +43,10 @@ package mcw_ref_pkg;
 
   function automatic logic [15:0] plane_register(int plane, logic [15:0] offset);
     return offset + 16'(plane * 32'h20);
+  endfunction
+
+  function automatic logic [15:0] oldest_bitmap_register(int plane, bit high);
+    return REG_OLDEST_BITMAP + 16'(plane * 8) + (high ? 16'd4 : 16'd0);
   endfunction
 
   function automatic logic [15:0] group_register(int group, bit high);
@@ -145,6 +153,7 @@ package mcw_ref_pkg;
     longint superseded_beats;
     longint superseded_ready [PLANES];
     mcw_packet previous;          // the packet that had the id before
+    bit early;                    // first beat taken while the id was live
     logic [31:0] reassembly_low;
     logic [31:0] reassembly_high;
   endclass
@@ -165,6 +174,7 @@ package mcw_ref_pkg;
     logic [511:0] sent_data;
     bit uncorrectable;
     bit corrected;
+    longint last_send_cycle;
   endclass
 
   // ERROR INJECTION CODE
@@ -446,12 +456,16 @@ package mcw_ref_pkg;
     int next_id;
     int beat_count;
     bit in_packet;
+    bit discarding;               // rest of a packet cut by a core reset
+    mcw_packet id_waiting;        // taken early and held for its id
+    longint id_waiting_beats;
 
     // expected counters since the last core reset
     longint ingress_cells;
     longint ingress_packets;
     longint dropped_packets;
     longint length_errors;
+    longint discarded_beats;
     longint cells_written;
     longint cells_sent [PLANES];
     longint ecc_corrected [PLANES];
@@ -490,6 +504,8 @@ package mcw_ref_pkg;
       credits = credit_model;
       next_serial = 0;
       mask_grace = 24;
+      in_packet = 1'b0;
+      discarding = 1'b0;
       for (int plane = 0; plane < PLANES; plane++) begin
         ready_cycles[plane] = 0;
         inject_pending[plane] = 1'b0;
@@ -512,8 +528,11 @@ package mcw_ref_pkg;
       core_reset();
     endfunction
 
-    // Everything the block clears; the tables and credits stay.
+    // Everything the block clears; the tables and credits stay. The port
+    // keeps whether the source is inside a packet, and the rest of that
+    // packet is discarded after the reset.
     function void core_reset();
+      discarding = in_packet || discarding;
       foreach (cells[seq]) begin
         lost.push_back(cells[seq]);
       end
@@ -522,6 +541,7 @@ package mcw_ref_pkg;
         packets_by_id[id] = null;
       end
       current = null;
+      id_waiting = null;
       epoch_first_serial = next_serial;
       next_seq = 0;
       next_id = 0;
@@ -531,6 +551,7 @@ package mcw_ref_pkg;
       ingress_packets = 0;
       dropped_packets = 0;
       length_errors = 0;
+      discarded_beats = 0;
       cells_written = 0;
       bits_looked_up = 0;
       bits_delivered = 0;
@@ -556,8 +577,29 @@ package mcw_ref_pkg;
     endfunction
 
     // INGRESS
+    function void ingress_init();
+      in_packet = 1'b0;
+      discarding = 1'b0;
+    endfunction
+
     function void accept_beat(logic [511:0] data, logic [23:0] user, bit last_beat, longint cycle);
       ingress_cells++;
+      if (id_waiting != null) begin
+        if (!packet_surely_held(id_waiting.previous)) begin
+          id_waiting = null;
+        end else if (ingress_cells - id_waiting_beats == INGRESS_DEPTH + 1) begin
+          mcw_log::error($sformatf("the port took %0d beats past a packet that waits for live id %0d",
+                                   INGRESS_DEPTH + 1, id_waiting.id));
+        end
+      end
+      if (discarding) begin
+        discarded_beats++;
+        if (last_beat) begin
+          ingress_packets++;
+          discarding = 1'b0;
+        end
+        return;
+      end
       if (!in_packet) begin
         start_packet(user, cycle);
       end
@@ -599,7 +641,19 @@ package mcw_ref_pkg;
         mcw_log::error($sformatf("bench: packet of group %0d may or may not be dropped", packet.group));
       end
       packet.dropped = any_zero && !any_set;
+      // An id stays live until the tlast beat of the last send of its cells
+      // has been transferred. A packet that would take a live id may enter
+      // the ingress pipeline and wait there, with the port held behind it,
+      // but none of its cells may reach a plane before the id is free.
       older = packets_by_id[next_id];
+      packet.early = older != null && packet_surely_held(older);
+      if (packet.early) begin
+        mcw_log::note($sformatf("first beat of packet id %0d taken while the id was live", next_id));
+        if (id_waiting == null) begin
+          id_waiting = packet;
+          id_waiting_beats = ingress_cells;
+        end
+      end
       packet.previous = older;
       if (older != null) begin
         older.previous = null;
@@ -749,6 +803,10 @@ package mcw_ref_pkg;
         return;
       end
       record = cells[seq];
+      if (record.packet.early && record.packet.previous != null && packet_surely_held(record.packet.previous)) begin
+        mcw_log::error($sformatf("plane %0d sent sequence %0d of id %0d while the previous packet of that id was held",
+                                 plane, seq, record.id));
+      end
       if (header[10:0] != record.id || header[31] != record.last) begin
         mcw_log::error($sformatf("plane %0d sequence %0d header %08h, expected id %0d last %0b",
                                  plane, seq, header, record.id, record.last));
@@ -827,6 +885,7 @@ package mcw_ref_pkg;
       record.masked &= ~subset;
       record.delivered |= subset;
       record.sends++;
+      record.last_send_cycle = cycle;
       bits_delivered += $countones(subset);
     endfunction
 
@@ -897,6 +956,21 @@ package mcw_ref_pkg;
         low += fewest;
         high += most;
       end
+    endfunction
+
+    // Held for certain: a DEST_ENABLE write in flight may free a cell at any
+    // time before its acknowledge.
+    function bit packet_surely_held(mcw_packet packet);
+      for (longint serial = packet.first_cell; serial < packet.first_cell + packet.cells; serial++) begin
+        int seq;
+        seq = int'(serial % (1 << 20));
+        if (cells.exists(seq) && cells[seq].serial == serial && !cell_done(cells[seq])
+            && !(groups.mask_pending
+                 && (cells[seq].bitmap & ~cells[seq].delivered & ~cells[seq].masked & groups.mask_next) == '0)) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
     endfunction
 
     function bit packet_held(mcw_packet packet);

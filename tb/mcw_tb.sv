@@ -119,7 +119,6 @@ module mcw_tb;
   int packet_beats;
   logic [23:0] packet_user;
   bit ingress_taken;
-  bit ingress_restart;
 
   // PLANE OUTPUT AND CREDIT CONTROL
   int ready_mode [PLANES];
@@ -139,13 +138,15 @@ module mcw_tb;
   bit stalled_last [PLANES];
   longint sends [PLANES];
   bit core_in_reset;
-  longint reset_rise_cycle;
+  longint reset_effect_cycle;
+  longint reset_end_cycle;
   bit reset_rise_pending;
   longint first_accept_after_reset;
   longint quiet_cycles;
   longint accepted_beats;
   longint offered_cycles;
   longint refused_cycles;        // beat offered, not taken, no reset
+  int refused_run;               // consecutive cycles of refused beats
   bit reg_ack_before;
   bit reg_req_before;
 
@@ -182,6 +183,26 @@ module mcw_tb;
   int figure_latency;
   int figure_capacity;
 
+  // RESET STATE AT THE PORTS
+  // Edges are counted from the fall and from the rise of each reset input.
+  int core_low_edges;
+  int core_high_edges;
+  realtime core_fall_time;
+  realtime core_first_edge;      // first rising edge after the fall
+  realtime clk_edge_time;
+  int reg_low_edges;
+  int reg_high_edges;
+  realtime reg_fall_time;
+  realtime reg_first_edge;
+  realtime reg_clk_edge_time;
+  bit reg_in_reset;
+
+  // edges after the fall of rst_n at which watched outputs fell
+  bit tready_watched;
+  int tready_fall_edge;
+  bit tvalid_watched [PLANES];
+  int tvalid_fall_edge [PLANES];
+
   // CLOCK GENERATION
   initial begin
     clk_period = 0.94;
@@ -214,6 +235,112 @@ module mcw_tb;
     end
   end
 
+  // RESET EDGES
+  // A fall within 0.1 ns of a rising edge may take effect one edge later.
+  function automatic bit near_edge(realtime fall, realtime next_edge, real period);
+    return next_edge - fall < 0.1 || fall - (next_edge - period) < 0.1;
+  endfunction
+
+  initial begin
+    core_low_edges = 0;
+    core_high_edges = 0;
+    core_fall_time = 0.0;
+    core_first_edge = 0.0;
+    clk_edge_time = 0.0;
+    reg_low_edges = 0;
+    reg_high_edges = 0;
+    reg_fall_time = 0.0;
+    reg_first_edge = 0.0;
+    reg_clk_edge_time = 0.0;
+    reg_in_reset = 1'b0;
+    tready_watched = 1'b0;
+    foreach (tvalid_watched[plane]) begin
+      tvalid_watched[plane] = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    clk_edge_time = $realtime;
+    if (rst_n !== 1'b1) begin
+      core_low_edges++;
+      core_high_edges = 0;
+      if (core_low_edges == 1) begin
+        core_first_edge = $realtime;
+      end
+    end else begin
+      core_low_edges = 0;
+      core_high_edges++;
+    end
+  end
+
+  always @(negedge rst_n) begin
+    core_fall_time = $realtime;
+  end
+
+  always @(posedge reg_clk) begin
+    reg_clk_edge_time = $realtime;
+    if (reg_rst_n !== 1'b1) begin
+      reg_low_edges++;
+      reg_high_edges = 0;
+      if (reg_low_edges == 1) begin
+        reg_first_edge = $realtime;
+      end
+    end else begin
+      reg_low_edges = 0;
+      reg_high_edges++;
+    end
+  end
+
+  always @(negedge reg_rst_n) begin
+    reg_fall_time = $realtime;
+  end
+
+  // reg_ack low while the register-port reset is in effect
+  always @(negedge reg_clk) begin
+    if (!reg_in_reset && reg_rst_n !== 1'b1
+        && (reg_low_edges >= 3
+            || (reg_low_edges == 2 && !near_edge(reg_fall_time, reg_first_edge, reg_clk_period)))) begin
+      reg_in_reset = 1'b1;
+    end
+    if (reg_in_reset && reg_rst_n === 1'b1 && reg_high_edges >= 4) begin
+      reg_in_reset = 1'b0;
+    end
+    if (reg_in_reset && reg_ack !== 1'b0) begin
+      mcw_log::error("reg_ack not low while the register-port reset is in effect");
+    end
+  end
+
+  // HANDSHAKE OUTPUT EDGES
+  // The handshake outputs change only at rising edges of their own clock,
+  // resets included.
+  always @(s_axis_tready) begin
+    if ($realtime > 0.0 && $realtime != clk_edge_time) begin
+      mcw_log::error($sformatf("s_axis_tready changed at %0.3f ns, between edges of clk", $realtime));
+    end
+    if (tready_watched && s_axis_tready !== 1'b1) begin
+      tready_fall_edge = core_low_edges;
+      tready_watched = 1'b0;
+    end
+  end
+
+  always @(plane_tvalid) begin
+    if ($realtime > 0.0 && $realtime != clk_edge_time) begin
+      mcw_log::error($sformatf("plane_tvalid changed at %0.3f ns, between edges of clk", $realtime));
+    end
+    for (int plane = 0; plane < PLANES; plane++) begin
+      if (tvalid_watched[plane] && plane_tvalid[plane] !== 1'b1) begin
+        tvalid_fall_edge[plane] = core_low_edges;
+        tvalid_watched[plane] = 1'b0;
+      end
+    end
+  end
+
+  always @(reg_ack) begin
+    if ($realtime > 0.0 && $realtime != reg_clk_edge_time) begin
+      mcw_log::error($sformatf("reg_ack changed at %0.3f ns, between edges of reg_clk", $realtime));
+    end
+  end
+
   // CYCLE LOOP
   // Outputs are sampled at the falling edge, where they hold what the next
   // rising edge takes, and inputs change just after the rising edge.
@@ -234,30 +361,34 @@ module mcw_tb;
     bit busy;
     busy = 1'b0;
 
-    // reset checks
-    if (rst_n !== 1'b1) begin
+    // Core reset. Beats transferred before it takes effect count as usual
+    // and are then lost with the rest. After a fall close to an edge, all
+    // outputs low at the second edge mean that it has taken effect.
+    if (!core_in_reset && rst_n !== 1'b1
+        && (core_low_edges >= 3 || (core_low_edges == 2 && (!near_edge(core_fall_time, core_first_edge, clk_period)
+                                                           || (s_axis_tready !== 1'b1 && plane_tvalid == '0))))) begin
+      core_in_reset = 1'b1;
+      reset_effect_cycle = cycle;
+      reset_rise_pending = 1'b0;
+      core_reset_model();
+    end
+    if (core_in_reset && rst_n === 1'b1 && core_high_edges >= 4) begin
+      core_in_reset = 1'b0;
+      reset_end_cycle = cycle;
+      reset_rise_pending = 1'b1;
+    end
+    if (core_in_reset) begin
       if (s_axis_tready !== 1'b0) begin
-        mcw_log::error("s_axis_tready not low while rst_n is low");
+        mcw_log::error("s_axis_tready not low while the core reset is in effect");
       end
       for (int plane = 0; plane < PLANES; plane++) begin
         if (plane_tvalid[plane] !== 1'b0) begin
-          mcw_log::error($sformatf("plane%0d_tvalid not low while rst_n is low", plane));
+          mcw_log::error($sformatf("plane%0d_tvalid not low while the core reset is in effect", plane));
         end
       end
-      if (!core_in_reset) begin
-        core_in_reset = 1'b1;
-        core_reset_model();
-      end
       reset_applied = 1'b1;
+      refused_run = 0;
       return;
-    end
-    if (core_in_reset) begin
-      core_in_reset = 1'b0;
-      reset_rise_cycle = cycle;
-      reset_rise_pending = 1'b1;
-    end
-    if (reg_rst_n !== 1'b1 && reg_ack !== 1'b0) begin
-      mcw_log::error("reg_ack not low while reg_rst_n is low");
     end
 
     // control outputs known after reset
@@ -277,9 +408,7 @@ module mcw_tb;
       offered_cycles++;
       if (s_axis_tready === 1'b1) begin
         busy = 1'b1;
-        if (reset_rise_pending && cycle < reset_rise_cycle + 2) begin
-          mcw_log::error($sformatf("ingress beat taken %0d edges after rst_n rose", cycle - reset_rise_cycle + 1));
-        end
+        refused_run = 0;
         if (trace && !board.in_packet) begin
           $display("trace %0d: packet id %0d group %0d length %0d", cycle, board.next_id, s_axis_tuser[9:0],
                    s_axis_tuser[23:10]);
@@ -288,12 +417,15 @@ module mcw_tb;
         accepted_beats++;
         ingress_taken = 1'b1;
         if (reset_rise_pending) begin
-          first_accept_after_reset = cycle - reset_rise_cycle + 1;
+          first_accept_after_reset = core_high_edges + 1;
           reset_rise_pending = 1'b0;
         end
       end else begin
         refused_cycles++;
+        refused_run++;
       end
+    end else begin
+      refused_run = 0;
     end
 
     // planes
@@ -332,8 +464,10 @@ module mcw_tb;
       end
     end
 
-    // register handshake
-    if (reg_ack === 1'b1 && !reg_ack_before && reg_req_before !== 1'b1 && reg_req !== 1'b1) begin
+    // Register handshake. The host drops its request when its own reset
+    // falls, and an acknowledge may still rise before that reset acts.
+    if (reg_ack === 1'b1 && !reg_ack_before && reg_req_before !== 1'b1 && reg_req !== 1'b1 && reg_rst_n === 1'b1
+        && !reg_in_reset) begin
       mcw_log::error("reg_ack rose with no request");
     end
     reg_ack_before = reg_ack === 1'b1;
@@ -398,8 +532,6 @@ module mcw_tb;
       half_seen[plane] = 1'b0;
       stalled_before[plane] = 1'b0;
     end
-    ingress_restart = 1'b1;
-    ingress_taken = 1'b0;
   endfunction
 
   // DRIVERS
@@ -457,12 +589,9 @@ module mcw_tb;
     packet_active = 1'b1;
   endfunction
 
+  // The source is not reset with the block, so it goes on with its packet
+  // through a core reset.
   function automatic void drive_ingress();
-    if (ingress_restart) begin
-      ingress_restart = 1'b0;
-      beat_valid = 1'b0;
-      packet_active = 1'b0;
-    end
     if (ingress_taken) begin
       ingress_taken = 1'b0;
       beat_valid = 1'b0;
@@ -583,6 +712,8 @@ module mcw_tb;
       if (write_data[31]) begin
         board.arm_injection(int'(write_data[23:22]), int'(write_data[9:0]), write_data[20], int'(write_data[19:10]));
       end
+    end else if (aligned == REG_INGRESS_INIT && write_data[0]) begin
+      board.ingress_init();
     end
   endfunction
 
@@ -833,14 +964,20 @@ module mcw_tb;
     scan_en = 1'b0;
     scan_in = '0;
     bench_started = 1'b1;
-    wait_cycles(20);
+    repeat (4) @(posedge reg_clk);
     #0.2;
     reg_rst_n = 1'b1;
     wait_cycles(4);
     #0.2;
     rst_n = 1'b1;
-    wait_cycles(8);
+    wait_reset_end();
+    while (reg_in_reset) begin
+      @(posedge clk);
+    end
     reg_expect(REG_ID, ID_VALUE, '1, "ID");
+
+    // The port's packet state is undefined until it is set once.
+    reg_write(REG_INGRESS_INIT, 32'h1);
   endtask
 
   // Clear every plane's credits, then let the fabric start.
@@ -848,13 +985,31 @@ module mcw_tb;
     reg_write(REG_CREDIT_INIT, 32'hF);
   endtask
 
-  task automatic core_reset_pulse(int length);
+  // rst_n falls at a delay after a rising edge and stays low for a number
+  // of edges, three at least.
+  task automatic core_reset_at(real delay, int length);
     @(posedge clk);
-    #0.2;
+    #(delay);
+    tready_watched = s_axis_tready === 1'b1;
+    tready_fall_edge = -1;
+    for (int plane = 0; plane < PLANES; plane++) begin
+      tvalid_watched[plane] = plane_tvalid[plane] === 1'b1 && plane_tready[plane] !== 1'b1;
+      tvalid_fall_edge[plane] = -1;
+    end
     rst_n = 1'b0;
     wait_cycles(length);
     #0.2;
     rst_n = 1'b1;
+  endtask
+
+  task automatic core_reset_pulse(int length);
+    core_reset_at(0.2, length);
+  endtask
+
+  task automatic wait_reset_end();
+    while (core_in_reset || rst_n !== 1'b1) begin
+      @(posedge clk);
+    end
   endtask
 
   // FINAL CHECKS
@@ -871,6 +1026,7 @@ module mcw_tb;
     reg_expect(REG_INGRESS_PACKETS, 32'(board.ingress_packets), '1, "INGRESS_PACKETS");
     reg_expect(REG_DROPPED_PACKETS, 32'(board.dropped_packets), '1, "DROPPED_PACKETS");
     reg_expect(REG_LENGTH_ERRORS, 32'(board.length_errors), '1, "LENGTH_ERRORS");
+    reg_expect(REG_DISCARDED_BEATS, 32'(board.discarded_beats), '1, "DISCARDED_BEATS");
 
     unknown_plane = 0;
     foreach (written_by_plane[plane]) begin
@@ -1564,10 +1720,203 @@ module mcw_tb;
   endtask
 
   // ID WRAP
+  task automatic wait_id_stall(int limit, string what);
+    int waited;
+    waited = 0;
+    while (refused_run < 64 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (refused_run < 64) begin
+      mcw_log::error($sformatf("%s: the ingress did not wait for a packet id within %0d cycles", what, limit));
+    end
+  endtask
+
+  function automatic mcw_cell newest_cell();
+    return board.cells[(board.next_seq + (1 << 20) - 1) % (1 << 20)];
+  endfunction
+
+  // The id that the ingress waits for, whether the packet waits at the port
+  // or inside the ingress pipeline.
+  function automatic int waiting_id();
+    return board.id_waiting != null ? int'(board.id_waiting.id) : board.next_id;
+  endfunction
+
+  // While a packet waits for the id of a held cell, none of its cells, nor
+  // of the packets behind it, may be in a plane.
+  task automatic check_written_while_waiting(mcw_cell held, string what);
+    mcw_packet next;
+    longint behind;
+    longint written;
+    logic [31:0] value;
+    next = board.packets_by_id[held.id];
+    behind = next != null && next != held.packet ? board.next_serial - next.first_cell : 0;
+    written = 0;
+    for (int plane = 0; plane < PLANES; plane++) begin
+      reg_read(plane_register(plane, REG_CELLS_WRITTEN), value);
+      written += value;
+    end
+    if (written != board.cells_written - behind) begin
+      mcw_log::error($sformatf("%s: %0d cells written to the planes while a packet waited for id %0d, expected %0d",
+                               what, written, held.id, board.cells_written - behind));
+    end
+  endtask
+
+  // A cell waits in a plane for a destination that never gets credit while
+  // other traffic flows. Once the ids have wrapped, the packet that would
+  // take its id waits, the plane reports the cell as its oldest, and
+  // disabling the destination frees the cell.
+  task automatic hidden_stall();
+    localparam int MISSING = 40;
+    localparam int SENT = 5;
+    int traffic_groups [$];
+    mcw_cell waiting;
+    int plane;
+    int waited;
+    longint stall_start;
+    longint beats_held;
+    logic [31:0] value;
+    logic [31:0] stall_first;
+    logic [31:0] stall_second;
+    logic [31:0] drops_before;
+
+    reg_expect(REG_ID_STALL_CYCLES, 32'h0, '1, "ID_STALL_CYCLES before any wait");
+    write_group(20, (64'(1) << MISSING) | (64'(1) << SENT));
+    traffic_groups = profile_groups;
+    set_profile(1, 1, 0, 0);
+    profile_groups = '{20};
+    send_packets(1, 200);
+    waiting = newest_cell();
+    waited = 0;
+    while (!waiting.delivered[SENT] && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!waiting.delivered[SENT]) begin
+      mcw_log::error("hidden stall: the cell was not sent to its destination with credit");
+      return;
+    end
+    plane = waiting.plane;
+
+    profile_groups = traffic_groups;
+    packets_left = -1;
+    ingress_on = 1'b1;
+    wait_id_stall(2 * PACKET_IDS + 2000, "hidden stall");
+    if (waiting_id() != int'(waiting.id)) begin
+      mcw_log::error($sformatf("hidden stall: the ingress waits for id %0d, the waiting cell has id %0d",
+                               waiting_id(), waiting.id));
+    end
+    stall_start = cycle - refused_run;
+    beats_held = accepted_beats;
+    check_written_while_waiting(waiting, "hidden stall");
+    reg_read(REG_ID_STALL_CYCLES, stall_first);
+    reg_read(plane_register(plane, REG_PLANE_STATUS), value);
+    if (!value[27] || !value[28] || value[26:16] != waiting.id) begin
+      mcw_log::error($sformatf("PLANE_STATUS of plane %0d read %08h while the cell of id %0d waited", plane, value,
+                               waiting.id));
+    end
+    reg_expect(oldest_bitmap_register(plane, 1'b0), 32'h0, '1, "OLDEST_BITMAP_LO of the waiting cell");
+    reg_expect(oldest_bitmap_register(plane, 1'b1), 32'd1 << (MISSING - 32), '1,
+               "OLDEST_BITMAP_HI of the waiting cell");
+    wait_cycles(100);
+    reg_read(REG_ID_STALL_CYCLES, stall_second);
+    $display("hidden stall: cell of id %0d on plane %0d, ID_STALL_CYCLES %0d and %0d, %0d cycles after the wait began",
+             waiting.id, plane, stall_first, stall_second, cycle - stall_start);
+    if (stall_first == 0 || stall_second <= stall_first || stall_second > cycle - stall_start + 16) begin
+      mcw_log::error($sformatf("ID_STALL_CYCLES read %0d and then %0d while a first beat waited %0d cycles",
+                               stall_first, stall_second, cycle - stall_start));
+    end
+
+    // disabling the destination frees the cell
+    reg_read(plane_register(plane, REG_DROPS), drops_before);
+    if (accepted_beats != beats_held) begin
+      mcw_log::error("hidden stall: the ingress went on while the id was live");
+    end
+    reg_write(REG_DEST_ENABLE_HI, ~(32'd1 << (MISSING - 32)));
+    wait_cycles(40);
+    if (accepted_beats == beats_held) begin
+      mcw_log::error("hidden stall: the ingress did not resume after the destination was disabled");
+    end
+    reg_expect(plane_register(plane, REG_DROPS), drops_before + 1, '1,
+               "DROPS after the waiting destination was disabled");
+    reg_write(REG_DEST_ENABLE_HI, 32'hFFFF_FFFF);
+    stop_ingress();
+    wait_quiet(64, 10000, "after the hidden stall");
+  endtask
+
+  // In the first round plane 0 is stopped while single-cell packets arrive
+  // at full rate. The first cell it picks waits at its output with its slot
+  // already free, and its id stays live until the beat with tlast is taken,
+  // so once the ids have wrapped the packet that would take it waits.
+  task automatic stuck_last_send_wait(output mcw_cell stuck, output longint beats_held);
+    int waited;
+    logic [63:0] remaining;
+    logic [31:0] value;
+    logic [31:0] stall_first;
+    logic [31:0] stall_second;
+    // the beat on the port when tready falls may still be taken
+    wait_cycles(2);
+    stuck = null;
+    waited = 0;
+    while (plane_tvalid[0] !== 1'b1 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (plane_tvalid[0] !== 1'b1 || !board.cells.exists(int'(plane_tuser[0][30:11]))) begin
+      mcw_log::error("stuck last send: no cell waits at the output of plane 0");
+      wait_cycles(3000);
+      return;
+    end
+    stuck = board.cells[int'(plane_tuser[0][30:11])];
+    remaining = stuck.bitmap & ~stuck.delivered & ~plane_tuser[0][95:32];
+
+    wait_id_stall(2 * PACKET_IDS + 2000, "stuck last send");
+    if (waiting_id() != int'(stuck.id)) begin
+      mcw_log::error($sformatf("stuck last send: the ingress waits for id %0d, the stuck cell has id %0d",
+                               waiting_id(), stuck.id));
+    end
+    beats_held = accepted_beats;
+    check_written_while_waiting(stuck, "stuck last send");
+    reg_read(REG_ID_STALL_CYCLES, stall_first);
+    reg_read(plane_register(0, REG_PLANE_STATUS), value);
+    if (!value[27] || !value[28] || value[26:16] != stuck.id) begin
+      mcw_log::error($sformatf("PLANE_STATUS of plane 0 read %08h while the last send of id %0d waited", value,
+                               stuck.id));
+    end
+    reg_expect(oldest_bitmap_register(0, 1'b0), remaining[31:0], '1, "OLDEST_BITMAP_LO while the last send waits");
+    reg_expect(oldest_bitmap_register(0, 1'b1), remaining[63:32], '1, "OLDEST_BITMAP_HI while the last send waits");
+    reg_read(REG_ID_STALL_CYCLES, stall_second);
+    if (stall_second <= stall_first) begin
+      mcw_log::error($sformatf("ID_STALL_CYCLES read %0d and then %0d while a first beat waited", stall_first,
+                               stall_second));
+    end
+    if (accepted_beats != beats_held) begin
+      mcw_log::error("stuck last send: the ingress went on while the id was live");
+    end
+  endtask
+
+  // Once plane 0 is ready again and the stuck beat with tlast is taken, the
+  // ingress resumes. The scoreboard checks that no cell of the packet that
+  // took the id left a plane before that.
+  task automatic stuck_last_send_release(mcw_cell stuck, longint beats_held);
+    mcw_packet next;
+    wait_cycles(40);
+    next = board.packets_by_id[stuck.id];
+    if (accepted_beats == beats_held || next == null || next == stuck.packet) begin
+      mcw_log::error("stuck last send: the ingress did not resume once plane 0 was ready");
+    end else begin
+      $display("stuck last send: id %0d taken again at the port in cycle %0d, its last send ended in cycle %0d",
+               stuck.id, next.accept_cycle, stuck.last_send_cycle);
+    end
+  endtask
+
   task automatic test_idwrap();
     logic [31:0] value;
     mcw_cell oldest;
+    mcw_cell stuck;
+    longint beats_held;
     bring_up(8, 0, 31, 1, 4, 48);
+    hidden_stall();
     set_profile(1, 1, 0, 0);
     ingress_on = 1'b1;
     wait_cycles(1000);
@@ -1578,15 +1927,16 @@ module mcw_tb;
       packets_before = board.ingress_packets;
       if (round == 0) begin
         ready_mode[plane] = READY_OFF;
+        stuck_last_send_wait(stuck, beats_held);
       end else begin
         credits.hold[plane] = 1'b1;
+        wait_cycles(3000);
       end
-      wait_cycles(3000);
 
       // The stopped plane's oldest packet keeps its id and its reassembly
       // entry. Cells already picked may wait in the read pipeline, so the
       // model's oldest unsent cell can be a few packets older.
-      if (board.ingress_packets - packets_before < PACKET_IDS) begin
+      if (round == 1 && board.ingress_packets - packets_before < PACKET_IDS) begin
         mcw_log::note("idwrap: ids did not wrap while the plane was stopped");
       end
       oldest = board.oldest_pending();
@@ -1614,6 +1964,9 @@ module mcw_tb;
       wait_cycles(1000);
       ready_mode[plane] = READY_ON;
       credits.hold[plane] = 1'b0;
+      if (round == 0 && stuck != null) begin
+        stuck_last_send_release(stuck, beats_held);
+      end
       wait_cycles(3000);
     end
     stop_ingress();
@@ -1777,6 +2130,29 @@ module mcw_tb;
     int holds_allowed;
     longint refused_before;
     bring_up(16, 0, 47, 1, 3, 48);
+
+    // Ingress and plane status registers at their reset values. They are
+    // read-only, and INGRESS_INIT is write-only.
+    reg_expect(REG_ID_STALL_CYCLES, 32'h0, '1, "ID_STALL_CYCLES after reset");
+    reg_expect(REG_DISCARDED_BEATS, 32'h0, '1, "DISCARDED_BEATS after reset");
+    reg_expect(REG_INGRESS_INIT, 32'h0, '1, "INGRESS_INIT");
+    for (int plane = 0; plane < PLANES; plane++) begin
+      reg_expect(oldest_bitmap_register(plane, 1'b0), 32'h0, '1,
+                 $sformatf("OLDEST_BITMAP_LO of plane %0d after reset", plane));
+      reg_expect(oldest_bitmap_register(plane, 1'b1), 32'h0, '1,
+                 $sformatf("OLDEST_BITMAP_HI of plane %0d after reset", plane));
+    end
+    reg_write(REG_ID_STALL_CYCLES, 32'hFFFF_FFFF);
+    reg_write(REG_DISCARDED_BEATS, 32'hFFFF_FFFF);
+    reg_write(oldest_bitmap_register(1, 1'b0), 32'hFFFF_FFFF);
+    reg_write(oldest_bitmap_register(2, 1'b1), 32'hFFFF_FFFF);
+    reg_write(REG_INGRESS_INIT, 32'hFFFF_FFFF);
+    reg_expect(REG_ID_STALL_CYCLES, 32'h0, '1, "ID_STALL_CYCLES after a write");
+    reg_expect(REG_DISCARDED_BEATS, 32'h0, '1, "DISCARDED_BEATS after a write");
+    reg_expect(oldest_bitmap_register(1, 1'b0), 32'h0, '1, "OLDEST_BITMAP_LO after a write");
+    reg_expect(oldest_bitmap_register(2, 1'b1), 32'h0, '1, "OLDEST_BITMAP_HI after a write");
+    reg_expect(REG_INGRESS_INIT, 32'h0, '1, "INGRESS_INIT after a write");
+
     set_profile(1, 1, 0, 0);
     ingress_on = 1'b1;
     wait_cycles(2500);
@@ -1842,9 +2218,10 @@ module mcw_tb;
     reg_expect(REG_ERROR_INJECT, 32'h0, ERROR_INJECT_FIELDS, "ERROR_INJECT cleared");
     reg_write(16'h0004, 32'hDEAD_BEEF);
     reg_expect(16'h0004, 32'h0, '1, "unmapped 0x0004");
-    reg_expect(16'h0018, 32'h0, '1, "unmapped 0x0018");
-    reg_expect(16'h0110, 32'h0, '1, "unmapped 0x0110");
+    reg_expect(16'h001C, 32'h0, '1, "unmapped 0x001C");
+    reg_expect(16'h0118, 32'h0, '1, "unmapped 0x0118");
     reg_expect(16'h0280, 32'h0, '1, "unmapped 0x0280");
+    reg_expect(16'h0320, 32'h0, '1, "unmapped 0x0320");
     reg_expect(16'h3000, 32'h0, '1, "unmapped 0x3000");
     reg_expect(16'h6000, 32'h0, '1, "unmapped 0x6000");
     reg_expect(16'hC000, 32'h0, '1, "unmapped 0xC000");
@@ -1869,6 +2246,196 @@ module mcw_tb;
                                refused_cycles - refused_before, holds_allowed));
     end
     drain_and_check(20000);
+  endtask
+
+  // Resets that fall early, halfway and late in a clk cycle while a GROUP_HI
+  // write is being served, the ingress is idle and cells wait at the plane
+  // outputs. The outputs fall at the second edge after the fall of rst_n, or
+  // the third for a fall close to an edge, and the group table keeps every
+  // entry.
+  task automatic mid_cycle_resets();
+    real delays [3];
+    delays = '{0.03, 0.47, 0.91};
+    stop_ingress();
+    set_profile(1, 1, 0, 0);
+    foreach (delays[trial]) begin
+      int group;
+      int latest;
+      logic [63:0] bitmap;
+      bit watched_any;
+      group = 200 + trial;
+      bitmap = random.bitmap(0, 47, 3);
+      all_ready(READY_OFF);
+      profile_groups = '{trial};
+      send_packets(6, 400);
+      wait_cycles(20);
+      reg_write(group_register(group, 1'b0), bitmap[31:0]);
+      fork
+        reg_write(group_register(group, 1'b1), bitmap[63:32]);
+        begin
+          wait (reg_req === 1'b1);
+          wait_cycles(3 * trial);
+          core_reset_at(delays[trial], 6);
+        end
+      join
+      latest = near_edge(core_fall_time, core_first_edge, clk_period) ? 3 : 2;
+      if (tready_watched || tready_fall_edge < 2 || tready_fall_edge > latest) begin
+        mcw_log::error($sformatf("s_axis_tready fell at edge %0d after rst_n fell %0.2f ns into a cycle",
+                                 tready_watched ? -1 : tready_fall_edge, delays[trial]));
+      end
+      watched_any = 1'b0;
+      for (int plane = 0; plane < PLANES; plane++) begin
+        if (tvalid_watched[plane] || tvalid_fall_edge[plane] >= 0) begin
+          watched_any = 1'b1;
+          if (tvalid_watched[plane] || tvalid_fall_edge[plane] < 2 || tvalid_fall_edge[plane] > latest) begin
+            mcw_log::error($sformatf("plane%0d_tvalid fell at edge %0d after rst_n fell %0.2f ns into a cycle", plane,
+                                     tvalid_watched[plane] ? -1 : tvalid_fall_edge[plane], delays[trial]));
+          end
+        end
+      end
+      if (!watched_any) begin
+        mcw_log::error("bench: no cell waited at a plane output when rst_n fell");
+      end
+
+      // The write is held through the reset. Its acknowledge is seen up to
+      // half a reg_clk cycle after it rises, hence the margin.
+      wait_reset_end();
+      if (reg_ack_cycle > reset_effect_cycle + 5 && reg_ack_cycle <= reset_end_cycle) begin
+        mcw_log::error($sformatf("GROUP_HI write acknowledged in cycle %0d, during the core reset of cycles %0d to %0d",
+                                 reg_ack_cycle, reset_effect_cycle, reset_end_cycle));
+      end
+      all_ready(READY_ON);
+      reg_expect(group_register(group, 1'b0), bitmap[31:0], '1, "GROUP_LO written across a core reset");
+      reg_expect(group_register(group, 1'b1), bitmap[63:32], '1, "GROUP_HI written across a core reset");
+      reg_expect(group_register(0, 1'b0), groups.entry[0][31:0], '1, "GROUP_LO of entry 0 after a core reset");
+      reg_expect(group_register(0, 1'b1), groups.entry[0][63:32], '1, "GROUP_HI of entry 0 after a core reset");
+    end
+    for (int group = 1; group < GROUPS; group++) begin
+      if (groups.written[group]) begin
+        reg_expect(group_register(group, 1'b0), groups.entry[group][31:0], '1, "GROUP_LO after the core resets");
+        reg_expect(group_register(group, 1'b1), groups.entry[group][63:32], '1, "GROUP_HI after the core resets");
+      end
+    end
+  endtask
+
+  // A ten-beat packet cut by a core reset after about four beats. The source
+  // then sends the rest, which the ingress must discard, and the next packet
+  // is the first of the new epoch.
+  task automatic cut_packet();
+    longint start;
+    longint written;
+    logic [31:0] value;
+    int waited;
+    stop_ingress();
+    all_ready(READY_ON);
+    wait_quiet(40, 4000, "before the cut packet");
+    profile_groups = '{0};
+    set_profile(10, 10, 0, 0);
+    start = accepted_beats;
+    packets_left = 1;
+    ingress_on = 1'b1;
+    while (accepted_beats < start + 1) begin
+      @(posedge clk);
+    end
+    core_reset_pulse(4);
+    waited = 0;
+    while ((packet_active || beat_valid) && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    ingress_on = 1'b0;
+    if (board.discarded_beats < 3 || board.discarded_beats > 8) begin
+      mcw_log::error($sformatf("bench: %0d beats of the cut packet left after the reset", board.discarded_beats));
+    end
+    $display("core_reset: %0d beats of a ten-beat packet after the reset", board.discarded_beats);
+
+    set_profile(1, 1, 0, 0);
+    send_packets(1, 200);
+    wait_quiet(40, 2000, "after the cut packet");
+    board.check_complete("after the cut packet");
+    if (board.ingress_packets != 2 || board.ingress_cells != board.discarded_beats + 1) begin
+      mcw_log::error("bench: the cut packet was not counted as discarded");
+    end
+    reg_expect(REG_DISCARDED_BEATS, 32'(board.discarded_beats), '1, "DISCARDED_BEATS after a cut packet");
+    reg_expect(REG_INGRESS_CELLS, 32'(board.ingress_cells), '1, "INGRESS_CELLS after a cut packet");
+    reg_expect(REG_INGRESS_PACKETS, 32'd2, '1, "INGRESS_PACKETS after a cut packet");
+    reg_expect(REG_LENGTH_ERRORS, 32'd0, '1, "LENGTH_ERRORS after a cut packet");
+    reg_expect(REG_DROPPED_PACKETS, 32'd0, '1, "DROPPED_PACKETS after a cut packet");
+    written = 0;
+    for (int plane = 0; plane < PLANES; plane++) begin
+      reg_read(plane_register(plane, REG_CELLS_WRITTEN), value);
+      written += value;
+    end
+    if (written != 1) begin
+      mcw_log::error($sformatf("%0d cells written after a cut packet and one more packet, expected 1", written));
+    end
+    reg_expect(reassembly_register(0, 1'b0), board.reassembly_low[0], 32'h1FFF_FFFF,
+               "REASSEMBLY_LO of id 0 after a cut packet");
+    reg_expect(reassembly_register(0, 1'b1), board.reassembly_high[0], 32'h3FF,
+               "REASSEMBLY_HI of id 0 after a cut packet");
+
+    // a reset between packets discards nothing
+    core_reset_pulse(4);
+    wait_reset_end();
+    send_packets(2, 200);
+    wait_quiet(40, 2000, "after a reset between packets");
+    board.check_complete("after a reset between packets");
+    reg_expect(REG_DISCARDED_BEATS, 32'd0, '1, "DISCARDED_BEATS after a reset between packets");
+    reg_expect(REG_INGRESS_CELLS, 32'd2, '1, "INGRESS_CELLS after a reset between packets");
+  endtask
+
+  // A destination has one credit on every plane, and a cell for it is picked
+  // while the outputs are stopped. A reset that takes effect a few cycles
+  // after the pick gives the credit back, so afterwards one new cell per
+  // plane goes out and the next waits. A second send would have no credit.
+  task automatic picked_cell_refund();
+    localparam int DEST = 61;
+    int offsets [3];
+    logic [31:0] status;
+    int held;
+    offsets = '{1, 3, 6};
+    stop_ingress();
+    all_ready(READY_ON);
+    wait_quiet(40, 4000, "before the picked cells");
+    reg_write(REG_CREDIT_INIT, 32'hF);
+    write_group(104, 64'(1) << DEST);
+    for (int plane = 0; plane < PLANES; plane++) begin
+      credits.return_enable[plane][DEST] = 1'b0;
+    end
+    profile_groups = '{104};
+    set_profile(1, 1, 0, 0);
+    send_packets(12, 400);
+    wait_quiet(40, 2000, "cells waiting for credit");
+    foreach (offsets[trial]) begin
+      // The word is on the port in the cycle before credit_all returns, and
+      // the pick follows four cycles later.
+      all_ready(READY_OFF);
+      credit_all(credit_word(DEST, 1, DEST, 0));
+      wait_cycles(offsets[trial]);
+      core_reset_pulse(3);
+      all_ready(READY_ON);
+      wait_reset_end();
+      send_packets(12, 400);
+      wait_quiet(40, 2000, "one credit given back");
+      held = 0;
+      for (int plane = 0; plane < PLANES; plane++) begin
+        reg_read(plane_register(plane, REG_PLANE_STATUS), status);
+        held += status[8:0];
+        if (delivered_to(plane, DEST) != 1) begin
+          mcw_log::error($sformatf("plane %0d sent %0d cells on the credit of a cell picked %0d cycles before a reset",
+                                   plane, delivered_to(plane, DEST), offsets[trial]));
+        end
+      end
+      if (held != 12 - PLANES) begin
+        mcw_log::error($sformatf("the planes hold %0d cells after one send each, expected %0d", held, 12 - PLANES));
+      end
+    end
+    for (int plane = 0; plane < PLANES; plane++) begin
+      credits.return_enable[plane][DEST] = 1'b1;
+    end
+    grant_all(DEST, DEST, 20);
+    wait_quiet(40, 2000, "picked cells drain");
+    board.check_complete("after the picked cells");
   endtask
 
   // CORE RESET
@@ -1900,7 +2467,7 @@ module mcw_tb;
       begin
         wait_cycles(3);
         reg_write(REG_ERROR_INJECT, 32'h0045_6789);
-        if (reg_ack_cycle < reset_rise_cycle || rst_n !== 1'b1) begin
+        if (reg_ack_cycle < reset_end_cycle || core_in_reset) begin
           mcw_log::error("a register write finished during the core reset");
         end
       end
@@ -1915,8 +2482,8 @@ module mcw_tb;
         rst_n = 1'b1;
       end
     join
-    if (first_accept_after_reset != 3) begin
-      mcw_log::error($sformatf("first beat after the core reset taken at edge %0d, expected the third",
+    if (first_accept_after_reset != 5) begin
+      mcw_log::error($sformatf("first beat after the core reset taken at edge %0d, expected the fifth",
                                first_accept_after_reset));
     end
     reg_expect(REG_ERROR_INJECT, 32'h0045_6789, ERROR_INJECT_FIELDS, "ERROR_INJECT written during the reset");
@@ -1931,7 +2498,7 @@ module mcw_tb;
     if (value != ID_VALUE) begin
       mcw_log::error($sformatf("ID read %08h right after the core reset", value));
     end
-    if (first_accept_after_reset != 3) begin
+    if (first_accept_after_reset != 5) begin
       mcw_log::error($sformatf("first beat after the second reset taken at edge %0d", first_accept_after_reset));
     end
     wait_cycles(2000);
@@ -1951,6 +2518,8 @@ module mcw_tb;
     stop_ingress();
     wait_quiet(64, 20000, "core reset traffic");
     board.check_complete("after the core resets");
+    mid_cycle_resets();
+    cut_packet();
 
     // credits given before and during the first reset
     profile_groups = '{100};
@@ -1997,19 +2566,25 @@ module mcw_tb;
       wait_quiet(40, 2000, "one credit through a reset");
       board.check_complete($sformatf("reset %0d cycles after a cell", offset));
     end
+    picked_cell_refund();
     $display("core_reset: %0d cells cut after their first beat", cut_cells);
     drain_and_check(20000);
   endtask
 
   // REGISTER-PORT RESET
-  task automatic reg_reset_pulse(int length);
-    @(posedge reg_clk);
-    #1.1;
+  // The host's own reset drops its request.
+  task automatic reg_reset_fall(real delay, int length);
+    #(delay);
     reg_rst_n = 1'b0;
     reg_req = 1'b0;
     repeat (length) @(posedge reg_clk);
     #0.3;
     reg_rst_n = 1'b1;
+  endtask
+
+  task automatic reg_reset_pulse(int length);
+    @(posedge reg_clk);
+    reg_reset_fall(1.1, length);
   endtask
 
   task automatic test_reg_reset();
@@ -2047,8 +2622,9 @@ module mcw_tb;
         end
       join
 
-      // served in the first reg_clk cycle after the reset ends
-      repeat (1) @(posedge reg_clk);
+      // Served in the first reg_clk cycle after the reset ends, which is the
+      // fourth edge after the rise. The access starts at the next edge.
+      repeat (3) @(posedge reg_clk);
       reg_expect(REG_ID, ID_VALUE, '1, "ID after a register-port reset");
       reg_read(REG_ERROR_INJECT, value);
       if ((value & ERROR_INJECT_FIELDS) != 32'h0 && (value & ERROR_INJECT_FIELDS) != 32'h0012_3456) begin
@@ -2058,9 +2634,25 @@ module mcw_tb;
     end
     reg_write(REG_ERROR_INJECT, 32'h0);
 
+    // Resets that fall early, halfway and late in a reg_clk cycle while
+    // reg_ack is high. reg_ack falls at an edge of reg_clk all the same.
+    for (int trial = 0; trial < 3; trial++) begin
+      real delays [3];
+      delays = '{0.05, 3.9, 7.95};
+      fork
+        reg_read(trial == 1 ? group_register(profile_groups[0], 1'b0) : REG_ID, value);
+        begin
+          wait (reg_ack === 1'b1);
+          reg_reset_fall(delays[trial], 3);
+        end
+      join
+      repeat (3) @(posedge reg_clk);
+      reg_expect(REG_ID, ID_VALUE, '1, "ID after a reset with reg_ack high");
+    end
+
     // a reset with no access in flight
     reg_reset_pulse(4);
-    @(posedge reg_clk);
+    repeat (3) @(posedge reg_clk);
     reg_expect(REG_DEST_ENABLE_LO, 32'hFFFF_FFFF, '1, "DEST_ENABLE_LO after a register-port reset");
     wait_cycles(500);
     $display("reg_reset: %0d refused ingress cycles, %0d table accesses", refused_cycles - refused_before,
@@ -2173,7 +2765,6 @@ module mcw_tb;
     packet_beats = 0;
     packet_user = '0;
     ingress_taken = 1'b0;
-    ingress_restart = 1'b0;
     for (int plane = 0; plane < PLANES; plane++) begin
       ready_mode[plane] = READY_OFF;
       ready_low_percent[plane] = 0;
@@ -2195,13 +2786,15 @@ module mcw_tb;
     end
     core_in_reset = 1'b0;
     cut_cells = 0;
-    reset_rise_cycle = 0;
+    reset_effect_cycle = 0;
+    reset_end_cycle = 0;
     reset_rise_pending = 1'b0;
     first_accept_after_reset = 0;
     quiet_cycles = 0;
     accepted_beats = 0;
     offered_cycles = 0;
     refused_cycles = 0;
+    refused_run = 0;
     reg_ack_before = 1'b0;
     reg_req_before = 1'b0;
     rate_on = 1'b0;
