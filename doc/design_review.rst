@@ -5,7 +5,8 @@ The review of the plan worked concrete cases through it and recomputed its
 budgets. Each row below gives a fault that was shown with a failing case,
 its severity, the fix that the plan now carries, and the test or run that
 covers it. R15 to R18 are later changes to the architecture, reviewed in
-the same way.
+the same way. R19 to R23 come from a second reading of the plan against the
+requirements, with cases worked by hand.
 
 The status column says whether the covering test or run has passed, as of
 the commit that last changed this table.
@@ -217,3 +218,75 @@ the commit that last changed this table.
      - Core-reset run with one credit per destination and a reset at each
        of 20 offsets after a pick, and the credit-message model.
      - passed on the RTL
+   * - R19
+     - The reset synchronizer's output falls at any point in the cycle and
+       reached the logic, the clock-gate enables and the port gates
+       directly. A group-table write in flight could then see its address
+       register cleared and its write enable not, and overwrite entry 0,
+       which a core reset must keep. The port's ready could fall in
+       mid-cycle at a neighbor that still runs, and timing analysis had no
+       edge to time the assertion from.
+     - serious
+     - Two plain flops follow each synchronizer, and only their outputs
+       (one copy for the top's logic, one for the planes, one per plane
+       output gate) reach the logic and the port gates. A reset now starts
+       and ends at an edge, two edges after the input falls and four after
+       it rises.
+     - The reset-path check on the top's netlist (1,348 paths bypassed the
+       clocked stages before, 0 after), the timing of every reset path as a
+       synchronous one, and the core and register-port reset runs, which
+       drop each reset at points inside a cycle and check that the
+       handshake outputs change only at clock edges and the group table
+       keeps every entry.
+     - passed: the reset-path check on the top's synthesized netlist, and the core and register-port reset runs on the RTL (the edge assertion fired 40 times in core_reset on the RTL before the fix)
+   * - R20
+     - A cell picked for a destination with one credit, and then cut by a
+       core reset before its beat 0, loses that credit for good.
+     - serious
+     - Already carried by R18: the reset gives back the credit of every
+       cell picked whose beat 0 was not transferred, and the fabric returns
+       the credit of a cell cut after beat 0.
+     - Core-reset run with a directed case: one credit, the plane's ready
+       held low, a reset two cycles after the pick, and the credit still
+       there after it.
+     - passed on the RTL before and after the second review's changes (core_reset run)
+   * - R21
+     - The packet processor is not reset with the block. After a core reset
+       in mid-packet it resumes with the next beat, which the cleared
+       ingress took as the first beat of a new packet, with a new id and a
+       lookup, and sent out as a whole packet.
+     - serious
+     - The ingress keeps an in-packet bit through a core reset, set at
+       start-up by a register command (``INGRESS_INIT``). A reset that ends
+       inside a packet leaves the ingress discarding beats up to and
+       including ``tlast``, counted in ``DISCARDED_BEATS``.
+     - Core-reset run with a 10-beat packet cut after beat 4, and a reset
+       between packets that discards nothing.
+     - passed on the RTL (core_reset run: 6 beats discarded, the next packet takes id 0); on the RTL before the fix the rest of the packet left as a new packet
+   * - R22
+     - A plane whose ready stays low holds a cell's last send in its
+       reader, with the slot already free, so its oldest-id report moves on
+       to the next stored packet. After the ids wrap through the other
+       planes, the old id is issued again while the old cell is still to
+       leave.
+     - serious
+     - The plane's oldest held cell is chosen among the window's oldest and
+       every cell in the reader, by sequence number, so an id stays live
+       until the last beat of its cell's last send is transferred.
+     - Id-wrap run with plane 0's ready held low on a last send while the
+       other planes carry 2,048 packets, checking every accepted packet's
+       id against the live set.
+     - passed on the RTL (idwrap run); on the RTL before the fix 12 cells of packets that took live ids were written
+   * - R23
+     - One cell waiting for a destination that never gets credit stops the
+       ingress after the ids wrap, while every stall counter stays at zero,
+       since the window is not full.
+     - moderate
+     - ``ID_STALL_CYCLES`` counts the cycles in which a first beat waits
+       for its id, and ``OLDEST_BITMAP`` gives each plane's oldest held
+       cell's destinations still to be sent, beside the oldest id in
+       ``PLANE_STATUS``.
+     - Id-wrap run with a destination that never gets credit: the counter
+       grows, the registers name the cell and the destination, and
+       clearing the destination in ``DEST_ENABLE`` lets the ingress go on.
+     - passed on the RTL (idwrap run: ID_STALL_CYCLES grows over the wait, OLDEST_BITMAP names the destination)

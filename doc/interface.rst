@@ -177,7 +177,9 @@ cell whose last send has been picked is held until the beat with
 ``plane<p>_tlast`` of that send is transferred, although its slot is already
 free. The block holds a new packet at the ingress while its id is still
 live, so no two live packets share an id and the reassembly entry of a live
-packet is never overwritten. ``ID_STALL_CYCLES`` counts the cycles in which
+packet is never overwritten. The port may take up to two beats of a held
+packet into its pipeline before ``s_axis_tready`` falls, and none of its
+cells is written to a plane until the id is free. ``ID_STALL_CYCLES`` counts the cycles in which
 the first beat of a packet waits for its id, and each plane's oldest held
 cell can be read (``PLANE_STATUS`` and ``OLDEST_BITMAP``), so a cell that
 waits for a destination without credit can be found and the destination
@@ -433,7 +435,8 @@ halves of ``OLDEST_BITMAP`` may come from different cycles.
 Group table writes are staged. A write of ``GROUP_LO`` holds the value in a
 staging register, and a write of ``GROUP_HI`` writes the staged low half and
 the written high half into entry ``g`` together. A write of ``GROUP_HI`` must
-therefore follow the ``GROUP_LO`` of the same entry. A read of either half
+therefore follow the ``GROUP_LO`` of the same entry. The staged value is
+kept through a core reset. A read of either half
 reads the table. The group table and the reassembly table have no reset, and
 their contents are undefined until written.
 
@@ -495,8 +498,9 @@ Resets
 own domain and then passes two more flops, so that a reset both starts and
 ends at an edge of that domain's clock. A reset takes effect just after the
 second rising edge of the domain's clock after its input falls (the third
-when the input falls close to an edge), and the logic is reset from the next
-edge on. It ends four edges after the input rises.
+when the input falls within a flop's setup time before an edge), and the
+logic is reset from the next edge on. Until then the domain runs on, so a
+handshake output may still rise. It ends four edges after the input rises.
 
 A core reset alone:
 
@@ -512,7 +516,8 @@ A core reset alone:
 * holds a register access until the core reset has ended, then completes it.
 
 Ingress and plane beats transferred at the edges before the reset takes
-effect are accepted and then lost with the other cells in flight.
+effect are accepted. An ingress beat is then lost with the other cells in
+flight, and a cell whose two beats were both transferred is delivered.
 
 A cell whose beat 0 was sent before the reset loses its beat 1. The fabric
 discards a beat 0 that is not followed by its beat 1 (see Integration).
