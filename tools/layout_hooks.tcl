@@ -18,3 +18,7 @@ proc layout_repair_routed {rules} {
   repair_routed_timing -setup_margin 5 -hold_margin 10 \
     -extract_args [list -ext_model_file $rules] -route_args {-droute_end_iter 64}
 }
+
+proc layout_wide_late_nets {widths} {
+  set_opt_config -wide_late_nets $widths
+}
