@@ -49,10 +49,15 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $buffered
   } else {
-    $bterm disconnect
-    $bterm connect $buffered
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffered
+    # An output keeps its net too, and the driver and any other loads move
+    # in front of the buffer. Moving the port instead left a net of the
+    # port's name inside, which the netlist then joined to the port.
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $buffered
+    [$buffer findITerm Y] connect $net
   }
   set pin [$bterm getBBox]
   set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]

@@ -40,6 +40,12 @@ puts "FLOW global route: no overflow"
 layout_high_effort
 estimate_parasitics -global_routing
 report_corners "global route"
+
+# Long late nets, the plane streams in the corridors above all, may take a
+# free track beside them and up to four times the width from the third
+# signal layer up. Without it the outputs of planes 0 and 2 kept chains of
+# small buffers on thin wires and missed by up to 15 ps.
+layout_wide_late_nets 4
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
