@@ -67,10 +67,14 @@ if {$mode eq "func"} {
   set_input_delay {*}$outside -min 0 [get_ports out_tready]
 
   # RESET AND SCAN
-  # rst_n leaves the top's core reset synchronizer near the array centre
-  # and scan_en its own buffer tree. 400 ps covers the top's wire to the
-  # pin, and the plane keeps 512 ps for its own fan-out tree.
-  set_input_delay {*}$outside -max 400 [get_ports {rst_n scan_en}]
+  # rst_n leaves the top's own copy of the last reset stage, and 360 ps
+  # cover its clock-to-output and wire to the four pins. The plane keeps
+  # 552 ps, since the reset also enters the credit counters, which take
+  # back the credit of cells picked and not begun. scan_en comes from its
+  # own buffer tree within 400 ps, and the plane keeps 512 ps for its
+  # fan-out.
+  set_input_delay {*}$outside -max 360 [get_ports rst_n]
+  set_input_delay {*}$outside -max 400 [get_ports scan_en]
   set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en}]
 
   # Scan data carries nothing in func mode. Half the cycle on each side lets

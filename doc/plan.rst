@@ -562,9 +562,13 @@ setup uncertainty.
      - 940 - 28 = 912 ps
      - 600 ps with the clock to output, for up to 300 um
      - 312 ps to the register at the pins (input delay 600 ps)
-   * - ``rst_n`` and ``scan_en`` of the plane
+   * - ``rst_n`` of the plane
      - 912 ps
-     - 400 ps of wire from the top's synchronizer and buffer tree
+     - 360 ps from the top's copy of the last reset stage
+     - 552 ps for the plane's fan-out and the credit refund
+   * - ``scan_en`` of the plane
+     - 912 ps
+     - 400 ps from the top's buffer tree
      - 512 ps for the plane's fan-out tree
    * - register port
      - 4 ns each way on 8 ns

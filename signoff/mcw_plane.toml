@@ -51,7 +51,12 @@ modes = ["func"]
 input_ns = [0.0, 0.6]
 
 [[timing.port]]
-name = ["rst_n", "scan_en"]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = "scan_en"
 modes = ["func"]
 input_ns = [0.0, 0.4]
 
