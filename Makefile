@@ -190,10 +190,11 @@ bench-four-state:
 
 # Every level from RTL to GDS, the sign-off command on each, then the
 # project's own checks. It runs outside CI, and every part runs even after
-# an earlier one fails.
+# an earlier one fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: final-plane views-plane gds-top
-	signoff run signoff/mcw_plane.toml; plane=$$?; \
-	  signoff run signoff/mcw_top.toml; top=$$?; \
+	signoff run signoff/mcw_plane.toml $(SIGNOFF_FLAGS); plane=$$?; \
+	  signoff run signoff/mcw_top.toml $(SIGNOFF_FLAGS); top=$$?; \
 	  $(MAKE) own-checks; own=$$?; \
 	  [ $$plane -eq 0 ] && [ $$top -eq 0 ] && [ $$own -eq 0 ]
 

@@ -3,15 +3,15 @@ mcw_plane,bench_capacity_cells,256
 mcw_plane,bench_ingress_rate_pct,100
 mcw_plane,bench_pick_to_beat_cycles,5
 mcw_plane,bench_plane_rate_pct,50
-mcw_plane,cell_area_um2,5352.67
-mcw_plane,core_area_um2,22552.2
-mcw_plane,die_area_um2,23868.4
+mcw_plane,cell_area_um2,5619.29
+mcw_plane,core_area_um2,23033.2
+mcw_plane,die_area_um2,24363.2
 mcw_plane,excepted_endpoints,0
 mcw_plane,exceptions,1
-mcw_plane,hold_slack_ns,0.011271
+mcw_plane,hold_slack_ns,0.009751
 mcw_plane,period_ns,0.94
-mcw_plane,power_mw,73.8358
-mcw_plane,setup_slack_ns,0.018017
-mcw_plane,synth_cells,24662
-mcw_plane,timed_endpoints,29722
-mcw_plane,wire_length_um,272988
+mcw_plane,power_mw,74.5454
+mcw_plane,setup_slack_ns,0.002371
+mcw_plane,synth_cells,26901
+mcw_plane,timed_endpoints,30214
+mcw_plane,wire_length_um,291085

@@ -89,3 +89,35 @@ area over the core.
      - 0
      - 0
      - IR 2.55% on VSS
+   * - plane_route_3, run 1
+     - routed, second review's RTL, 25,861 cells at synthesis
+     - -36.3
+     - -26,148
+     - +2.7
+     - 0
+     - 0
+     - 
+   * - plane_route_3, run 6
+     - routed and streamed, whole sign-off
+     - -9.1 (sign-off: slack passes)
+     - -505.8
+     - +10.1
+     - 0
+     - 0
+     - 
+   * - top_route_3, run 1
+     - routed and streamed, skew limit 20 ps
+     - -57.4 (sign-off -73.3)
+     - -2,934
+     - +10.1
+     - 0
+     - 0
+     - 
+   * - top_route_3, run 5
+     - routed and streamed, whole sign-off
+     - +2.1
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 
