@@ -92,11 +92,13 @@ module mcw_segmenter (
 
   // PACKET CUT BY A RESET
   // The source is not reset with the block and resumes inside its packet,
-  // so these two flops have no reset. A start-up command sets them.
+  // so these two flops have no reset. A start-up command sets them. During
+  // a reset the port's ready is gated low while this one stays high, so
+  // only a beat that the port transferred moves the packet state.
   always_ff @(posedge clk) begin
     if (ingress_init) begin
       in_packet <= 1'b0;
-    end else if (accept) begin
+    end else if (accept && rst_n) begin
       in_packet <= ~s_axis_tlast;
     end
   end

@@ -296,17 +296,21 @@ module mcw_tb;
   end
 
   // reg_ack low while the register-port reset is in effect
-  always @(negedge reg_clk) begin
-    if (!reg_in_reset && reg_rst_n !== 1'b1
-        && (reg_low_edges >= 3
-            || (reg_low_edges == 2 && !near_edge(reg_fall_time, reg_first_edge, reg_clk_period)))) begin
-      reg_in_reset = 1'b1;
-    end
-    if (reg_in_reset && reg_rst_n === 1'b1 && reg_high_edges >= 4) begin
-      reg_in_reset = 1'b0;
-    end
-    if (reg_in_reset && reg_ack !== 1'b0) begin
-      mcw_log::error("reg_ack not low while the register-port reset is in effect");
+  initial begin
+    wait (bench_started);
+    forever begin
+      @(negedge reg_clk);
+      if (!reg_in_reset && reg_rst_n !== 1'b1
+          && (reg_low_edges >= 3
+              || (reg_low_edges == 2 && !near_edge(reg_fall_time, reg_first_edge, reg_clk_period)))) begin
+        reg_in_reset = 1'b1;
+      end
+      if (reg_in_reset && reg_rst_n === 1'b1 && reg_high_edges >= 4) begin
+        reg_in_reset = 1'b0;
+      end
+      if (reg_in_reset && reg_ack !== 1'b0) begin
+        mcw_log::error("reg_ack not low while the register-port reset is in effect");
+      end
     end
   end
 
@@ -314,7 +318,7 @@ module mcw_tb;
   // The handshake outputs change only at rising edges of their own clock,
   // resets included.
   always @(s_axis_tready) begin
-    if ($realtime > 0.0 && $realtime != clk_edge_time) begin
+    if (bench_started && $realtime != clk_edge_time) begin
       mcw_log::error($sformatf("s_axis_tready changed at %0.3f ns, between edges of clk", $realtime));
     end
     if (tready_watched && s_axis_tready !== 1'b1) begin
@@ -324,7 +328,7 @@ module mcw_tb;
   end
 
   always @(plane_tvalid) begin
-    if ($realtime > 0.0 && $realtime != clk_edge_time) begin
+    if (bench_started && $realtime != clk_edge_time) begin
       mcw_log::error($sformatf("plane_tvalid changed at %0.3f ns, between edges of clk", $realtime));
     end
     for (int plane = 0; plane < PLANES; plane++) begin
@@ -336,7 +340,7 @@ module mcw_tb;
   end
 
   always @(reg_ack) begin
-    if ($realtime > 0.0 && $realtime != reg_clk_edge_time) begin
+    if (bench_started && $realtime != reg_clk_edge_time) begin
       mcw_log::error($sformatf("reg_ack changed at %0.3f ns, between edges of reg_clk", $realtime));
     end
   end
@@ -963,6 +967,14 @@ module mcw_tb;
     reg_wdata = '0;
     scan_en = 1'b0;
     scan_in = '0;
+
+    // Hold both resets for six edges of each clock before any check. A
+    // netlist that starts from random states sees no fall of rst_n here, so
+    // its outputs settle later than the timing stated for a fall.
+    fork
+      repeat (6) @(posedge clk);
+      repeat (6) @(posedge reg_clk);
+    join
     bench_started = 1'b1;
     repeat (4) @(posedge reg_clk);
     #0.2;
