@@ -10,7 +10,7 @@ mcw_plane,excepted_endpoints,0
 mcw_plane,exceptions,1
 mcw_plane,hold_slack_ns,0.009751
 mcw_plane,period_ns,0.94
-mcw_plane,power_mw,74.5454
+mcw_plane,power_mw,74.4172
 mcw_plane,setup_slack_ns,0.002371
 mcw_plane,synth_cells,26901
 mcw_plane,timed_endpoints,30214
