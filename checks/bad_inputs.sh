@@ -45,7 +45,6 @@ expect_fail scan_missing "is missing" \
 { grep -v -e '^-' -e '^tb/mcw_' tb/bench.f | sed 's|^rtl/mcw_reset_sync.sv$|tests/cases/x_check_reset_sync.sv|'
   echo checks/x_check_tb.sv; } >"$out/x_check.f"
 expect_fail x_check_reset_sync "s_axis_tready is x
-reg_ack is x
 plane0_tvalid is x
 X CHECK FAIL" \
   tools/four_state.sh "$out/x_check.f" x_check_tb

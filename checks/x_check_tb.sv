@@ -89,9 +89,11 @@ module x_check_tb;
 
   // CONTROL OUTPUTS
   // Sampled in the middle of every core cycle. The outputs that a reset
-  // forces low are watched from the third edge of their clock after the
+  // forces low are watched from the second edge of their clock after the
   // resets fall, when the reset has taken effect, and tlast, which no reset
-  // defines, from the end of the core reset.
+  // defines, from the end of the core reset. The resets fall just after an
+  // edge, so the second edge is the one of the specification, and a
+  // synchronizer that cleared only on the clock would show unknowns there.
   bit core_watched = 1'b0;
   bit register_watched = 1'b0;
   bit released = 1'b0;
@@ -207,11 +209,11 @@ module x_check_tb;
     reg_rst_n = 1'b0;
     fork
       begin
-        repeat (3) @(posedge clk);
+        repeat (2) @(posedge clk);
         core_watched = 1'b1;
       end
       begin
-        repeat (3) @(posedge reg_clk);
+        repeat (2) @(posedge reg_clk);
         register_watched = 1'b1;
       end
     join
