@@ -60,7 +60,7 @@ the commit that last changed this table.
        plane's expected 0.3%.
      - IR check of the top with those sources and 3 mW per SRAM, and IR
        check of the plane.
-     - plane passed (0.22% against its 0.6% share); the top failed on VSS (2.55% against its 2.4% share, worst at the group-table SRAMs, farthest from a VSS pad)
+     - plane passed in its whole run of commit 15beaf0; the top failed at 2.46% on VDD and 2.56% on VSS against its 2.4% share (whole run of commit 15beaf0), worst at u_plane1 and at the group-table SRAMs
    * - R5
      - Window depth moves the plane by only about 6% either way, while the
        slot queue (about 4,600 instances), the ECC logic and hold buffers
@@ -159,7 +159,7 @@ the commit that last changed this table.
        credits are registered beside the east edge.
      - Early flat timing on the placed top for plane 0's output and credit
        paths.
-     - partly: flat timing of the routed top (SS) gives plane 0's longest output path +5.2 ps, its credit input +137.4 ps and its decoded credits +298.3 ps, but the ready inputs of planes 2 and 0 miss by up to 62.1 ps (run record top_route_2)
+     - passed: flat timing of the routed levels of commit 15beaf0 (SS) gives plane 0's longest output path +88.3 ps, its credit input +100.0 ps and its decoded credits +261.2 ps, and the worst path of all +3.1 ps (run records plane_route_3 and top_route_3)
    * - R14
      - The pick is internal, so the testbench cannot measure pick to first
        beat at the ports.
