@@ -28,8 +28,8 @@ whole sign-off run in `signoff/excerpts/`.
 The plane gives SIGNOFF PASS on its routed layout. The top is routed to
 GDS, its setup and hold pass in every mode and corner, and the flat timing
 across both levels passes, insertion and skew included. The top's whole
-sign-off run fails on three items, each listed below and in
-`signoff/pending`.
+sign-off run passes 26 checks (levels, routing, LVS and DRC among them) and
+fails on three items, each listed below and in `signoff/pending`.
 
 The RTL is frozen at commit `15beaf0`. The changes since the last freeze
 (commit `4a11c15`) answer the five cases of a second reading of the plan
@@ -40,7 +40,7 @@ RTL changes need a reason from a report, a review or a failing test.
 |---|---|---|---|
 | plane sign-off | SIGNOFF PASS | PASS, 27 checks | plane sign-off run |
 | plane setup at SS, hold at FF | 0 ps | +2.4 ps, +9.8 ps | plane sign-off run |
-| top setup and hold, by the plane's views | 0 ps | all 42 slack items pass | top sign-off run |
+| top setup at SS, hold at FF, by the plane's views | 0 ps | +20.6 ps, +9.3 ps (all 42 slack items) | top sign-off run |
 | setup at SS across both levels | 0 ps | +3.1 ps | flat timing |
 | hold at FF across both levels | 0 ps | +9.4 ps | flat timing |
 | insertion from the corner pin | at most 600 ps | 588.1 ps latest, 528.5 ps earliest, at SS with the 5% late derate | flat timing |
