@@ -114,10 +114,10 @@ area over the core.
      - 0
      - 
    * - top_route_3, run 5
-     - routed and streamed, whole sign-off
-     - +2.1
+     - routed and streamed, whole sign-off (26 pass; port buffers, port skew, IR fail)
+     - +2.1 (sign-off +20.6)
      - 0
-     - +11.6
+     - +11.6 (sign-off +9.3)
      - 0
      - 0
      - 

@@ -86,3 +86,10 @@ one signed off, and its flat timing (``make flat-timing``) reads +3.1 ps
 setup at SS, +9.5 ps hold at FF, skew 72.9 ps at SS, and 616.4 ps from
 the corner pin to the latest register at SS with the 5% late derate
 (581 ps without it), against 600 ps.
+
+Its whole sign-off run passes 26 checks, setup at +20.6 ps and hold at
++9.3 ps among them, and fails three: 682 output ports of planes 1 and 3
+meet the plane pins with no buffer, the east-edge reset copies take the
+clock 49.7 ps after the mean against 47 ps, and the static drop reads
+2.46% on VDD and 2.56% on VSS against 2.4%. The first needs a port buffer
+wherever a port meets a plane pin; the other two were not worked on.
