@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 # Power sources of the top for sign-off's IR check: each rail's bump pads
-# (16 um on a 50 um pitch, the VSS array offset by half a pitch along the
-# rows, so that each row alternates the rails) feed the M9 straps of their
-# net that run under them. An offset in both directions left the die's
-# south-west corner 35 um farther from a VSS pad than from a VDD pad.
+# (16 um on a 50 um pitch, VDD a quarter pitch west of the grid's origin and
+# VSS a quarter pitch east, so that each row alternates the rails and both
+# have eight columns) feed the M9 straps of their net that run under them.
+# With VSS half a pitch east of VDD it had seven columns, and the west
+# strip's SRAMs stood 37 um from the nearest VSS column.
 import re
 import sys
 
@@ -11,7 +12,7 @@ PITCH = 50.0
 PAD = 16.0
 FIRST = 25.0
 POINT_STEP = 4.0
-OFFSETS = {"VDD": (0.0, 0.0), "VSS": (PITCH / 2, 0.0)}
+OFFSETS = {"VDD": (-PITCH / 4, 0.0), "VSS": (PITCH / 4, 0.0)}
 
 
 def straps(text, net, units):
