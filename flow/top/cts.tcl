@@ -67,7 +67,9 @@ detailed_placement
 
 # PORT BUFFERS
 # A switching port may meet buffers, inverters and register D pins, never
-# logic. A scan input or a reset pin counts as logic. Each port that still
+# logic. A scan input, a reset pin or a plane pin counts as logic: the
+# plane's own port buffers stand inside the block, and a top port wired
+# straight to a plane pin has none of its own. Each port that still
 # meets logic gets a buffer beside its pin, kept from later repairs, which
 # would take it out again. The reset inputs always get one, since later
 # repairs took out the buffers that placement had put on them, and left the
@@ -85,7 +87,7 @@ foreach bterm [$block getBTerms] {
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
     set pin [[$iterm getMTerm] getName]
-    if {[$master isBlock] || [regexp {^(BUF|INV|TIE)} [$master getName]]
+    if {[regexp {^(BUF|INV|TIE)} [$master getName]]
         || ([regexp {^(SDF|DFF)} [$master getName]] && $pin eq "D")} {
       continue
     }
@@ -151,15 +153,135 @@ foreach iterm [[$clock_port getNet] getITerms] {
 }
 puts "FLOW top tree roots: $tree_roots"
 
+proc center_of {box} {
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# EAST-EDGE RESET COPIES
+# The copies of the last reset stage that gate the plane outputs
+# (rst_n_out[5:2] of the core reset synchronizer) stand beside the output
+# ports at the east edge, the sinks farthest from the clock pin. In the
+# top's third route they took the clock 49.7 ps after the mean of the port
+# registers at SS, against the 47 ps (5% of the period) that port registers
+# may spread. Each gets a buffer of its own on the net one level nearer the
+# root. Hung on that net without a buffer, one copy's clock pin saw 76 ps
+# of slew at TT.
+set pulled 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_core_reset\.rst_n_out\\?\[[2-5]\\?\]} [$inst getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  set leaf [$clock_pin getNet]
+  set driver [$leaf getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    error "cts: [$inst getName] hangs on [$leaf getName], which no tree buffer drives"
+  }
+  set parent [[[$driver getInst] findITerm A] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $parent
+  lassign [center_of [$inst getBBox]] x y
+  set load [get_pins "[$inst getName]/CLK"]
+  if {[llength $load] != 1} {
+    error "cts: no single clock pin for [$inst getName]"
+  }
+  set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $load \
+    -location [list $x $y] -buffer_name clk_reset_copy_$pulled -net_name clk_reset_copy_net_$pulled]
+  set buffer [$block findInst [get_name $buffer]]
+  [[$buffer findITerm Y] getNet] setSigType CLOCK
+  set_dont_touch [$buffer getName]
+  puts "FLOW reset copy [$inst getName]: clock from [$parent getName] through clk_reset_copy_$pulled in place of [$leaf getName]"
+  incr pulled
+}
+if {$pulled != 4} {
+  error "cts: found $pulled east-edge reset copies, not 4"
+}
+global_connect
+detailed_placement
+
+# LATE LEAVES
+# Leaves of the top's tree whose registers take the clock more than 25 ps
+# after the mean at SS move one level nearer the root. Where a buffer's
+# leaves are late on average, that buffer moves instead, since hanging all
+# its leaves on the level above loaded that net and made them later still.
+# Such leaves stand at the corridor ends and the east edge, farthest from
+# the clock pin, and routing stretched them further: in the top's fourth
+# route the credit decoder's registers stood 66.5 ps after the port
+# registers' mean, against 47 ps, and 621 ps from the clock pin, against
+# 600 ps.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set arrivals [dict get [::clock_arrival::sinks clk] SS]
+set mean [::clock_arrival::mean $arrivals]
+proc tree_buffer_of {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    return NULL
+  }
+  return [$driver getInst]
+}
+proc move_up {buffer} {
+  set input [$buffer findITerm A]
+  set parent [tree_buffer_of [$input getNet]]
+  if {$parent eq "NULL"} {
+    return NULL
+  }
+  set net [[$parent findITerm A] getNet]
+  $input disconnect
+  $input connect $net
+  return $net
+}
+set leaves [dict create]
+dict for {pin arrival} $arrivals {
+  set leaf [tree_buffer_of [[sta::sta_to_db_pin $pin] getNet]]
+  if {$leaf ne "NULL"} {
+    dict lappend leaves [$leaf getName] [expr {$arrival - $mean}]
+  }
+}
+set families [dict create]
+dict for {name lates} $leaves {
+  set parent [tree_buffer_of [[[$block findInst $name] findITerm A] getNet]]
+  if {$parent ne "NULL"} {
+    dict lappend families [$parent getName] $name
+  }
+}
+set moved 0
+dict for {parent names} $families {
+  set all {}
+  foreach name $names {
+    lappend all {*}[dict get $leaves $name]
+  }
+  set late [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+  if {$late > 25.0} {
+    set net [move_up [$block findInst $parent]]
+    if {$net ne "NULL"} {
+      puts [format "FLOW late branch %s: %d registers %.1f ps after the mean, now on %s" $parent [llength $all] $late [$net getName]]
+      incr moved
+    }
+    continue
+  }
+  foreach name $names {
+    set lates [dict get $leaves $name]
+    set late [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}]
+    if {$late > 25.0} {
+      set net [move_up [$block findInst $name]]
+      if {$net ne "NULL"} {
+        puts [format "FLOW late leaf %s: %d registers %.1f ps after the mean, now on %s" $name [llength $lates] $late [$net getName]]
+        incr moved
+      }
+    }
+  }
+}
+puts "FLOW late buffers moved: $moved"
+estimate_parasitics -placement
+
 # PLANE TRUNK
 # From the clk pin east along the die edge to the logic lane, up the lane
 # to the row channel and east along it to a tap at the array centre. The
 # tap feeds one buffer halfway to each column of planes, and each of
 # these a buffer beside each of its two plane pins, so that the four
 # branches are equal.
-proc center_of {box} {
-  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
 set lane_x [expr {([um [[[lindex $banks 0] getBBox] xMax]] + [um [[$reassembly getBBox] xMin]]) / 2}]
 lassign [center_of [[dict get $plane_pins 0] getBBox]] west_pin_x north_pin_y
 lassign [center_of [[dict get $plane_pins 3] getBBox]] east_pin_x south_pin_y
@@ -249,7 +371,8 @@ estimate_parasitics -placement
 
 # MATCHING THE LEVELS
 # The earlier side, the top's tree or the plane trunk, gets buffers at its
-# root until the register means at SS differ by less than one buffer.
+# root until the register means at SS stand within half a buffer of the
+# lead below.
 source $flow/levels.tcl
 
 proc root_arrival {} {
@@ -263,9 +386,14 @@ set tree_depth [expr {$top_mean - [root_arrival]}]
 set planes [plane_mean]
 puts [format "FLOW levels before matching: top registers %.1f ps, plane registers %.1f ps" $top_mean $planes]
 
+# The top's registers are matched 20 ps ahead of the planes. Routing
+# stretched the far branches of the top's tree, at the corridor ends, by up
+# to 33 ps over the estimate here, and no register may stand more than
+# 600 ps from the clock pin with the 5% late derate.
+set lead 20.0
 set delay_master BUFx4_ASAP7_75t_L
 set delays 0
-set gap [expr {$planes - $top_mean}]
+set gap [expr {$planes - $top_mean - $lead}]
 # One delay buffer adds about 26 ps, so a gap under half of that is left.
 set step 26.0
 while {$delays < 40 && abs($gap) > $step / 2} {
@@ -285,7 +413,7 @@ while {$delays < 40 && abs($gap) > $step / 2} {
   estimate_parasitics -placement
   set top_mean [expr {[root_arrival] + $tree_depth}]
   set planes [plane_mean]
-  set next [expr {$planes - $top_mean}]
+  set next [expr {$planes - $top_mean - $lead}]
   set step [expr {abs($next - $gap)}]
   set crossed [expr {($gap > 0) != ($next > 0)}]
   set gap $next

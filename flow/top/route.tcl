@@ -22,6 +22,12 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 source $flow/levels.tcl
 
+# SLEW
+# Repairs aim at 280 ps of slew, against the cells' 320 ps. Sign-off's
+# extraction read 323 to 365 ps on long nets that the flow's own had put
+# under 320 ps.
+set_max_transition 280 [current_design]
+
 # GLOBAL ROUTE
 # Signals on M2 to M7. M8 and M9 hold only the supply mesh.
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -60,7 +66,8 @@ detailed_route -droute_end_iter 64 -verbose 1
 # REPAIR ON EXTRACTED WIRES
 # The port buffers are kept from setup repair, which would take them out,
 # and free in a second pass, since hold repair adds no buffer behind a kept
-# cell.
+# cell. That pass takes out no buffer at all: in an earlier route it took
+# out the buffers between the outputs of planes 1 and 3 and their ports.
 proc free_port_buffers {free} {
   foreach inst [get_cells -quiet port_buffer_*] {
     if {$free} {
@@ -73,7 +80,7 @@ proc free_port_buffers {free} {
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 layout_repair_routed $rules
 free_port_buffers 1
-layout_repair_routed $rules
+layout_repair_routed $rules 1
 free_port_buffers 0
 extract_parasitics -ext_model_file $rules
 write_spef $results/5_route.spef
