@@ -1184,6 +1184,8 @@ module mcw_tb;
       $display("FIGURE plane_rate_pct 50");
     end else begin
       $display("FIGURE plane_rate_pct %0.2f", figure_plane);
+      mcw_log::error($sformatf("a plane with a backlog sent %0.2f cells per 100 cycles, not one in every two cycles",
+                               figure_plane));
     end
 
     // typical traffic to the end
@@ -1464,7 +1466,83 @@ module mcw_tb;
     for (int plane = 0; plane < PLANES; plane++) begin
       credits.return_enable[plane][9] = 1'b1;
     end
+    wait_quiet(40, 20000, "destination 9 drain");
+    board.check_complete("destination 9 drain");
+    lone_destinations();
     drain_and_check(20000);
+  endtask
+
+  // Each destination in turn is the only one of a cell's destinations
+  // without credit. The cell goes to the others at once and must stay in its
+  // window entry until the lone destination is paid, which happens with the
+  // credit for the next round. A round sends one cell to each plane, and
+  // each plane has its own lone destination. Cells for a destination that
+  // never gets credit fill the entries below, so that every entry of the
+  // window is tried with every destination.
+  task automatic lone_destinations();
+    localparam int FILLER = 63;
+    localparam int ROUNDS = DESTS / PLANES;
+    localparam int GROUP_ALL = 16;
+    localparam int GROUP_OTHERS = 17;
+    localparam int GROUP_FILLER = 18;
+    write_group(GROUP_ALL, '1);
+    write_group(GROUP_OTHERS, ~(64'(1) << FILLER));
+    write_group(GROUP_FILLER, 64'(1) << FILLER);
+    for (int plane = 0; plane < PLANES; plane++) begin
+      credits.return_enable[plane][9] = 1'b0;
+    end
+    reg_write(REG_CREDIT_INIT, 32'hF);
+    for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
+      if (entry > 0) begin
+        profile_groups = '{GROUP_FILLER};
+        send_packets(PLANES, 200);
+      end
+      profile_groups = '{entry == 0 ? GROUP_ALL : GROUP_OTHERS};
+      for (int round = 0; round <= ROUNDS; round++) begin
+        for (int plane = 0; plane < PLANES; plane++) begin
+          int paid;
+          for (int dest = 0; dest < DESTS; dest++) begin
+            if (round < ROUNDS && dest != PLANES * round + plane && (entry == 0 || dest != FILLER)) begin
+              credits.grant(plane, dest, 1);
+            end
+          end
+          paid = PLANES * (round - 1) + plane;
+          if (round > 0 && (entry == 0 || paid != FILLER)) begin
+            credits.grant(plane, paid, 1);
+          end
+        end
+        wait_quiet(16, 2000, "lone destinations");
+        foreach (board.cells[seq]) begin
+          if (board.cells[seq].packet.group != GROUP_FILLER && !board.cell_done(board.cells[seq])) begin
+            mcw_log::error($sformatf("sequence %0d on plane %0d owes %016h after its lone destination was paid", seq,
+                                     board.cells[seq].plane, board.cells[seq].bitmap & ~board.cells[seq].delivered));
+          end
+        end
+        if (round == ROUNDS) begin
+          break;
+        end
+
+        send_packets(PLANES, 200);
+        wait_quiet(16, 2000, "sends without the lone destinations");
+        foreach (board.cells[seq]) begin
+          mcw_cell record;
+          logic [63:0] missing;
+          record = board.cells[seq];
+          missing = record.bitmap & ~record.delivered;
+          if (record.packet.group != GROUP_FILLER && missing != '0
+              && (record.plane < 0 || missing != (record.bitmap & 64'(1) << (PLANES * round + record.plane)))) begin
+            mcw_log::error($sformatf("sequence %0d on plane %0d owes %016h with lone destinations %0d to %0d", seq,
+                                     record.plane, missing, PLANES * round, PLANES * round + PLANES - 1));
+          end
+        end
+      end
+    end
+    grant_all(FILLER, FILLER, WINDOW_DEPTH - 1);
+    wait_quiet(16, 2000, "filler cells");
+    board.check_complete("lone destinations");
+    for (int plane = 0; plane < PLANES; plane++) begin
+      credits.return_enable[plane][9] = 1'b1;
+    end
   endtask
 
   // CAPACITY
@@ -2024,7 +2102,7 @@ module mcw_tb;
   // They are offered as soon as reg_ack rises for the arming write, while
   // the handshake finishes, and the next arming waits until the flipped cell
   // has come out.
-  task automatic inject_fast(int plane, int bit_a, bit use_b, int bit_b);
+  task automatic inject_fast(int plane, int bit_a, bit use_b, int bit_b, bit one_word = 1'b0);
     int waited;
     fork
       reg_write(REG_ERROR_INJECT, {1'b1, 7'd0, 2'(plane), 1'b0, use_b, 10'(bit_b), 10'(bit_a)});
@@ -2049,8 +2127,9 @@ module mcw_tb;
     if (board.injected_cell[plane] == null) begin
       mcw_log::error($sformatf("ecc: no cell reached plane %0d for flips %0d and %0d (%0b)", plane, bit_a, bit_b,
                                use_b));
-    end else if (!board.injected_cell[plane].corrected) begin
-      mcw_log::error($sformatf("bench: flips %0d and %0d (%0b) do not make corrected words", bit_a, bit_b, use_b));
+    end else if (one_word ? !board.injected_cell[plane].uncorrectable : !board.injected_cell[plane].corrected) begin
+      mcw_log::error($sformatf("bench: flips %0d and %0d (%0b) do not make %s", bit_a, bit_b, use_b,
+                               one_word ? "an uncorrectable word" : "corrected words"));
     end
   endtask
 
@@ -2108,6 +2187,23 @@ module mcw_tb;
       wait_quiet(16, 400, "ecc sweep");
       reg_expect(plane_register(plane, REG_ECC_CORRECTED), 32'(board.ecc_corrected[plane]), '1,
                  $sformatf("ECC_CORRECTED of plane %0d after the sweep", plane));
+    end
+
+    // Uncorrectable pairs of a data bit and a check bit of one word, which
+    // must come out as stored. Their syndromes lie one bit away from data
+    // columns, so a decoder that misreads one syndrome bit corrects a bit
+    // here. Data bit j goes to word (j / 8 + j % 8) % 8 with check bit j / 8,
+    // so every data position, every word and every check bit is flipped on
+    // every plane.
+    for (int plane = 0; plane < PLANES; plane++) begin
+      for (int position = 0; position < 64; position++) begin
+        int word;
+        word = (position / 8 + position % 8) % 8;
+        inject_fast(plane, codeword_index(word, position), 1'b1, codeword_index(word, 64 + position / 8), 1'b1);
+      end
+      wait_quiet(16, 400, "uncorrectable sweep");
+      reg_expect(plane_register(plane, REG_ECC_UNCORRECTABLE), 32'(board.ecc_uncorrectable[plane]), '1,
+                 $sformatf("ECC_UNCORRECTABLE of plane %0d after the sweep", plane));
     end
 
     // traffic after the injections is clean
@@ -2610,8 +2706,9 @@ module mcw_tb;
     table_accesses = 0;
 
     for (int variant = 0; variant < 5; variant++) begin
-      // The last access waits for the table behind a lookup in every cycle,
-      // so the reset drops its request while the core still holds it.
+      // The last access waits for the table behind a lookup in every cycle
+      // when the reset falls. The core still ends it before the request
+      // falls, three reg_clk edges later.
       if (variant == 4) begin
         set_profile(1, 1, 0, 0);
         wait_cycles(100);
@@ -2645,6 +2742,45 @@ module mcw_tb;
       wait_cycles(300);
     end
     reg_write(REG_ERROR_INJECT, 32'h0);
+
+    // A core reset holds a table read whose request the register-port reset
+    // then drops. The request falls at the third reg_clk edge after its
+    // launch, and the core reset ends at each core edge from six cycles
+    // before that to two after, so the core starts some of these reads only
+    // to see the request gone. None is acknowledged, and the next access is
+    // served normally.
+    for (int offset = 0; offset < 8; offset++) begin
+      @(posedge clk);
+      #0.2;
+      rst_n = 1'b0;
+      wait_cycles(4);
+      fork
+        reg_read(group_register(profile_groups[1], 1'b0), value);
+        begin
+          realtime request_fall;
+          wait (reg_req === 1'b1);
+          @(posedge reg_clk);
+          request_fall = $realtime + 3 * reg_clk_period;
+          fork
+            reg_reset_fall(1.1, 3);
+            begin
+              #(request_fall - $realtime - real'(10 - offset) * clk_period);
+              @(posedge clk);
+              #0.2;
+              rst_n = 1'b1;
+            end
+          join
+        end
+      join
+      wait_reset_end();
+      while (reg_in_reset) begin
+        @(posedge clk);
+      end
+      reg_expect(REG_ID, ID_VALUE, '1, "ID after a read cut by both resets");
+      reg_expect(group_register(profile_groups[1], 1'b0), groups.entry[profile_groups[1]][31:0], '1,
+                 "GROUP_LO after a read cut by both resets");
+      wait_cycles(200);
+    end
 
     // Resets that fall early, halfway and late in a reg_clk cycle while
     // reg_ack is high. reg_ack falls at an edge of reg_clk all the same.
