@@ -60,7 +60,7 @@ the commit that last changed this table.
        plane's expected 0.3%.
      - IR check of the top with those sources and 3 mW per SRAM, and IR
        check of the plane.
-     - plane passed in its whole run of commit 15beaf0; the top failed at 2.46% on VDD and 2.56% on VSS against its 2.4% share (whole run of commit 15beaf0), worst at u_plane1 and at the group-table SRAMs
+     - passed: the plane in its whole run; the top at 1.93% on VDD and 2.04% on VSS against its 2.4% share, with wider M8 and M9 straps and eight bump columns a rail (run 5 of top route 4, commit 3653261; the whole run of commit 15beaf0 had failed at 2.46% and 2.56%)
    * - R5
      - Window depth moves the plane by only about 6% either way, while the
        slot queue (about 4,600 instances), the ECC logic and hold buffers
@@ -159,7 +159,7 @@ the commit that last changed this table.
        credits are registered beside the east edge.
      - Early flat timing on the placed top for plane 0's output and credit
        paths.
-     - passed: flat timing of the routed levels of commit 15beaf0 (SS) gives plane 0's longest output path +88.3 ps, its credit input +100.0 ps and its decoded credits +261.2 ps, and the worst path of all +3.1 ps (run records plane_route_3 and top_route_3)
+     - passed: flat timing of the routed levels of commit 3653261 (SS) gives plane 0's longest output path +92.8 ps, its credit input +22.0 ps and its decoded credits +288.9 ps, and the worst path of all +3.1 ps (run records plane_route_3 and top_route_4)
    * - R14
      - The pick is internal, so the testbench cannot measure pick to first
        beat at the ports.

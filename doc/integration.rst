@@ -22,7 +22,11 @@ Placement and edges
   insertion delay from that pin to any register is at most 600 ps, so the
   chip balances the writer against its neighbours at that figure.
 * The writer uses M1 to M7 for signals. M8 and M9 carry power only, and the
-  chip's bumps feed the M9 straps.
+  chip's bumps feed the M9 straps. The IR figures assume 16 um bumps on a
+  50 um pitch per rail, in rows at y = 25 + 50k um, with VDD columns at
+  x = 12.5 + 50k um and VSS columns at x = 37.5 + 50k um from the block's
+  origin (``flow/top/power_sources.toml``). Another bump map needs the IR
+  check again.
 
 Clocks and resets
 -----------------

@@ -602,6 +602,25 @@ north-east plane is no farther from the corner than the others, about 490 um
 of top wire before the plane's tree. The split is an estimate, to be set
 from the first clock tree of each level.
 
+As built, the planes stand about 523 ps from the corner pin at SS, about
+256 ps of it inside the plane. The top's own tree is built with a 60 ps
+skew limit and then matched to the planes with delay buffers at its root,
+20 ps ahead of them, because routing stretches its far branches by up to
+about 30 ps over the tree stage's estimate. Two edits follow the tree
+builder:
+
+* the four copies of the last reset stage that gate the plane outputs each
+  take a buffer of their own on the tree net one level above their leaf;
+* a buffer whose leaves take the clock more than 25 ps after the mean moves
+  one level up, and so does a single late leaf of a buffer that is not late
+  on average.
+
+The routed top of commit ``3653261`` holds its registers at 483 to 546 ps
+at SS, and the flat timing reads 578.9 ps of insertion with the 5% late
+derate and 63.0 ps of skew. The credit decoder's registers at the corridor
+ends are still 50.2 ps after the mean of the port registers, against the
+47 ps that sign-off allows them.
+
 Power
 -----
 
@@ -622,6 +641,14 @@ the two levels add.
 
 Each SRAM counts as 3 mW, 147 mW for all 49, which is about half of the
 expected power. A plane's 11 macros draw 33 mW, 1.6 W/mm2 over its core.
+
+As built, the M8 and M9 straps are 1.8 um wide on a 5.8 um pitch, just
+under the width at which a via needs two cuts, and 1.1 um apart. Each
+rail's bumps form eight columns, VDD a quarter pitch west of a 50 um grid
+and VSS a quarter pitch east, so the rails alternate along each row. The
+routed top of commit ``3653261`` reads 1.93% on VDD (at plane 3) and 2.04%
+on VSS (at a group-table SRAM in the west strip) at 354 mW. With straps of
+1.6 um on an 8 um pitch and seven VSS columns, VSS read 2.56%.
 
 SLVT cells are at most 28% of the instances at each level. At the planned
 sizes that is 6,720 in a plane and 3,360 at the top. We use them only on

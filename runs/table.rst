@@ -121,3 +121,35 @@ area over the core.
      - 0
      - 0
      - 
+   * - top_route_4, run 1
+     - routed and streamed, port buffers at plane pins
+     - +17.7 (sign-off +21.1)
+     - 0
+     - +10.7 (sign-off +9.8)
+     - 0
+     - 0
+     - 
+   * - top_route_4, run 3
+     - routed and streamed, new grid
+     - +0.1 (sign-off +23.8)
+     - 0
+     - +10.0 (sign-off +9.5)
+     - 0
+     - 0
+     - 
+   * - top_route_4, run 4
+     - routed and streamed, top matched 20 ps ahead
+     - -5.9 (sign-off +13.5)
+     - -22.2
+     - +10.5 (sign-off +9.6)
+     - 0
+     - 0
+     - 
+   * - top_route_4, run 5
+     - routed and streamed, late branch moved; whole sign-off from a clean checkout
+     - +11.2 (sign-off +35.2)
+     - 0
+     - +10.1 (sign-off +9.9)
+     - 0
+     - 0
+     - 
