@@ -647,8 +647,9 @@ under the width at which a via needs two cuts, and 1.1 um apart. Each
 rail's bumps form eight columns, VDD a quarter pitch west of a 50 um grid
 and VSS a quarter pitch east, so the rails alternate along each row. The
 routed top of commit ``3653261`` reads 1.93% on VDD (at plane 3) and 2.04%
-on VSS (at a group-table SRAM in the west strip) at 354 mW. With straps of
-1.6 um on an 8 um pitch and seven VSS columns, VSS read 2.56%.
+on VSS (at plane 0) at 354 mW. With straps of 1.6 um on an 8 um pitch
+and seven VSS columns, VSS read 2.56% at a group-table SRAM in the west
+strip.
 
 SLVT cells are at most 28% of the instances at each level. At the planned
 sizes that is 6,720 in a plane and 3,360 at the top. We use them only on

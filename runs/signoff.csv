@@ -19,16 +19,16 @@ mcw_top,bench_capacity_cells,256
 mcw_top,bench_ingress_rate_pct,100
 mcw_top,bench_pick_to_beat_cycles,5
 mcw_top,bench_plane_rate_pct,50
-mcw_top,cell_area_um2,5906.05
+mcw_top,cell_area_um2,5883.69
 mcw_top,core_area_um2,156850
 mcw_top,die_area_um2,158565
 mcw_top,excepted_endpoints,340
 mcw_top,exceptions,9
-mcw_top,hold_slack_ns,0.009332
+mcw_top,hold_slack_ns,0.009867
 mcw_top,max_delays_ns,18.94
 mcw_top,period_ns,0.94
-mcw_top,power_mw,354.823
-mcw_top,setup_slack_ns,0.020602
+mcw_top,power_mw,354.365
+mcw_top,setup_slack_ns,0.035167
 mcw_top,synth_cells,18403
 mcw_top,timed_endpoints,34358
-mcw_top,wire_length_um,1.30694e+06
+mcw_top,wire_length_um,1.30086e+06

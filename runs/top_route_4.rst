@@ -112,12 +112,15 @@ stopped there and is not in the flow.
 Run 5
 -----
 
-Sign-off (``--only clocks,electrical,slack`` and ``--only ir``): slack
+Sign-off, first by ``--only clocks,electrical,slack`` and ``--only ir``
+in the work tree, then in the whole run of ``make signoff`` from a clean
+checkout of commit ``3653261``, which gave the same figures and SIGNOFF
+OPEN with 28 checks passing: slack
 passes in all 42 items (setup +35.2 ps, hold +9.9 ps), electrical passes,
 the port skew reads 50.2 ps at SS, 53.2 ps at TT and 53.9 ps at FF for 15
 of the 1,170 port registers, all in the credit decoder, against 47 ps.
 The static drop is 1.93% on VDD (13.5 mV at plane 3) and 2.04% on VSS
-(at a group-table SRAM), with the planes' power loaded.
+(14.3 mV at plane 0), with the planes' power loaded.
 
 Flat timing (``make flat-timing``): setup +3.1 ps at SS, hold +9.5 ps at
 FF, insertion 578.9 ps, skew 63.0 ps at SS and 66.5 ps at FF.

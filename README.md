@@ -20,32 +20,33 @@ corridors.
 
 ## Status
 
-Not signed off. Figures below come from this round's runs on commit
-`15beaf0` (RTL frozen at `15beaf0`), recorded in `runs/plane_route_3.rst`,
-`runs/top_route_3.rst` and `runs/table.rst`, with excerpts of each level's
-whole sign-off run in `signoff/excerpts/`.
+Not signed off. The figures below come from one run of
+`make signoff SIGNOFF_FLAGS="--record -j 8"` from a clean checkout of
+commit `3653261`, which rebuilt both levels from RTL to GDS, ran the
+sign-off command on the plane and then the top, and ran the project's own
+checks. The RTL is frozen at commit `15beaf0`. The runs are recorded in
+`runs/top_route_4.rst`, `runs/table.rst` and `runs/signoff.csv`, with
+excerpts of each level's sign-off report in `signoff/excerpts/`.
 
-The plane gives SIGNOFF PASS on its routed layout. The top is routed to
-GDS, its setup and hold pass in every mode and corner, and the flat timing
-across both levels passes, insertion and skew included. The top's whole
-sign-off run passes 26 checks (levels, routing, LVS and DRC among them) and
-fails on three items, each listed below and in `signoff/pending`.
-
-The RTL is frozen at commit `15beaf0`. The changes since the last freeze
-(commit `4a11c15`) answer the five cases of a second reading of the plan
-(review rows R19 to R23) and close the ready input of planes 0 and 2. Later
-RTL changes need a reason from a report, a review or a failing test.
+The plane gives SIGNOFF PASS. The top gives SIGNOFF OPEN: every check
+passes but the port skew of 15 credit decoder registers, which stands in
+`signoff/pending` with its figure. The flat timing figures below come
+from `make flat-timing` on the same layout, built from the same scripts in
+the working tree; the own checks of the clean run are given in
+`signoff/excerpts/own_checks.txt`.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | plane sign-off | SIGNOFF PASS | PASS, 27 checks | plane sign-off run |
 | plane setup at SS, hold at FF | 0 ps | +2.4 ps, +9.8 ps | plane sign-off run |
-| top setup at SS, hold at FF, by the plane's views | 0 ps | +20.6 ps, +9.3 ps (all 42 slack items) | top sign-off run |
+| top sign-off | SIGNOFF PASS | OPEN: 28 checks pass, the port skew is open | top sign-off run |
+| top setup at SS, hold at FF, by the plane's views | 0 ps | +35.2 ps, +9.9 ps (all 42 slack items) | top sign-off run |
+| port registers' clock within 5% of the period of their mean | at most 47 ps | 50.2 ps at SS, 53.2 ps at TT, 53.9 ps at FF (15 of 1,170 registers over) | top sign-off run |
 | setup at SS across both levels | 0 ps | +3.1 ps | flat timing |
-| hold at FF across both levels | 0 ps | +9.4 ps | flat timing |
-| insertion from the corner pin | at most 600 ps | 588.1 ps latest, 528.5 ps earliest, at SS with the 5% late derate | flat timing |
-| skew across both levels | at most 100 ps | 59.6 ps at SS, 54.1 ps at FF | flat timing |
-| static IR drop | 0.6% plane, 2.4% top | plane passes; top 2.46% on VDD, 2.56% on VSS | sign-off runs |
+| hold at FF across both levels | 0 ps | +9.5 ps | flat timing |
+| insertion from the corner pin | at most 600 ps | 578.9 ps latest, 515.9 ps earliest, at SS with the 5% late derate | flat timing |
+| skew across both levels | at most 100 ps | 63.0 ps at SS, 66.5 ps at FF | flat timing |
+| static IR drop | 0.6% plane, 2.4% top | plane passes; top 1.93% on VDD, 2.04% on VSS | sign-off runs |
 | ingress rate | 100 cells per 100 cycles | 100 | testbench, workload run |
 | plane rate | 50 cells per 100 cycles | 50 | testbench, workload run |
 | release pick to first beat | at most 7 cycles | 5 | testbench, latency run |
@@ -53,10 +54,10 @@ RTL changes need a reason from a report, a review or a failing test.
 | withdrawn 256x128 macro | no instance | none in any netlist or DEF | `make targets` |
 | plane utilization at the floorplan | 53% | 53.0% | `make targets` |
 | SLVT share per level | at most 28% | 0% at both levels | `make targets` |
-| coverage of the RTL | 90% of lines and branches | met at both levels | sign-off coverage |
-| mutants caught | the sign-off bars | met at both levels | sign-off mutants |
-| plane instances | about 24,000 | 26,901 at synthesis, 36,453 routed (6,786 hold buffers) | plane sign-off run, final DEF |
-| top instances | about 12,000 of its own | 18,396 at synthesis, 47,888 routed (15,541 hold buffers) | synthesis report, final DEF |
+| coverage of the RTL | 90% of lines and branches | plane 334 of 334 lines, 103 of 104 branches; top 760 of 760, 276 of 277 | sign-off coverage |
+| mutants caught | the sign-off bars | plane 30 of 30 and 20 of 20, top 29 of 30 and 18 of 20 | sign-off mutants |
+| plane instances | about 24,000 | 26,901 at synthesis, 36,453 (6,786 hold buffers) routed | plane sign-off run, final DEF |
+| top instances | about 12,000 of its own | 18,412 at synthesis, 45,569 (11,354 hold buffers) routed | synthesis report, final DEF |
 
 What is closed:
 
@@ -68,39 +69,39 @@ What is closed:
   simulators, including the directed cases of R19 to R23.
 * Resets that start and end at clock edges, checked on the top's netlist
   by `make reset-paths` (in CI).
-* Setup and hold across both levels (flat timing), and the 100 ps skew.
+* The plane's sign-off, and at the top every check but the port skew:
+  port buffers, static IR drop, slew, setup and hold among them.
+* Setup and hold across both levels (flat timing), the 600 ps insertion
+  and the 100 ps skew.
 * The project's own checks: scan shift through every chain of both levels,
   the four-state check after reset, the reset paths and the targets that
   the sign-off command does not measure.
 
 What is open (each with its figure in `signoff/pending`):
 
-* The top's port buffers: the 682 output ports of planes 1 and 3 meet the
-  plane pins with no buffer between, because the flow's port-buffer rule
-  passes a block's pin and this round's routed repair took out the buffers
-  that earlier routes had left there.
-* The top's port skew: the east-edge copies of the last reset stage, which
-  gate the plane outputs, take the clock 49.7 ps after the mean at SS
-  against 47 ps.
-* The top's static IR drop: 2.46% on VDD and 2.56% on VSS against its 2.4%
-  share. Alternating the VSS pads with the VDD pads along the rows did not
-  lower the drop at the group-table SRAMs.
+* The top's port skew: the credit decoder's registers at the corridor ends
+  take the clock 50.2 ps after the port registers' mean at SS against
+  47 ps. Routing stretches that branch of the top's tree by about 25 ps
+  over the estimate at the tree stage. Four attempts are recorded in
+  `runs/top_route_4.rst`: buffers of their own for the east-edge reset
+  copies (which closed those), the top matched 20 ps ahead of the planes,
+  late branches moved one level up, and the same move repeated with a
+  15 ps threshold, which made the branch later. The next attempt is the
+  floorplan: the credit registers sit at the ends of the corridors, the
+  tree's farthest point from the south-west clock pin.
 * The instance counts above the planned sizes (see `doc/plan.rst`,
   Instance counts), and the locked cell figures, which are twice the
   requirements' estimates.
-* Mutant survivors within the bars, each still to get a sharper test: in
-  the plane's run a retire-condition bit of the release window and the
-  ready term of the reader's stage advance; in the top's run a credit
-  bank's return condition, one syndrome bit of plane 0's correction and one
-  error-injection bit of plane 3's writer.
-* One RTL line the bench does not reach: the register port's `abandoned`
-  flag, set when a register-port reset drops a request whose table access
-  is still waiting. With the clocked reset stages that window is about one
-  cycle wide.
-* `make signoff` was not run as one command from a clean checkout. The
-  runs above are its parts, made in the working tree on the committed
-  scripts: the plane's and the top's whole sign-off runs with `--record`,
-  and `make own-checks`.
+* Mutants left on the sign-off draw: a credit bank's count term, which an
+  equivalence check proved equal to the original, and two terms of a slot
+  queue's clock gate enable, argued to have no effect at any port and
+  passing the whole bench when applied, not proven.
+* The bench takes about 63 s in Verilator, over the 40 s that the sign-off
+  command notes as slowing its gate-level and mutant runs.
+* One point of the specification is loose: a write whose request a
+  register-port reset drops while a core reset still holds the core is
+  never carried out, while `doc/interface.rst` says that an access whose
+  request reached the core is completed. The bench accepts either outcome.
 
 ## Running it
 
@@ -110,7 +111,8 @@ the plane's flow through placement with its layout checks, the equivalence
 of that netlist with the RTL, the floorplan and scan target check, the
 check for the withdrawn macro, the reset paths of the top's synthesized
 netlist, and the early sign-off of both levels. It ends with a
-`N passed, M failed` line.
+`N passed, M failed` line. A clean clone of commit `3653261`, run with an
+empty HOME, passed 10 of 10 in about 22 minutes on a loaded machine.
 
 Other targets:
 
