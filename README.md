@@ -30,10 +30,8 @@ excerpts of each level's sign-off report in `signoff/excerpts/`.
 
 The plane gives SIGNOFF PASS. The top gives SIGNOFF OPEN: every check
 passes but the port skew of 15 credit decoder registers, which stands in
-`signoff/pending` with its figure. The flat timing figures below come
-from `make flat-timing` on the same layout, built from the same scripts in
-the working tree; the own checks of the clean run are given in
-`signoff/excerpts/own_checks.txt`.
+`signoff/pending` with its figure. The project's own checks pass, 6 of 6
+(`signoff/excerpts/own_checks.txt`).
 
 | target | limit | measured | source |
 |---|---|---|---|
