@@ -74,3 +74,7 @@ max = 7
 figure = "bench_capacity_cells"
 min = 256
 max = 256
+
+[[goal]]
+figure = "die_area_um2"
+max = 159000

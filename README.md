@@ -88,8 +88,8 @@ What is open (each with its figure in `signoff/pending`):
   floorplan: the credit registers sit at the ends of the corridors, the
   tree's farthest point from the south-west clock pin.
 * The instance counts above the planned sizes (see `doc/plan.rst`,
-  Instance counts), and the locked cell figures, which are twice the
-  requirements' estimates.
+  Instance counts). The locked cell figures are ceilings on the
+  synthesized count, and both levels are under them.
 * Mutants left on the sign-off draw: a credit bank's count term, which an
   equivalence check proved equal to the original, and two terms of a slot
   queue's clock gate enable, argued to have no effect at any port and
