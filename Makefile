@@ -23,8 +23,9 @@ PLANE_FLOORPLAN_SCRIPTS := flow/plane/floorplan.tcl flow/plane/macros.tcl flow/p
                            flow/plane/grid.tcl flow/plane/scan_swap.tcl $(LAYOUT_COMMON)
 PLANE_PLACE_SCRIPTS := flow/plane/place.tcl flow/plane/scan_stitch.tcl flow/layout_checks.tcl $(LAYOUT_COMMON)
 PLANE_BACK_COMMON := flow/plane/corners.tcl flow/plane/report.tcl tools/layout_hooks.tcl
-PLANE_CTS_SCRIPTS := flow/plane/cts.tcl flow/layout_checks.tcl $(PLANE_BACK_COMMON)
-PLANE_ROUTE_SCRIPTS := flow/plane/route.tcl $(PLANE_BACK_COMMON)
+PLANE_CTS_SCRIPTS := flow/plane/cts.tcl flow/scan_reorder.tcl flow/layout_checks.tcl $(PLANE_BACK_COMMON)
+PLANE_ROUTE_SCRIPTS := flow/plane/route.tcl flow/routed_checks.tcl $(PLANE_BACK_COMMON)
+PLANE_ECO_SCRIPTS := flow/plane/eco.tcl flow/routed_checks.tcl flow/eco_record.tcl $(PLANE_BACK_COMMON)
 PLANE_FINISH_SCRIPTS := flow/plane/finish.tcl flow/layout_checks.tcl $(PLANE_BACK_COMMON)
 PLANE_VIEW_SCRIPTS := flow/plane/views.tcl $(LAYOUT_COMMON)
 
@@ -37,7 +38,7 @@ PLANE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 
 export PLATFORM_DIR SYNTH_VT THREADS
 
-.PHONY: all platform synth-plane floorplan-plane place-plane cts-plane route-plane final-plane \
+.PHONY: all platform synth-plane floorplan-plane place-plane cts-plane route-plane eco-plane final-plane \
         views-plane picture-plane synth-top \
         equivalence-plane check-floorplan check-floorplan-plane check-macros ci signoff model bench bench-four-state test-layout-checks clean FORCE
 .DELETE_ON_ERROR:
@@ -46,7 +47,9 @@ all: place-plane views-plane
 
 include tools/tools.mk
 -include flow/top.mk
+-include flow/views.mk
 -include checks/checks.mk
+-include checks/port_groups.mk
 
 # PLATFORM
 platform: $(PLATFORM_READY)
@@ -82,6 +85,7 @@ floorplan-plane: $(PLANE)/2_floorplan.odb
 place-plane: $(PLANE)/3_place.odb $(PLANE)/place.png
 cts-plane: $(PLANE)/4_cts.odb
 route-plane: $(PLANE)/5_route.odb
+eco-plane: $(PLANE)/5_eco.odb
 final-plane: $(PLANE)/6_final.odb $(PLANE)/6_final.gds
 views-plane: $(PLANE)/views/mcw_plane.lef $(PLANE)/views/mcw_plane.gds \
              $(foreach corner,SS TT FF,$(PLANE)/views/mcw_plane_$(corner).lib)
@@ -110,8 +114,16 @@ $(PLANE)/route.stamp: $(PLANE)/4_cts.odb FORCE
 $(PLANE)/5_route.odb: $(PLANE)/route.stamp
 	$(call run_layout,mcw_plane,$(PLANE),flow/plane/route.tcl,$(PLANE_SDC),5_route)
 
-$(PLANE)/final.stamp: $(PLANE)/5_route.odb FORCE
-	@flow/stamp.sh $@ $(PLANE)/5_route.odb $(PLANE_SDC) $(PLANE_FINISH_SCRIPTS) -- "VT=$(SYNTH_VT)" "THREADS=$(THREADS)"
+# The ECO on the routed plane: repairs on extracted wires and the routes
+# they change.
+$(PLANE)/eco.stamp: $(PLANE)/5_route.odb FORCE
+	@flow/stamp.sh $@ $(PLANE)/5_route.odb $(PLANE_SDC) $(PLANE_ECO_SCRIPTS) -- "VT=$(SYNTH_VT)" "THREADS=$(THREADS)"
+
+$(PLANE)/5_eco.odb: $(PLANE)/eco.stamp
+	$(call run_layout,mcw_plane,$(PLANE),flow/plane/eco.tcl,$(PLANE_SDC),5_eco)
+
+$(PLANE)/final.stamp: $(PLANE)/5_eco.odb FORCE
+	@flow/stamp.sh $@ $(PLANE)/5_eco.odb $(PLANE_SDC) $(PLANE_FINISH_SCRIPTS) -- "VT=$(SYNTH_VT)" "THREADS=$(THREADS)"
 
 $(PLANE)/6_final.odb: $(PLANE)/final.stamp
 	$(call run_layout,mcw_plane,$(PLANE),flow/plane/finish.tcl,$(PLANE_SDC),6_final)
@@ -192,7 +204,7 @@ bench-four-state:
 # project's own checks. It runs outside CI, and every part runs even after
 # an earlier one fails. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff: final-plane views-plane gds-top
+signoff: final-plane views-plane gds-top views
 	signoff run signoff/mcw_plane.toml $(SIGNOFF_FLAGS); plane=$$?; \
 	  signoff run signoff/mcw_top.toml $(SIGNOFF_FLAGS); top=$$?; \
 	  $(MAKE) own-checks; own=$$?; \

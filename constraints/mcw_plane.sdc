@@ -95,3 +95,24 @@ if {$mode eq "func"} {
   set_output_delay {*}$outside -max 4000 [all_outputs]
   set_output_delay {*}$outside -min 0 [all_outputs]
 }
+
+# EARLIEST INPUTS
+# Every input but scan_en leaves a top register and crosses the corridor,
+# so no data reaches a pin with the clock. Each group's earliest arrival
+# is the fastest one at FF over the four planes in the flat timing of the
+# routed top (commit 3653261), from the planes' mean register clock, less
+# 15 ps for the top's own repairs and routing to move it. Taken at 0 ps,
+# the plane padded its input paths for a hold miss that the corridor
+# never gives. scan_en is constant in func mode and keeps 0 ps.
+set earliest_inputs {
+  wr_*           10
+  cr_*           20
+  dest_enable*   80
+  st_select*     25
+  out_tready     20
+  rst_n          45
+  scan_in*       70
+}
+foreach {group delay} $earliest_inputs {
+  set_input_delay {*}$outside -min $delay [get_ports $group]
+}

@@ -7,9 +7,10 @@ TOP_FLOORPLAN_SCRIPTS := flow/top/floorplan.tcl flow/top/read_plane.tcl flow/top
                          flow/top/pins.tcl flow/plane/scan_swap.tcl flow/layout_checks.tcl $(LAYOUT_COMMON)
 TOP_PLACE_SCRIPTS := flow/top/place.tcl flow/top/read_plane.tcl flow/top/scan_stitch.tcl \
                      flow/top/layer_rc.tcl flow/layout_checks.tcl $(LAYOUT_COMMON)
-TOP_BACK_COMMON := flow/plane/corners.tcl flow/plane/report.tcl flow/top/layer_rc.tcl flow/top/levels.tcl tools/layout_hooks.tcl
-TOP_CTS_SCRIPTS := flow/top/cts.tcl flow/layout_checks.tcl $(TOP_BACK_COMMON)
-TOP_ROUTE_SCRIPTS := flow/top/route.tcl $(TOP_BACK_COMMON)
+TOP_BACK_COMMON := flow/top/late_leaves.tcl flow/plane/corners.tcl flow/plane/report.tcl flow/top/layer_rc.tcl flow/top/levels.tcl tools/layout_hooks.tcl
+TOP_CTS_SCRIPTS := flow/top/cts.tcl flow/scan_reorder.tcl flow/layout_checks.tcl $(TOP_BACK_COMMON)
+TOP_ROUTE_SCRIPTS := flow/top/route.tcl flow/routed_checks.tcl $(TOP_BACK_COMMON)
+TOP_ECO_SCRIPTS := flow/top/eco.tcl flow/routed_checks.tcl flow/eco_record.tcl $(TOP_BACK_COMMON)
 TOP_FINISH_SCRIPTS := flow/top/finish.tcl flow/layout_checks.tcl $(TOP_BACK_COMMON)
 TOP_BACK_VIEWS := $(TOP_PLANE_VIEWS) $(PLANE_VIEWS)/mcw_plane_FF.lib
 TOP_LAYOUT_SETTINGS := TOP_NETLIST=$(TOP_NETLIST) PLANE_VIEWS=$(PLANE_VIEWS)
@@ -17,7 +18,7 @@ TOP_CHECK_LEFS := $(PLANE_VIEWS)/mcw_plane.lef $(PLATFORM_DIR)/lef/fakeram_256x6
                   $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
 PYTHON ?= python3
 
-.PHONY: readme-picture floorplan-top place-top cts-top route-top final-top gds-top picture-top check-floorplan-top test-check-floorplan-top power-sources-top
+.PHONY: readme-picture floorplan-top place-top cts-top route-top eco-top final-top gds-top picture-top check-floorplan-top test-check-floorplan-top power-sources-top
 
 floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/3_place.odb $(TOP)/place.png
@@ -39,6 +40,7 @@ $(TOP)/3_place.odb: $(TOP)/place-top.stamp
 # differently with another.
 cts-top: $(TOP)/4_cts.odb
 route-top: $(TOP)/5_route.odb
+eco-top: $(TOP)/5_eco.odb
 final-top: $(TOP)/6_final.odb $(TOP)/6_final.gds
 
 $(TOP)/cts-top.stamp: $(TOP)/3_place.odb $(TOP_BACK_VIEWS) FORCE
@@ -53,8 +55,16 @@ $(TOP)/route-top.stamp: $(TOP)/4_cts.odb FORCE
 $(TOP)/5_route.odb: $(TOP)/route-top.stamp
 	$(call run_layout,mcw_top,$(TOP),flow/top/route.tcl,$(TOP_SDC),5_route,$(TOP_LAYOUT_SETTINGS))
 
-$(TOP)/final-top.stamp: $(TOP)/5_route.odb FORCE
-	@flow/stamp.sh $@ $(TOP)/5_route.odb $(TOP_BACK_VIEWS) $(TOP_SDC) $(TOP_FINISH_SCRIPTS) -- "VT=$(SYNTH_VT)" "THREADS=$(THREADS)"
+# The ECO on the routed top: repairs on extracted wires and the routes
+# they change.
+$(TOP)/eco-top.stamp: $(TOP)/5_route.odb FORCE
+	@flow/stamp.sh $@ $(TOP)/5_route.odb $(TOP_BACK_VIEWS) $(TOP_SDC) $(TOP_ECO_SCRIPTS) -- "VT=$(SYNTH_VT)" "THREADS=$(THREADS)"
+
+$(TOP)/5_eco.odb: $(TOP)/eco-top.stamp
+	$(call run_layout,mcw_top,$(TOP),flow/top/eco.tcl,$(TOP_SDC),5_eco,$(TOP_LAYOUT_SETTINGS))
+
+$(TOP)/final-top.stamp: $(TOP)/5_eco.odb FORCE
+	@flow/stamp.sh $@ $(TOP)/5_eco.odb $(TOP_BACK_VIEWS) $(TOP_SDC) $(TOP_FINISH_SCRIPTS) -- "VT=$(SYNTH_VT)" "THREADS=$(THREADS)"
 
 $(TOP)/6_final.odb: $(TOP)/final-top.stamp
 	$(call run_layout,mcw_top,$(TOP),flow/top/finish.tcl,$(TOP_SDC),6_final,$(TOP_LAYOUT_SETTINGS))

@@ -80,6 +80,7 @@ detailed_placement
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
   -max_skew 20
+source flow/scan_reorder.tcl
 
 # PORT BUDGETS AFTER THE TREE
 # The SDC is read again once the tree stands, so that each port budget
@@ -96,14 +97,23 @@ report_insertion cts
 report_corners "after the tree"
 
 # REPAIR
-# Hold is padded 10 ps past zero, since the plane reads a few ps worse in
-# the top's flat timing than alone. High effort recovers about 6 ps on the
-# output ports, whose flops lose part of their 120 ps to the late derate
-# on their clock.
+# Hold is padded 3 ps past zero. The routed plane read within 1 ps of its
+# own hold slack in the top's flat timing, and the ECO on extracted wires
+# takes back what the estimates miss. At 10 ps it also padded about 1,900
+# shift paths that met hold after the tree. High effort
+# recovers about 6 ps on the output ports, whose flops lose part of their
+# 120 ps to the late derate on their clock.
 layout_high_effort
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+
+# Hold takes the kit's delay cells as well, where one of them replaces a
+# chain of buffers. They are barred again for setup repair, which would
+# use them as slow buffers.
+set delay_cells [get_lib_cells */HB*]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 3
+set_dont_use $delay_cells
 detailed_placement
 check_layout
 

@@ -4,7 +4,7 @@ source flow/plane/report.tcl
 
 set design $::env(DESIGN)
 set results $::env(RESULTS_DIR)
-read_db $results/5_route.odb
+read_db $results/5_eco.odb
 
 # FILL
 # Every gap in the rows takes a filler, and their rails join the grid.

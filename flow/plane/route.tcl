@@ -1,5 +1,7 @@
 source flow/plane/corners.tcl
 source flow/plane/report.tcl
+source flow/routed_checks.tcl
+set delay_cells [get_lib_cells */HB*]
 
 set results $::env(RESULTS_DIR)
 read_db $results/4_cts.odb
@@ -31,7 +33,9 @@ report_corners "global route"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 3
+set_dont_use $delay_cells
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -40,46 +44,8 @@ report_corners "global route, repaired"
 # DETAILED ROUTE
 detailed_route -droute_end_iter 64 -verbose 1
 
-# REPAIR ON EXTRACTED WIRES
-# Fast-corner hold lost about 4 ps of its margin from global routes to
-# extracted wires, and the top's flat timing takes a few more. The routed
-# plane is repaired again with the same margins and rerouted where it
-# changed.
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-layout_repair_routed $rules
-extract_parasitics -ext_model_file $rules
-write_spef $results/5_route.spef
-read_spef $results/5_route.spef
-report_corners "detailed route"
-
-# Violations left by the router stop the stage, and so does a missing
-# report. The database is kept beside it for an ECO on the routed plane.
-file delete $results/5_route_drc.rpt
-detailed_route -check_only -output_drc $results/5_route_drc.rpt
-if {![file exists $results/5_route_drc.rpt]} {
-  puts "FLOW detailed route: no violation report"
-  exit 1
-}
-set violations 0
-set report [open $results/5_route_drc.rpt]
-foreach line [split [read $report] "\n"] {
-  if {[string match "violation type*" $line]} {
-    incr violations
-  }
-}
-close $report
-puts "FLOW detailed route: $violations violations"
-
-# ANTENNAS
-# ASAP7 has no antenna rules, so this finds nothing; it runs to match
-# sign-off.
-set antennas [check_antennas -report_file $results/5_route_antenna.rpt]
-puts "FLOW antennas: $antennas violations"
-
-if {$violations || $antennas} {
-  write_db $results/5_route_failed.odb
-  exit 1
-}
+# CHECKS
+check_routed $results 5_route
 
 write_db $results/5_route.odb
 write_def $results/5_route.def

@@ -212,68 +212,8 @@ detailed_placement
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set arrivals [dict get [::clock_arrival::sinks clk] SS]
-set mean [::clock_arrival::mean $arrivals]
-proc tree_buffer_of {net} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-    return NULL
-  }
-  return [$driver getInst]
-}
-proc move_up {buffer} {
-  set input [$buffer findITerm A]
-  set parent [tree_buffer_of [$input getNet]]
-  if {$parent eq "NULL"} {
-    return NULL
-  }
-  set net [[$parent findITerm A] getNet]
-  $input disconnect
-  $input connect $net
-  return $net
-}
-set leaves [dict create]
-dict for {pin arrival} $arrivals {
-  set leaf [tree_buffer_of [[sta::sta_to_db_pin $pin] getNet]]
-  if {$leaf ne "NULL"} {
-    dict lappend leaves [$leaf getName] [expr {$arrival - $mean}]
-  }
-}
-set families [dict create]
-dict for {name lates} $leaves {
-  set parent [tree_buffer_of [[[$block findInst $name] findITerm A] getNet]]
-  if {$parent ne "NULL"} {
-    dict lappend families [$parent getName] $name
-  }
-}
-set moved 0
-dict for {parent names} $families {
-  set all {}
-  foreach name $names {
-    lappend all {*}[dict get $leaves $name]
-  }
-  set late [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
-  if {$late > 25.0} {
-    set net [move_up [$block findInst $parent]]
-    if {$net ne "NULL"} {
-      puts [format "FLOW late branch %s: %d registers %.1f ps after the mean, now on %s" $parent [llength $all] $late [$net getName]]
-      incr moved
-    }
-    continue
-  }
-  foreach name $names {
-    set lates [dict get $leaves $name]
-    set late [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}]
-    if {$late > 25.0} {
-      set net [move_up [$block findInst $name]]
-      if {$net ne "NULL"} {
-        puts [format "FLOW late leaf %s: %d registers %.1f ps after the mean, now on %s" $name [llength $lates] $late [$net getName]]
-        incr moved
-      }
-    }
-  }
-}
-puts "FLOW late buffers moved: $moved"
+source $flow/late_leaves.tcl
+puts "FLOW late buffers moved: [move_late_leaves 25.0]"
 estimate_parasitics -placement
 
 # PLANE TRUNK
@@ -309,7 +249,11 @@ proc place_on_row {inst x y} {
   error "cts: no row at ($x, $y) for [$inst getName]"
 }
 
-set trunk_master [$db findMaster BUFx12_ASAP7_75t_L]
+# BUFx16f drives the trunk's 110 um legs. With BUFx12 the plane pins took
+# the clock 40 ps later at SS, and every plane register stood that much
+# nearer the 600 ps limit on insertion; BUFx24's larger input loads each
+# leg more than it gains.
+set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set trunk_cells {}
 set trunk_nets {}
 proc trunk_buffer {name x y input} {
@@ -428,6 +372,139 @@ set top_mean [mean_clock_arrival clk SS]
 puts [format "FLOW levels after %d delay buffers: top registers %.1f ps, plane registers %.1f ps" \
   $delays $top_mean [plane_mean]]
 
+# CREDIT BRANCH
+# The credit words are registered at the east ends of the corridors, next
+# to their ports at the north-east and south-east corners, the sinks
+# farthest from the clock pin. On the top's tree they took the clock 50 ps
+# after the port registers' mean at SS in the fourth route, against the
+# 47 ps that port registers may spread, since routing stretched that
+# branch beyond its estimate. They leave the tree for a branch of their
+# own from the trunk's tap: east along the row channel, then up and down
+# the strip east of the planes, to a leaf at the middle of each group. The
+# branch runs on the trunk's wide M6 and M7 wires, whose delay the
+# estimate follows, and is delayed at its root until each group stands
+# within half a delay buffer of the top registers' mean.
+set credit_sinks [dict create north {} south {}]
+lassign [center_of [$block getDieArea]] die_center_x die_center_y
+foreach inst [$block getInsts] {
+  if {![regexp {^u_credit_decoder\.word(_valid)?\\?\[} [$inst getName]]} {
+    continue
+  }
+  lassign [center_of [$inst getBBox]] x y
+  dict lappend credit_sinks [expr {$y > $die_center_y ? "north" : "south"}] $inst
+}
+foreach side {north south} {
+  if {[llength [dict get $credit_sinks $side]] != 34} {
+    error "cts: [llength [dict get $credit_sinks $side]] credit word registers on the $side side, not 34"
+  }
+}
+set strip_x [expr {([um [[[$block findInst u_plane1] getBBox] xMax]] + [um [[$block getDieArea] xMax]]) / 2}]
+set branch_start [llength $trunk_nets]
+set credit_root [trunk_buffer clk_credit_root [expr {$tap_x + 3.0}] $channel_y $tap]
+set credit_east [trunk_buffer clk_credit_channel [expr {($tap_x + $strip_x) / 2}] $channel_y $credit_root]
+set credit_strip [trunk_buffer clk_credit_strip $strip_x $channel_y $credit_east]
+set credit_leaves {}
+set emptied {}
+foreach side {north south} {
+  set sinks [dict get $credit_sinks $side]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $sinks {
+    lassign [center_of [$inst getBBox]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set group_x [expr {$sum_x / [llength $sinks]}]
+  set group_y [expr {$sum_y / [llength $sinks]}]
+  set net [trunk_buffer clk_credit_${side}_strip $strip_x [expr {($channel_y + $group_y) / 2}] $credit_strip]
+  set net [trunk_buffer clk_credit_${side}_corner $strip_x $group_y $net]
+  set leaf [trunk_buffer clk_credit_${side} $group_x $group_y $net]
+  foreach inst $sinks {
+    set clock_pin [$inst findITerm CLK]
+    set old [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $leaf
+    lappend emptied $old
+  }
+  lappend credit_leaves $side $leaf
+}
+
+# Tree buffers left with no load go, and so do their parents.
+set removed_buffers 0
+while {[llength $emptied]} {
+  set net [lindex $emptied 0]
+  set emptied [lrange $emptied 1 end]
+  if {[catch {$net getITermCount}] || [llength [$net getBTerms]]} {
+    continue
+  }
+  set loads [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : ""} }] ""]
+  if {[llength $loads]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set buffer [$driver getInst]
+  set parent [[$buffer findITerm A] getNet]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  lappend emptied $parent
+  incr removed_buffers
+}
+puts "FLOW credit branch: $removed_buffers tree buffers left without load removed"
+
+# The leaf nets spread over about 140 um of corridor and stay on the
+# tree's layers; the rest of the branch takes the trunk's wires.
+foreach net [lrange $trunk_nets $branch_start end] {
+  if {$net in [dict values $credit_leaves]} {
+    continue
+  }
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  layout_net_layers M6-M7 [get_nets [$net getName]]
+}
+global_connect
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc credit_lateness {} {
+  global credit_sinks
+  set mean [mean_clock_arrival clk SS]
+  set worst -1e9
+  foreach side {north south} {
+    set sum 0.0
+    foreach inst [dict get $credit_sinks $side] {
+      set sum [expr {$sum + [clock_arrival "[$inst getName]/CLK"]}]
+    }
+    set worst [expr {max($worst, $sum / [llength [dict get $credit_sinks $side]] - $mean)}]
+  }
+  return $worst
+}
+set credit_delays 0
+set late [credit_lateness]
+puts [format "FLOW credit branch: groups %.1f ps from the mean" $late]
+while {$late < -$step / 2 && $credit_delays < 10} {
+  set input_net [[[$block findInst clk_credit_channel] findITerm A] getNet]
+  set inst [odb::dbInst_create $block [$db findMaster $delay_master] clk_credit_delay_$credit_delays]
+  set output [odb::dbNet_create $block clk_credit_delay_net_$credit_delays]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [[$block findInst clk_credit_channel] findITerm A] disconnect
+  [[$block findInst clk_credit_channel] findITerm A] connect $output
+  [$inst findITerm Y] connect $output
+  place_on_row $inst [expr {$tap_x + 6.0 + 2.0 * $credit_delays}] $channel_y
+  lappend trunk_cells $inst
+  incr credit_delays
+  global_connect
+  estimate_parasitics -placement
+  set late [credit_lateness]
+}
+foreach name [concat [lmap inst $trunk_cells { $inst getName }]] {
+  set_dont_touch $name
+}
+puts [format "FLOW credit branch after %d delay buffers: groups %.1f ps from the mean" $credit_delays $late]
+
 # PORT BUDGETS AFTER THE TREE
 # The SDC is read again once the tree stands, so that each port budget
 # counts from the registers' mean clock arrival.
@@ -456,11 +533,18 @@ proc free_port_buffers {free} {
     }
   }
 }
+source flow/scan_reorder.tcl
 layout_high_effort
 repair_design
 repair_timing -setup -setup_margin 10
+
+# Hold is padded 3 ps past zero, as in the plane, and may take the kit's
+# delay cells, which are barred again for setup repair.
+set delay_cells [get_lib_cells */HB*]
 free_port_buffers 1
-repair_timing -hold -hold_margin 10
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 3
+set_dont_use $delay_cells
 free_port_buffers 0
 detailed_placement
 

@@ -10,7 +10,7 @@ read_lef $plane_views/mcw_plane.lef
 foreach corner {SS FF} {
   read_liberty -corner $corner $plane_views/mcw_plane_$corner.lib
 }
-read_db $results/5_route.odb
+read_db $results/5_eco.odb
 
 # FILL
 # Every gap in the rows takes a filler, and their rails join the grid.

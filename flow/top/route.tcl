@@ -1,5 +1,6 @@
 source flow/plane/corners.tcl
 source flow/plane/report.tcl
+source flow/routed_checks.tcl
 
 set results $::env(RESULTS_DIR)
 set flow [file dirname [file normalize [info script]]]
@@ -38,6 +39,27 @@ if {[catch {global_route -congestion_report_file $results/congestion.rpt} messag
 }
 puts "FLOW global route: no overflow"
 
+# LATE LEAVES ON GLOBAL ROUTES
+# Some branches of the top's tree route far longer than the placement's
+# estimate: in the top's fifth route one leaf in the south corridor, fed
+# up the column channel and back, took the clock 60 ps later than
+# estimated, and the skew across both levels reached 102 ps against 100.
+# Leaves more than 25 ps after the mean on the global routes move one
+# level nearer the root, for up to three rounds, and their nets are routed
+# again.
+source $flow/late_leaves.tcl
+estimate_parasitics -global_routing
+for {set round 1} {$round <= 3} {incr round} {
+  global_route -start_incremental
+  set moved [move_late_leaves 25.0]
+  global_route -end_incremental
+  puts "FLOW late buffers moved on global routes, round $round: $moved"
+  if {$moved == 0} {
+    break
+  }
+  estimate_parasitics -global_routing
+}
+
 # REPAIR ON GLOBAL ROUTES
 # Setup only. Global routes read hold about 70 ps worse than the extracted
 # wires did, and hold repair on them took some 9,000 buffers, up to twelve
@@ -63,50 +85,8 @@ report_corners "global route, repaired"
 # DETAILED ROUTE
 detailed_route -droute_end_iter 64 -verbose 1
 
-# REPAIR ON EXTRACTED WIRES
-# The port buffers are kept from setup repair, which would take them out,
-# and free in a second pass, since hold repair adds no buffer behind a kept
-# cell. That pass takes out no buffer at all: in an earlier route it took
-# out the buffers between the outputs of planes 1 and 3 and their ports.
-proc free_port_buffers {free} {
-  foreach inst [get_cells -quiet port_buffer_*] {
-    if {$free} {
-      unset_dont_touch $inst
-    } else {
-      set_dont_touch $inst
-    }
-  }
-}
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-layout_repair_routed $rules
-free_port_buffers 1
-layout_repair_routed $rules 1
-free_port_buffers 0
-extract_parasitics -ext_model_file $rules
-write_spef $results/5_route.spef
-read_spef $results/5_route.spef
-report_corners "detailed route"
-report_insertion "detailed route"
-report_levels "detailed route"
-
-# Violations left by the router stop the stage. The database is kept
-# beside it.
-detailed_route -check_only -output_drc $results/5_route_drc.rpt
-set violations 0
-if {[file exists $results/5_route_drc.rpt]} {
-  set report [open $results/5_route_drc.rpt]
-  foreach line [split [read $report] "\n"] {
-    if {[string match "violation type*" $line]} {
-      incr violations
-    }
-  }
-  close $report
-}
-puts "FLOW detailed route: $violations violations"
-if {$violations} {
-  write_db $results/5_route_failed.odb
-  exit 1
-}
+# CHECKS
+check_routed $results 5_route
 
 write_db $results/5_route.odb
 write_def $results/5_route.def

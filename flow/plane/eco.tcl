@@ -1,0 +1,42 @@
+source flow/plane/corners.tcl
+source flow/plane/report.tcl
+source flow/routed_checks.tcl
+source flow/eco_record.tcl
+
+set results $::env(RESULTS_DIR)
+read_db $results/5_route.odb
+
+# TIMING ON EXTRACTED WIRES
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+source $::env(PLATFORM_DIR)/setRC.tcl
+extract_parasitics -ext_model_file $rules
+write_spef $results/5_route.spef
+read_spef $results/5_route.spef
+set scan_en_free 1
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+report_corners "before the ECO"
+layout_high_effort
+set cells_before [eco_cells]
+set slacks_before [eco_slacks]
+
+# REPAIR
+# Fast-corner hold lost about 4 ps from global routes to extracted wires.
+# The routed plane is repaired on extracted wires for setup, hold, slew and
+# capacitance, with the hold margin of the earlier stages, and rerouted
+# where it changed.
+set_routing_layers -signal M2-M6 -clock M4-M6
+layout_repair_routed $rules 3
+extract_parasitics -ext_model_file $rules
+write_spef $results/5_eco.spef
+read_spef $results/5_eco.spef
+report_corners "after the ECO"
+report_check_types -violators -max_slew -max_capacitance
+eco_report $results/eco_changes.txt $cells_before $slacks_before
+
+# CHECKS
+check_routed $results 5_eco
+
+write_db $results/5_eco.odb
+write_def $results/5_eco.def
