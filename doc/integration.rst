@@ -104,3 +104,87 @@ Table accesses share the tables with the packet stream. At full ingress
 rate an access waits at most 16 cycles, after which the ingress is held for
 one cycle, so the packet processor sees ``s_axis_tready`` low for one cycle
 for each such access.
+
+Hand-off views
+--------------
+
+``make views`` writes each level's views from its routed database into
+``build/handoff/mcw_top`` and ``build/handoff/mcw_plane``, after building
+both levels to GDS if needed. The chip needs both folders, because the
+top's views hold the four planes as blocks. File names below are relative
+to ``build/handoff``, with ``<level>`` standing for ``mcw_top`` or
+``mcw_plane``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - written
+     - for
+   * - layout
+     - ``<level>/<level>.gds``
+     - copy of the level's merged GDS (the top's holds the plane's)
+     - chip assembly, DRC and LVS
+   * - abstract
+     - ``<level>/<level>.lef``
+     - from the routed database, every routing layer in use blocked over
+       the block
+     - chip floorplan and routing
+   * - timing views
+     - ``<level>/<level>_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - one corner loaded a session, on the extracted wires and propagated
+       clocks, from the func constraints without their driving cells and
+       with ``scan_en`` left open
+     - chip timing at each corner, in both modes
+   * - netlist
+     - ``<level>/<level>.v``
+     - copy of the routed netlist
+     - gate-level simulation, equivalence and LVS at the chip
+   * - wires
+     - ``<level>/<level>.SS.spef``, ``.TT.spef``, ``.FF.spef``
+     - extraction of the routed database in each corner's session
+     - flat timing across the writer and the chip
+   * - constraints
+     - ``<level>/<level>.func.sdc``, ``<level>.shift.sdc``
+     - read with the mode set, on the SS wires and the routed clock tree,
+       and written out resolved
+     - chip timing of each mode, and the port budgets
+
+Notes on using them:
+
+* The SPEF of every corner is the same extraction. The ASAP7 platform
+  has one extraction rules file (``rcx_patterns.rules``), so the three
+  files carry the same total capacitance on every net (48.08 pF over
+  38,235 nets in the plane, 253.25 pF over 48,213 nets at the top) and
+  differ only in how a few nets' resistors and couplings are listed. Only
+  the cells' delays change from corner to corner.
+* The SRAMs have typical views only, at every corner. The constraints
+  derate them by 10%, so every figure on a path through a macro is an
+  estimate.
+* The SRAMs have no layout. They stay black boxes in both GDS files, and
+  the chip must merge the memory layouts in their place.
+* The port budgets count from the register whose clock arrival is nearest
+  the mean at SS. The written constraints name that register's clock pin
+  (``-reference_pin``), so they hold only with the routed netlist of the
+  same build.
+* The top's netlist and SPEF stop at the plane pins. Flat timing reads the
+  plane's netlist and SPEF under each of ``u_plane0`` to ``u_plane3``.
+* Each timing view is written with ``scan_en`` free, so that it holds the
+  shift paths as well as the func ones. The constraints of each mode set
+  ``scan_en`` by case analysis.
+
+``make views`` fails when a session fails, and it then checks every file
+(``checks/check_views.py``): each must exist and be non-empty, the GDS must
+hold the level's structure, every timing view must hold the level's cell
+with exactly the signal pins of the abstract, each SPEF must name the level
+and hold nets, and each mode's constraints must hold a clock, the mode's
+value of ``scan_en`` and no ``source`` of another file.
+``make test-views-check`` runs the check on a broken hand-off
+(``tests/cases/handoff_bad``) and fails unless every fault is named.
+
+On the build of commit ``3653261`` the plane's abstract and timing views
+came out equal, byte for byte, to the ones that the top's flow reads. The
+top's abstract and timing views load in the router with 2,201 signal pins
+at every corner, but no step of the flow reads them back, and the check
+does not compare the timing views with flat timing.

@@ -1,0 +1,4 @@
+module another_block (clk, out_tvalid);
+  input clk;
+  output out_tvalid;
+endmodule
