@@ -74,8 +74,24 @@ expect_fail targets_missing "no_such_floorplan.def" \
 expect_fail flat_timing_slow_tree "insertion at SS
 skew at SS" \
   "$make" --no-print-directory flat-timing OWN_CHECKS="$out" FLAT_EXTRA_SDC=tests/cases/flat_timing_slow_tree.sdc
+expect_fail flat_timing_late_srams "insertion at SS
+skew at SS" \
+  "$make" --no-print-directory flat-timing OWN_CHECKS="$out" FLAT_EXTRA_SDC=tests/cases/flat_timing_late_srams.sdc
 expect_fail flat_timing_missing "is missing or empty" \
   "$make" --no-print-directory flat-timing OWN_CHECKS="$out" FLAT_PLANE_SPEF="$out/no_such.spef"
+
+# HOLD CELLS
+expect_fail hold_cells_unclassified "hold2 drives no endpoint
+hold3 (AND2x2_ASAP7_75t_R) is not a buffer
+hold_cells: FAIL" \
+  env HOLD_DESIGN=hold_case HOLD_NETLIST=tests/cases/hold_cells_unclassified.v HOLD_SPEF=none \
+  HOLD_SDC=tests/cases/hold_cells_case.sdc HOLD_WORK="$out/hold_cells" sta -no_init -exit checks/hold_cells.tcl
+expect_fail hold_cells_none "no hold cells in hold_case_none" \
+  env HOLD_DESIGN=hold_case_none HOLD_NETLIST=tests/cases/hold_cells_unclassified.v HOLD_SPEF=none \
+  HOLD_SDC=tests/cases/hold_cells_case.sdc HOLD_WORK="$out/hold_cells" sta -no_init -exit checks/hold_cells.tcl
+expect_fail hold_cells_missing "is missing or empty" \
+  env HOLD_DESIGN=mcw_plane HOLD_NETLIST="$out/no_such_netlist.v" HOLD_SPEF=none \
+  HOLD_SDC=tests/cases/hold_cells_case.sdc HOLD_WORK="$out/hold_cells" sta -no_init -exit checks/hold_cells.tcl
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

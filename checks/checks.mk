@@ -77,3 +77,40 @@ targets:
 # missing input.
 test-own-checks:
 	@OWN_CHECKS=$(OWN_CHECKS) TARGETS_LEFS="$(TARGETS_LEFS)" MAKE="$(MAKE)" checks/bad_inputs.sh
+
+# HOLD CELLS
+# The hold buffers of each routed level, counted by endpoint and by where
+# the launch and capture clock paths part. An analysis, so it stays out of
+# own-checks, but it fails where it cannot classify a hold cell.
+HOLD_PLANE_NETLIST ?= $(PLANE)/6_final.v
+HOLD_PLANE_SPEF ?= $(PLANE)/6_final.spef
+HOLD_PLANE_DEF ?= $(PLANE)/6_final.def
+HOLD_PLANE_SDC ?= $(PLANE_SDC)
+HOLD_TOP_NETLIST ?= $(TOP)/6_final.v
+HOLD_TOP_SPEF ?= $(TOP)/6_final.spef
+HOLD_TOP_DEF ?= $(TOP)/6_final.def
+HOLD_TOP_SDC ?= $(TOP_SDC)
+HOLD_VIEWS ?= $(or $(PLANE_VIEWS),$(PLANE)/views)
+HOLD_LOG_FILTER := grep -v -e '^Warning' -e '^OpenSTA' -e '^License' -e 'free software' -e 'certain conditions' -e 'WARRANTY'
+
+.PHONY: hold-cells hold-cells-plane hold-cells-top
+
+hold-cells: hold-cells-plane hold-cells-top
+
+hold-cells-plane:
+	@mkdir -p $(OWN_CHECKS)
+	@HOLD_DESIGN=mcw_plane HOLD_NETLIST=$(HOLD_PLANE_NETLIST) HOLD_SPEF=$(HOLD_PLANE_SPEF) HOLD_DEF=$(HOLD_PLANE_DEF) \
+	  HOLD_SDC=$(HOLD_PLANE_SDC) HOLD_WORK=$(OWN_CHECKS)/hold_cells_plane \
+	  sta -no_init -exit -threads $(CHECK_THREADS) checks/hold_cells.tcl > $(OWN_CHECKS)/hold_cells_plane.log 2>&1; \
+	  status=$$?; $(HOLD_LOG_FILTER) $(OWN_CHECKS)/hold_cells_plane.log | grep -v '^ *$$'; \
+	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $(OWN_CHECKS)/hold_cells_plane.log)" = "hold_cells: PASS" ]
+
+# The top is timed with the planes' views, as its own repair saw them.
+hold-cells-top:
+	@mkdir -p $(OWN_CHECKS)
+	@HOLD_DESIGN=mcw_top HOLD_NETLIST=$(HOLD_TOP_NETLIST) HOLD_SPEF=$(HOLD_TOP_SPEF) HOLD_DEF=$(HOLD_TOP_DEF) \
+	  HOLD_SDC=$(HOLD_TOP_SDC) HOLD_VIEWS=$(HOLD_VIEWS) HOLD_WORK=$(OWN_CHECKS)/hold_cells_top \
+	  sta -no_init -exit -threads $(CHECK_THREADS) checks/hold_cells.tcl > $(OWN_CHECKS)/hold_cells_top.log 2>&1; \
+	  status=$$?; $(HOLD_LOG_FILTER) $(OWN_CHECKS)/hold_cells_top.log | grep -v '^ *$$'; \
+	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $(OWN_CHECKS)/hold_cells_top.log)" = "hold_cells: PASS" ]
+

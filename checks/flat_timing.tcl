@@ -129,64 +129,94 @@ foreach corner {SS FF} {
 }
 
 # INSERTION AND SKEW
-# The late arrival of the rising clk edge at every clock pin of a core
-# register, in both levels. SRAM clock pins are left out, as the tree
-# balances registers only.
-set clock_pins {}
-set sram_pins 0
+# The late arrival of the rising clk edge at every sink of the core clock
+# in both levels: the clock pins of the registers, those behind clock
+# gates included, and of the SRAMs, which take the same edge.
+set kinds {top_flops plane_flops top_srams plane_srams}
+set kind_names {top_flops "top flops" plane_flops "plane flops" top_srams "top SRAMs" plane_srams "plane SRAMs"}
+foreach kind $kinds {
+  set sinks($kind) {}
+}
 foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
   set instance [$pin instance]
   if {[get_property $instance is_macro] || [string match fakeram* [get_property $instance ref_name]]} {
-    incr sram_pins
+    set kind srams
   } else {
-    lappend clock_pins $pin
+    set kind flops
   }
-}
-if {[llength $clock_pins] == 0} {
-  stop "no register is clocked by clk"
-}
-set in_planes 0
-foreach pin $clock_pins {
   if {[string match u_plane* [get_full_name $pin]]} {
-    incr in_planes
+    lappend sinks(plane_$kind) $pin
+  } else {
+    lappend sinks(top_$kind) $pin
   }
 }
-puts "flat_timing: [llength $clock_pins] registers on clk, $in_planes of them in the planes, $sram_pins SRAMs left out"
-if {$in_planes == 0} {
-  stop "no plane register is clocked by clk"
+
+# An SRAM that the search does not take for a register on clk would drop
+# out of the figures unseen, so every one in the netlist is counted.
+set srams [get_cells -quiet -hierarchical -filter "ref_name =~ fakeram*"]
+set sram_sinks [expr {[llength $sinks(top_srams)] + [llength $sinks(plane_srams)]}]
+if {[llength $srams] != $sram_sinks} {
+  fail "[llength $srams] SRAMs in the netlist, but $sram_sinks SRAM clock pins on clk"
 }
+set counts {}
+foreach kind $kinds {
+  if {[llength $sinks($kind)] == 0} {
+    stop "no [dict get $kind_names $kind] are clocked by clk"
+  }
+  lappend counts "[llength $sinks($kind)] [dict get $kind_names $kind]"
+}
+puts "flat_timing: sinks on clk: [join $counts {, }]"
+
 foreach corner {SS FF} {
-  set latest -1e9
-  set earliest 1e9
   set unclocked 0
-  foreach pin $clock_pins {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-      incr unclocked
-      continue
-    }
-    if {$late > $latest} {
-      set latest $late
-      set latest_pin [get_full_name $pin]
-    }
-    if {$late < $earliest} {
-      set earliest $late
-      set earliest_pin [get_full_name $pin]
+  foreach kind $kinds {
+    set latest($kind) -1e9
+    set earliest($kind) 1e9
+    foreach pin $sinks($kind) {
+      with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+      if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        incr unclocked
+        continue
+      }
+      if {$late > $latest($kind)} {
+        set latest($kind) $late
+        set latest_pin($kind) [get_full_name $pin]
+      }
+      if {$late < $earliest($kind)} {
+        set earliest($kind) $late
+        set earliest_pin($kind) [get_full_name $pin]
+      }
     }
   }
   if {$unclocked} {
-    fail "$unclocked registers get no rising clk edge at $corner"
+    fail "$unclocked clock sinks get no rising clk edge at $corner"
     continue
   }
-  figure "insertion_max_ps_$corner" $latest
-  figure "insertion_min_ps_$corner" $earliest
-  figure "skew_ps_$corner" [expr {$latest - $earliest}]
-  puts "flat_timing: $corner latest $latest_pin, earliest $earliest_pin"
-  if {$latest > $insertion_limit} {
-    fail "insertion at $corner is [format %.1f $latest] ps, over $insertion_limit"
+  set latest_all -1e9
+  set earliest_all 1e9
+  foreach kind $kinds {
+    figure "insertion_max_ps_${corner}_$kind" $latest($kind)
+    figure "insertion_min_ps_${corner}_$kind" $earliest($kind)
+    puts [format "flat_timing: %s %s latest %s %.1f, earliest %s %.1f" $corner [dict get $kind_names $kind] \
+      $latest_pin($kind) $latest($kind) $earliest_pin($kind) $earliest($kind)]
+    if {$latest($kind) > $latest_all} {
+      set latest_all $latest($kind)
+      set latest_kind $kind
+    }
+    if {$earliest($kind) < $earliest_all} {
+      set earliest_all $earliest($kind)
+      set earliest_kind $kind
+    }
   }
-  if {$latest - $earliest > $skew_limit} {
-    fail "skew at $corner is [format %.1f [expr {$latest - $earliest}]] ps, over $skew_limit"
+  figure "insertion_max_ps_$corner" $latest_all
+  figure "insertion_min_ps_$corner" $earliest_all
+  figure "skew_ps_$corner" [expr {$latest_all - $earliest_all}]
+  puts "flat_timing: $corner latest $latest_pin($latest_kind), earliest $earliest_pin($earliest_kind)"
+  if {$latest_all > $insertion_limit} {
+    fail "insertion at $corner is [format %.1f $latest_all] ps, over $insertion_limit"
+  }
+  if {$latest_all - $earliest_all > $skew_limit} {
+    fail "skew at $corner is [format %.1f [expr {$latest_all - $earliest_all}]] ps, over $skew_limit"
   }
 }
 
