@@ -9,7 +9,19 @@ foreach lef [lsort [glob $platform/lef/fakeram*.lef]] {
 }
 read_def $::env(PICTURE_DEF)
 
+set width 1200
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+
+# In a small picture the SRAM names shrink to stubs, so they can be dropped.
+set names true
+if {[info exists ::env(PICTURE_NAMES)]} {
+  set names $::env(PICTURE_NAMES)
+}
+
 # Supplies hide the cells, so they are left out.
-save_image -width 1200 \
+save_image -width $width \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option [list Misc/Instances/Names $names] \
   $::env(PICTURE)

@@ -7,8 +7,8 @@ TOP_FLOORPLAN_SCRIPTS := flow/top/floorplan.tcl flow/top/read_plane.tcl flow/top
                          flow/top/pins.tcl flow/plane/scan_swap.tcl flow/layout_checks.tcl $(LAYOUT_COMMON)
 TOP_PLACE_SCRIPTS := flow/top/place.tcl flow/top/read_plane.tcl flow/top/scan_stitch.tcl \
                      flow/top/layer_rc.tcl flow/layout_checks.tcl $(LAYOUT_COMMON)
-TOP_BACK_COMMON := flow/top/late_leaves.tcl flow/plane/corners.tcl flow/plane/report.tcl flow/top/layer_rc.tcl flow/top/levels.tcl tools/layout_hooks.tcl
-TOP_CTS_SCRIPTS := flow/top/cts.tcl flow/scan_reorder.tcl flow/layout_checks.tcl $(TOP_BACK_COMMON)
+TOP_BACK_COMMON := flow/plane/corners.tcl flow/plane/report.tcl flow/top/layer_rc.tcl flow/top/levels.tcl tools/layout_hooks.tcl
+TOP_CTS_SCRIPTS := flow/top/cts.tcl flow/top/late_leaves.tcl flow/scan_reorder.tcl flow/layout_checks.tcl $(TOP_BACK_COMMON)
 TOP_ROUTE_SCRIPTS := flow/top/route.tcl flow/routed_checks.tcl $(TOP_BACK_COMMON)
 TOP_ECO_SCRIPTS := flow/top/eco.tcl flow/routed_checks.tcl flow/eco_record.tcl $(TOP_BACK_COMMON)
 TOP_FINISH_SCRIPTS := flow/top/finish.tcl flow/layout_checks.tcl $(TOP_BACK_COMMON)
@@ -139,3 +139,25 @@ readme-picture: $(TOP)/3_place.odb flow/top/picture.tcl
 	  PICTURE=doc/images/mcw_top.png PICTURE_WIDTH=520 PLANE_VIEWS=$(PLANE_VIEWS) \
 	  $(PICTURE_RUN) flow/top/picture.tcl > $(TOP)/logs/readme_picture.log 2>&1 \
 	  || { tail -20 $(TOP)/logs/readme_picture.log; exit 1; }
+
+# The plane's routed picture beside it, at the same size
+.PHONY: readme-picture-plane
+README_PLANE_PICTURE ?= doc/images/mcw_plane.png
+
+readme-picture-plane: $(PLANE)/6_final.odb flow/picture.tcl
+	@mkdir -p $(dir $(README_PLANE_PICTURE))
+	PICTURE_DEF=$(PLANE)/6_final.def PICTURE=$(README_PLANE_PICTURE) PICTURE_WIDTH=520 PICTURE_NAMES=false \
+	  $(PICTURE_RUN) flow/picture.tcl > $(PLANE)/logs/readme_picture.log 2>&1 \
+	  || { tail -20 $(PLANE)/logs/readme_picture.log; exit 1; }
+
+# CLOCK PICTURE
+# The clk tree of the routed top alone. Highlights need the viewer, so this
+# one runs with -gui.
+.PHONY: clock-picture-top
+CLOCK_PICTURE ?= doc/images/mcw_top_clock.png
+
+clock-picture-top: $(TOP)/6_final.odb flow/top/clock_picture.tcl
+	@mkdir -p $(dir $(CLOCK_PICTURE))
+	PICTURE_DEF=$(TOP)/6_final.def PICTURE=$(CLOCK_PICTURE) PICTURE_WIDTH=800 PLANE_VIEWS=$(PLANE_VIEWS) \
+	  $(PICTURE_RUN) -gui flow/top/clock_picture.tcl > $(TOP)/logs/clock_picture.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/clock_picture.log; exit 1; }

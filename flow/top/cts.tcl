@@ -139,6 +139,42 @@ foreach number {0 1 2 3} {
   dict set plane_pins $number $pin
   $pin disconnect
 }
+
+# CORRIDOR SINKS
+# The registers in the north and south corridors east of the middle of
+# the west planes leave the net too. Built by the tree builder, their
+# branches ran from legalized branch points in the column channel up and
+# back down: routing made one such branch 60 ps later than its estimate,
+# and the credit words at the corridor ends took the clock 50 ps after
+# the port registers' mean. They take branches of their own from the
+# trunk's tap below.
+set west_box [[$block findInst u_plane0] getBBox]
+set corridor_x [expr {([$west_box xMin] + [$west_box xMax]) / 2}]
+set corridor_sinks [dict create north {} south {}]
+set north_edge [[[$block findInst u_plane0] getBBox] yMax]
+set south_edge [[[$block findInst u_plane2] getBBox] yMin]
+foreach iterm [[$clock_port getNet] getITerms] {
+  set inst [$iterm getInst]
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < $corridor_x} {
+    continue
+  }
+  if {[$box yMin] >= $north_edge} {
+    dict lappend corridor_sinks north $iterm
+  } elseif {[$box yMax] <= $south_edge} {
+    dict lappend corridor_sinks south $iterm
+  }
+}
+foreach side {north south} {
+  foreach iterm [dict get $corridor_sinks $side] {
+    $iterm disconnect
+  }
+  puts "FLOW corridor sinks, $side: [llength [dict get $corridor_sinks $side]] registers"
+}
+
 # The skew limit is 60 ps. At 20 ps the builder padded the registers in the
 # west strip, next to the clock pin, to the far ones at the east edge and
 # the corridor ends, and the tree's latency rose from about 515 ps to 620 ps,
@@ -156,48 +192,6 @@ puts "FLOW top tree roots: $tree_roots"
 proc center_of {box} {
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
-
-# EAST-EDGE RESET COPIES
-# The copies of the last reset stage that gate the plane outputs
-# (rst_n_out[5:2] of the core reset synchronizer) stand beside the output
-# ports at the east edge, the sinks farthest from the clock pin. In the
-# top's third route they took the clock 49.7 ps after the mean of the port
-# registers at SS, against the 47 ps (5% of the period) that port registers
-# may spread. Each gets a buffer of its own on the net one level nearer the
-# root. Hung on that net without a buffer, one copy's clock pin saw 76 ps
-# of slew at TT.
-set pulled 0
-foreach inst [$block getInsts] {
-  if {![regexp {^u_core_reset\.rst_n_out\\?\[[2-5]\\?\]} [$inst getName]]} {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  set leaf [$clock_pin getNet]
-  set driver [$leaf getFirstOutput]
-  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-    error "cts: [$inst getName] hangs on [$leaf getName], which no tree buffer drives"
-  }
-  set parent [[[$driver getInst] findITerm A] getNet]
-  $clock_pin disconnect
-  $clock_pin connect $parent
-  lassign [center_of [$inst getBBox]] x y
-  set load [get_pins "[$inst getName]/CLK"]
-  if {[llength $load] != 1} {
-    error "cts: no single clock pin for [$inst getName]"
-  }
-  set buffer [insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $load \
-    -location [list $x $y] -buffer_name clk_reset_copy_$pulled -net_name clk_reset_copy_net_$pulled]
-  set buffer [$block findInst [get_name $buffer]]
-  [[$buffer findITerm Y] getNet] setSigType CLOCK
-  set_dont_touch [$buffer getName]
-  puts "FLOW reset copy [$inst getName]: clock from [$parent getName] through clk_reset_copy_$pulled in place of [$leaf getName]"
-  incr pulled
-}
-if {$pulled != 4} {
-  error "cts: found $pulled east-edge reset copies, not 4"
-}
-global_connect
-detailed_placement
 
 # LATE LEAVES
 # Leaves of the top's tree whose registers take the clock more than 25 ps
@@ -330,11 +324,13 @@ set tree_depth [expr {$top_mean - [root_arrival]}]
 set planes [plane_mean]
 puts [format "FLOW levels before matching: top registers %.1f ps, plane registers %.1f ps" $top_mean $planes]
 
-# The top's registers are matched 20 ps ahead of the planes. Routing
-# stretched the far branches of the top's tree, at the corridor ends, by up
-# to 33 ps over the estimate here, and no register may stand more than
-# 600 ps from the clock pin with the 5% late derate.
-set lead 20.0
+# The top's registers are matched to the planes, with no lead. A lead of
+# 20 ps kept the far corridor branches under the 600 ps insertion limit
+# while the trunk was driven by BUFx12, but it put the planes' clock pins,
+# which count among the port registers, 43 ps after the port registers'
+# mean, and it added as much to the hold of every path from the top into
+# a plane.
+set lead 0.0
 set delay_master BUFx4_ASAP7_75t_L
 set delays 0
 set gap [expr {$planes - $top_mean - $lead}]
@@ -372,92 +368,70 @@ set top_mean [mean_clock_arrival clk SS]
 puts [format "FLOW levels after %d delay buffers: top registers %.1f ps, plane registers %.1f ps" \
   $delays $top_mean [plane_mean]]
 
-# CREDIT BRANCH
-# The credit words are registered at the east ends of the corridors, next
-# to their ports at the north-east and south-east corners, the sinks
-# farthest from the clock pin. On the top's tree they took the clock 50 ps
-# after the port registers' mean at SS in the fourth route, against the
-# 47 ps that port registers may spread, since routing stretched that
-# branch beyond its estimate. They leave the tree for a branch of their
-# own from the trunk's tap: east along the row channel, then up and down
-# the strip east of the planes, to a leaf at the middle of each group. The
-# branch runs on the trunk's wide M6 and M7 wires, whose delay the
-# estimate follows, and is delayed at its root until each group stands
-# within half a delay buffer of the top registers' mean.
-set credit_sinks [dict create north {} south {}]
-lassign [center_of [$block getDieArea]] die_center_x die_center_y
-foreach inst [$block getInsts] {
-  if {![regexp {^u_credit_decoder\.word(_valid)?\\?\[} [$inst getName]]} {
-    continue
-  }
-  lassign [center_of [$inst getBBox]] x y
-  dict lappend credit_sinks [expr {$y > $die_center_y ? "north" : "south"}] $inst
-}
-foreach side {north south} {
-  if {[llength [dict get $credit_sinks $side]] != 34} {
-    error "cts: [llength [dict get $credit_sinks $side]] credit word registers on the $side side, not 34"
-  }
-}
-set strip_x [expr {([um [[[$block findInst u_plane1] getBBox] xMax]] + [um [[$block getDieArea] xMax]]) / 2}]
+# CORRIDOR BRANCHES
+# From the trunk's tap, up and down the column channel between the east
+# and west planes to each corridor, on the trunk's wide M6 and M7 wires,
+# whose delay the estimate follows. In each corridor the registers taken
+# off the net above are split by place into groups of at most 40 and
+# 70 um, and each group gets a leaf at its middle, fed from the corridor's
+# root. Each leaf is delayed at its input until its registers stand
+# within half a delay buffer of 70 ps before the top registers' mean.
+# Routing makes the corridor leaves later than this estimate, and the
+# mean far less: their long legs run on M6 and M7 beside the corridor
+# buses, whose coupling the estimate leaves out. Balanced on the mean
+# itself, the leaves took the clock 41 to 60 ps later once routed, while
+# the mean moved 10 ps. Balanced 40 ps early, the credit words still stood
+# 21 ps after the port registers' mean at SS and 42 ps after it at FF,
+# where the wire of the long legs weighs more against the faster cells.
+# The 70 ps aim puts the SS and FF figures on either side of the mean.
+set column_x [expr {([um [[[$block findInst u_plane0] getBBox] xMax]] + [um [[[$block findInst u_plane1] getBBox] xMin]]) / 2}]
 set branch_start [llength $trunk_nets]
-set credit_root [trunk_buffer clk_credit_root [expr {$tap_x + 3.0}] $channel_y $tap]
-set credit_east [trunk_buffer clk_credit_channel [expr {($tap_x + $strip_x) / 2}] $channel_y $credit_root]
-set credit_strip [trunk_buffer clk_credit_strip $strip_x $channel_y $credit_east]
-set credit_leaves {}
-set emptied {}
+set corridor_leaves {}
 foreach side {north south} {
-  set sinks [dict get $credit_sinks $side]
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach inst $sinks {
-    lassign [center_of [$inst getBBox]] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+  set sinks [dict get $corridor_sinks $side]
+  if {[llength $sinks] == 0} {
+    continue
   }
-  set group_x [expr {$sum_x / [llength $sinks]}]
-  set group_y [expr {$sum_y / [llength $sinks]}]
-  set net [trunk_buffer clk_credit_${side}_strip $strip_x [expr {($channel_y + $group_y) / 2}] $credit_strip]
-  set net [trunk_buffer clk_credit_${side}_corner $strip_x $group_y $net]
-  set leaf [trunk_buffer clk_credit_${side} $group_x $group_y $net]
-  foreach inst $sinks {
-    set clock_pin [$inst findITerm CLK]
-    set old [$clock_pin getNet]
-    $clock_pin disconnect
-    $clock_pin connect $leaf
-    lappend emptied $old
+  set places {}
+  foreach iterm $sinks {
+    lassign [center_of [[$iterm getInst] getBBox]] x y
+    lappend places [list $x $y $iterm]
   }
-  lappend credit_leaves $side $leaf
+  set places [lsort -real -index 0 $places]
+  set corridor_y [expr {[tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / [llength $places]}]
+  set net [trunk_buffer clk_corridor_${side}_column $column_x [expr {($channel_y + $corridor_y) / 2}] $tap]
+  set root [trunk_buffer clk_corridor_$side $column_x $corridor_y $net]
+
+  # Groups by place along the corridor
+  set groups {}
+  set group {}
+  foreach place $places {
+    if {[llength $group] >= 40 || ([llength $group] && [lindex $place 0] - [lindex $group 0 0] > 70.0)} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $place
+  }
+  lappend groups $group
+  set index 0
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap place $group { lindex $place 0 }]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap place $group { lindex $place 1 }]] / [llength $group]}]
+    set name clk_corridor_${side}_$index
+    set leaf [trunk_buffer $name $x $y $root]
+    foreach place $group {
+      [lindex $place 2] connect $leaf
+    }
+    lappend corridor_leaves $name [lmap place $group { [[lindex $place 2] getInst] getName }]
+    puts [format "FLOW corridor leaf %s at (%.1f, %.1f) um: %d registers" $name $x $y [llength $group]]
+    incr index
+  }
 }
 
-# Tree buffers left with no load go, and so do their parents.
-set removed_buffers 0
-while {[llength $emptied]} {
-  set net [lindex $emptied 0]
-  set emptied [lrange $emptied 1 end]
-  if {[catch {$net getITermCount}] || [llength [$net getBTerms]]} {
-    continue
-  }
-  set loads [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : ""} }] ""]
-  if {[llength $loads]} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  set buffer [$driver getInst]
-  set parent [[$buffer findITerm A] getNet]
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $net
-  lappend emptied $parent
-  incr removed_buffers
-}
-puts "FLOW credit branch: $removed_buffers tree buffers left without load removed"
-
-# The leaf nets spread over about 140 um of corridor and stay on the
-# tree's layers; the rest of the branch takes the trunk's wires.
+# The root and column legs take the trunk's wires; the leaf nets stay on
+# the tree's layers.
 foreach net [lrange $trunk_nets $branch_start end] {
-  if {$net in [dict values $credit_leaves]} {
+  if {[regexp {^clk_corridor_(north|south)_[0-9]+_net$} [$net getName]]} {
     continue
   }
   assign_ndr -ndr clock_trunk -net [$net getName]
@@ -468,42 +442,44 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc credit_lateness {} {
-  global credit_sinks
-  set mean [mean_clock_arrival clk SS]
-  set worst -1e9
-  foreach side {north south} {
-    set sum 0.0
-    foreach inst [dict get $credit_sinks $side] {
-      set sum [expr {$sum + [clock_arrival "[$inst getName]/CLK"]}]
-    }
-    set worst [expr {max($worst, $sum / [llength [dict get $credit_sinks $side]] - $mean)}]
+proc leaf_lateness {names} {
+  set sum 0.0
+  foreach name $names {
+    set sum [expr {$sum + [clock_arrival "$name/CLK"]}]
   }
-  return $worst
+  return [expr {$sum / [llength $names] - [mean_clock_arrival clk SS]}]
 }
-set credit_delays 0
-set late [credit_lateness]
-puts [format "FLOW credit branch: groups %.1f ps from the mean" $late]
-while {$late < -$step / 2 && $credit_delays < 10} {
-  set input_net [[[$block findInst clk_credit_channel] findITerm A] getNet]
-  set inst [odb::dbInst_create $block [$db findMaster $delay_master] clk_credit_delay_$credit_delays]
-  set output [odb::dbNet_create $block clk_credit_delay_net_$credit_delays]
-  $output setSigType CLOCK
-  [$inst findITerm A] connect $input_net
-  [[$block findInst clk_credit_channel] findITerm A] disconnect
-  [[$block findInst clk_credit_channel] findITerm A] connect $output
-  [$inst findITerm Y] connect $output
-  place_on_row $inst [expr {$tap_x + 6.0 + 2.0 * $credit_delays}] $channel_y
-  lappend trunk_cells $inst
-  incr credit_delays
-  global_connect
-  estimate_parasitics -placement
-  set late [credit_lateness]
+set branch_delays 0
+set routing_allowance 70.0
+foreach {leaf names} $corridor_leaves {
+  set late [leaf_lateness $names]
+  set delays 0
+  while {$late + $routing_allowance < -$step / 2 && $delays < 8} {
+    set leaf_inst [$block findInst $leaf]
+    set input_net [[$leaf_inst findITerm A] getNet]
+    set inst [odb::dbInst_create $block [$db findMaster $delay_master] ${leaf}_delay_$delays]
+    set output [odb::dbNet_create $block ${leaf}_delay_net_$delays]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $input_net
+    [$leaf_inst findITerm A] disconnect
+    [$leaf_inst findITerm A] connect $output
+    [$inst findITerm Y] connect $output
+    lassign [center_of [$leaf_inst getBBox]] x y
+    place_on_row $inst [expr {$x + 3.0 + 2.0 * $delays}] $y
+    lappend trunk_cells $inst
+    incr delays
+    incr branch_delays
+    global_connect
+    estimate_parasitics -placement
+    set late [leaf_lateness $names]
+  }
+  puts [format "FLOW corridor leaf %s after %d delay buffers: %.1f ps from the mean" $leaf $delays $late]
 }
-foreach name [concat [lmap inst $trunk_cells { $inst getName }]] {
-  set_dont_touch $name
+foreach inst $trunk_cells {
+  set_dont_touch [$inst getName]
 }
-puts [format "FLOW credit branch after %d delay buffers: groups %.1f ps from the mean" $credit_delays $late]
+detailed_placement
+estimate_parasitics -placement
 
 # PORT BUDGETS AFTER THE TREE
 # The SDC is read again once the tree stands, so that each port budget

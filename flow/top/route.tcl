@@ -39,27 +39,6 @@ if {[catch {global_route -congestion_report_file $results/congestion.rpt} messag
 }
 puts "FLOW global route: no overflow"
 
-# LATE LEAVES ON GLOBAL ROUTES
-# Some branches of the top's tree route far longer than the placement's
-# estimate: in the top's fifth route one leaf in the south corridor, fed
-# up the column channel and back, took the clock 60 ps later than
-# estimated, and the skew across both levels reached 102 ps against 100.
-# Leaves more than 25 ps after the mean on the global routes move one
-# level nearer the root, for up to three rounds, and their nets are routed
-# again.
-source $flow/late_leaves.tcl
-estimate_parasitics -global_routing
-for {set round 1} {$round <= 3} {incr round} {
-  global_route -start_incremental
-  set moved [move_late_leaves 25.0]
-  global_route -end_incremental
-  puts "FLOW late buffers moved on global routes, round $round: $moved"
-  if {$moved == 0} {
-    break
-  }
-  estimate_parasitics -global_routing
-}
-
 # REPAIR ON GLOBAL ROUTES
 # Setup only. Global routes read hold about 70 ps worse than the extracted
 # wires did, and hold repair on them took some 9,000 buffers, up to twelve
