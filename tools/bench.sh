@@ -16,7 +16,7 @@ while [ $# -gt 0 ]; do
 done
 [ -n "$SELECTED" ] && RUNS="$SELECTED"
 
-OUT=build/tb/$SIMULATOR
+OUT=${BENCH_OUT:-build/tb/$SIMULATOR}
 mkdir -p "$OUT"
 
 # every RTL file must be in the file list
@@ -46,10 +46,11 @@ else
   grep -v '^--timescale' tb/bench.f >"$OUT/files.f"
 fi
 
-passed=0
-failed=0
-for run in $RUNS; do
-  log="$OUT/$run.log"
+# one run, its exit status and seconds kept beside its log
+simulate() {
+  local run=$1
+  local log="$OUT/$run.log"
+  local start
   start=$(date +%s.%N)
   if [ "$SIMULATOR" = verilator ]; then
     "$OUT/obj/Vmcw_tb" "+test=$run" "+seed=$SEED" "+period_ns=0.94" >"$log" 2>&1
@@ -57,8 +58,31 @@ for run in $RUNS; do
     poppy sim -f "$OUT/files.f" --timescale 1ns/1ps --top mcw_tb --seed "$SEED" \
       "+test=$run" "+seed=$SEED" "+period_ns=0.94" >"$log" 2>&1
   fi
-  status=$?
-  seconds=$(awk -v now="$(date +%s.%N)" -v start="$start" 'BEGIN { print now - start }')
+  echo "$? $(awk -v now="$(date +%s.%N)" -v start="$start" 'BEGIN { print now - start }')" >"$OUT/$run.status"
+}
+
+# Verilator runs on one thread, so four runs go at once. The four-state
+# simulator spreads each run over threads of its own, so its runs go in turn.
+parallel=1
+[ "$SIMULATOR" = verilator ] && parallel=${BENCH_JOBS:-4}
+total_start=$(date +%s.%N)
+for run in $RUNS; do
+  rm -f "$OUT/$run.status"
+  while [ "$(jobs -rp | wc -l)" -ge "$parallel" ]; do
+    wait -n
+  done
+  simulate "$run" &
+done
+wait
+total=$(awk -v now="$(date +%s.%N)" -v start="$total_start" 'BEGIN { print now - start }')
+
+passed=0
+failed=0
+summed=0
+for run in $RUNS; do
+  log="$OUT/$run.log"
+  read -r status seconds <"$OUT/$run.status" || { status=1; seconds=0; }
+  summed=$(awk -v a="$summed" -v b="$seconds" 'BEGIN { print a + b }')
   figures=$(grep '^FIGURE' "$log" | sed 's/^FIGURE //' | tr '\n' ' ')
   # the simulator may add its own report after the bench's last line
   last=$(grep -v '^- ' "$log" | tail -n 1)
@@ -72,5 +96,6 @@ for run in $RUNS; do
   fi
 done
 
+printf 'runs took %.1f s in all, %.1f s of wall time\n' "$summed" "$total"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
