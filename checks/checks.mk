@@ -114,3 +114,4 @@ hold-cells-top:
 	  status=$$?; $(HOLD_LOG_FILTER) $(OWN_CHECKS)/hold_cells_top.log | grep -v '^ *$$'; \
 	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $(OWN_CHECKS)/hold_cells_top.log)" = "hold_cells: PASS" ]
 
+include checks/mutant_proofs.mk

@@ -533,9 +533,24 @@ reached the core is completed by the core, and a write then takes effect.
 Traffic is not disturbed. A new request may be raised in the first
 ``reg_clk`` cycle after the reset ends, and it is served normally.
 
+When the two resets overlap, a register access whose request reaches the
+core while the core reset is in effect is held, and the core serves it when
+the core reset ends if the request is still up. A register-port reset that
+drops the request first makes the core forget the access, so a write is
+then never carried out and ``reg_ack`` does not rise for it, whichever reset
+ends first. The request falls at the first ``reg_clk`` edge at
+which the register-port logic is reset, and the core reads it through two
+flops. A held request that falls before the third ``clk`` edge after
+``rst_n`` rises is therefore lost (either way when it falls within a flop's
+setup time before that edge). One that falls at that edge or later
+finds the access started, and the write is carried out as for a
+register-port reset alone, without ``reg_ack``. An access that was already
+running when the core reset took effect may or may not have been carried
+out.
+
 After a core reset ends, the ingress may accept a beat from the next
-``clk`` edge on (the fifth after ``rst_n`` rises), and a register access held
-during the reset completes.
+``clk`` edge on (the fifth after ``rst_n`` rises), and a held register access
+completes unless a register-port reset has dropped its request.
 
 Packet cut by a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -61,6 +61,36 @@ package mcw_ref_pkg;
     return {6'(dest_b), 2'(count_b), 6'(dest_a), 2'(count_a)};
   endfunction
 
+  // REGISTER WRITES CUT BY RESETS
+  // A write whose request a register-port reset drops is carried out when it
+  // reached the core, unless a core reset held it from the start and the
+  // request fell before the third clk edge after rst_n rose. The core then
+  // never sees it again, and the write is lost. A fall within 0.1 ns of a
+  // clk edge next to that bound, or a core reset that came while the access
+  // ran, may go either way.
+  typedef enum {CUT_DONE, CUT_LOST, CUT_EITHER} cut_fate_e;
+
+  localparam int CUT_FREE = 0;        // no core reset while the request was up
+  localparam int CUT_HELD = 1;        // the core reset held it from the start
+  localparam int CUT_RUNNING = 2;     // the core reset came after it had started
+
+  // edges_after_rise is -1 while rst_n is still low when the request falls
+  function automatic cut_fate_e cut_write_fate(bit launched, int hold, int edges_after_rise, bit near_edge);
+    if (!launched) begin
+      return CUT_LOST;
+    end
+    if (hold == CUT_FREE) begin
+      return CUT_DONE;
+    end
+    if (hold == CUT_RUNNING) begin
+      return CUT_EITHER;
+    end
+    if (near_edge && edges_after_rise inside {2, 3}) begin
+      return CUT_EITHER;
+    end
+    return edges_after_rise >= 3 ? CUT_DONE : CUT_LOST;
+  endfunction
+
   // ERROR LOG
   class mcw_log;
     static int errors = 0;
@@ -243,6 +273,12 @@ package mcw_ref_pkg;
       staged = '0;
       pending = 1'b0;
       mask = '1;
+      mask_pending = 1'b0;
+    endfunction
+
+    // a write cut by the resets and never carried out
+    function void drop_pending();
+      pending = 1'b0;
       mask_pending = 1'b0;
     endfunction
 

@@ -176,6 +176,11 @@ module mcw_tb;
   int table_accesses;
   bit reg_aborted;
   longint reg_ack_cycle;
+  int reg_acks;
+  int write_serial;
+  bit initialized_before [PLANES];
+  cut_fate_e cut_fate;
+  int cut_writes;
 
   // FIGURES
   real figure_ingress;
@@ -339,6 +344,10 @@ module mcw_tb;
     end
   end
 
+  always @(posedge reg_ack) begin
+    reg_acks++;
+  end
+
   always @(reg_ack) begin
     if (bench_started && $realtime != reg_clk_edge_time) begin
       mcw_log::error($sformatf("reg_ack changed at %0.3f ns, between edges of reg_clk", $realtime));
@@ -346,18 +355,20 @@ module mcw_tb;
   end
 
   // CYCLE LOOP
-  // Outputs are sampled at the falling edge, where they hold what the next
-  // rising edge takes, and inputs change just after the rising edge.
+  // Inputs change at the falling edge, and the outputs are sampled there
+  // after them, for what the next rising edge takes. Every output comes from
+  // a flop, so the new inputs cannot move it. Driving at the falling edge
+  // rather than just after the rising one saves a time step in every cycle,
+  // about a fifth of the run time.
   initial begin
     wait (bench_started);
     forever begin
       @(negedge clk);
+      drive();
       sample();
       @(posedge clk);
       cycle++;
       mcw_log::cycle = cycle;
-      #0.1;
-      drive();
     end
   end
 
@@ -666,6 +677,8 @@ module mcw_tb;
   function automatic void begin_write(logic [15:0] address, logic [31:0] data);
     logic [15:0] aligned;
     aligned = {address[15:2], 2'b00};
+    write_serial++;
+    initialized_before = credits.initialized;
     write_pending = 1'b1;
     write_address = aligned;
     write_data = data;
@@ -740,6 +753,75 @@ module mcw_tb;
     read_data = agent_result;
   endtask
 
+  // A write that a register-port reset cuts is settled by the rule of the
+  // model once its request falls. That is at the third reg_clk edge after
+  // the reset's fall, or the fourth after a fall near an edge. The probes
+  // wait 0.05 ns after an edge, so that the edge counters have moved.
+  task automatic watch_cut_write(int serial);
+    bit launched;
+    int hold;
+    int edges;
+    bit near;
+    realtime fall;
+    int drop_edge;
+
+    // the request rises at the next edge, and the core sees it two clk edges later
+    @(posedge reg_clk);
+    launched = reg_req === 1'b1;
+    hold = CUT_FREE;
+    if (launched) begin
+      bit first;
+      @(posedge clk);
+      @(negedge clk);
+      #0.05;
+      first = core_in_reset;
+      @(negedge clk);
+      #0.05;
+      if (first && core_in_reset) begin
+        hold = CUT_HELD;
+      end else if (first || core_in_reset) begin
+        hold = CUT_RUNNING;
+      end
+    end
+    while (reg_rst_n === 1'b1) begin
+      @(negedge clk);
+      if (serial != write_serial || !write_pending) begin
+        return;
+      end
+      if (hold == CUT_FREE && core_in_reset) begin
+        hold = CUT_RUNNING;
+      end
+    end
+
+    fall = reg_fall_time;
+    @(posedge reg_clk);
+    #0.05;
+    drop_edge = near_edge(fall, reg_first_edge, reg_clk_period) ? 4 : 3;
+    repeat (drop_edge - 1) @(posedge reg_clk);
+    #0.05;
+    if (serial != write_serial || !write_pending) begin
+      return;
+    end
+    edges = rst_n === 1'b1 ? core_high_edges : -1;
+    near = (edges == 3 && $realtime - 0.05 - clk_edge_time < 0.1)
+           || (edges == 2 && clk_edge_time + clk_period - ($realtime - 0.05) < 0.1);
+    if (hold == CUT_FREE && core_in_reset) begin
+      hold = CUT_RUNNING;
+    end
+    cut_fate = cut_write_fate(launched, hold, edges, near);
+    cut_writes++;
+    case (cut_fate)
+      CUT_LOST: begin
+        write_pending = 1'b0;
+        groups.drop_pending();
+        credits.initialized = initialized_before;
+      end
+      CUT_EITHER: mcw_log::note($sformatf("the write to %04h cut by the resets may or may not be carried out",
+                                          write_address));
+      default: ;
+    endcase
+  endtask
+
   initial begin
     agent_busy = 1'b0;
     forever begin
@@ -768,6 +850,9 @@ module mcw_tb;
     reg_accesses++;
     if (agent_write) begin
       begin_write(agent_address, agent_data);
+      fork
+        watch_cut_write(write_serial);
+      join_none
     end
     beats_before = accepted_beats;
     waited = 0;
@@ -1674,7 +1759,9 @@ module mcw_tb;
       wait_cycles(8);
       latency_armed[plane] = 1'b1;
       direct_credit(plane, dest, 1, dest, 0);
-      wait_cycles(30);
+      for (int waited = 0; waited < 30 && latency_armed[plane]; waited++) begin
+        @(posedge clk);
+      end
       if (latency_armed[plane]) begin
         mcw_log::error($sformatf("latency trial %0d: no beat on plane %0d", trial, plane));
         latency_armed[plane] = 1'b0;
@@ -1707,6 +1794,7 @@ module mcw_tb;
   // MASK
   task automatic test_mask();
     localparam int DEAD = 7;
+    localparam int STALL_WAIT = 5000;    // every plane stalls within the first thousand cycles
     logic [31:0] stall;
     logic [31:0] value;
     logic [31:0] written_before [PLANES];
@@ -1733,11 +1821,11 @@ module mcw_tb;
     all_ready(READY_ON);
     set_profile(1, 6, 0, 0);
     ingress_on = 1'b1;
-    wait_cycles(20000);
+    wait_cycles(STALL_WAIT);
     for (int plane = 0; plane < PLANES; plane++) begin
       reg_read(plane_register(plane, REG_STALL_CYCLES), stall);
       $display("plane %0d: STALL_CYCLES %0d", plane, stall);
-      if (stall < 15000) begin
+      if (stall < STALL_WAIT * 3 / 4) begin
         mcw_log::error($sformatf("plane %0d STALL_CYCLES %0d after the destination stalled it", plane, stall));
       end
     end
@@ -2695,6 +2783,98 @@ module mcw_tb;
     reg_reset_fall(1.1, length);
   endtask
 
+  // A write to a group entry that a core reset holds, and that a
+  // register-port reset then drops, in every order of the two resets. The
+  // request rises before or after rst_n falls, and either reset ends first.
+  // The write is never carried out and never acknowledged. In the last trial
+  // the core reset ends before the drop reaches the core, so the access
+  // starts and the write is carried out, still without reg_ack.
+  task automatic cut_write_orders();
+    localparam int GROUP = 1000;    // in no profile
+    logic [63:0] kept;
+    kept = 64'h0F1E_2D3C_4B5A_6978;
+    write_group(GROUP, kept);
+    for (int trial = 0; trial < 5; trial++) begin
+      bit request_first;
+      bit core_ends_first;
+      bit carried;
+      logic [63:0] written;
+      logic [63:0] expected;
+      logic [31:0] value;
+      int acks;
+      int acks_before;
+      int cut_before;
+      request_first = trial < 2;
+      core_ends_first = trial % 2 == 1;
+      carried = trial == 4;
+      written = {32'(32'hC0DE_0000 + trial), 32'(32'hA5A5_0000 + trial)};
+      reg_write(group_register(GROUP, 1'b0), written[31:0]);
+      cut_before = cut_writes;
+      acks_before = reg_acks;
+
+      if (!request_first) begin
+        @(posedge clk);
+        #0.2;
+        rst_n = 1'b0;
+        wait_cycles(6);
+      end
+      fork
+        reg_write(group_register(GROUP, 1'b1), written[63:32]);
+        begin
+          wait (reg_req === 1'b1);
+          if (request_first) begin
+            #0.5;
+            rst_n = 1'b0;
+          end
+          @(posedge reg_clk);
+          if (carried) begin
+            // the core reset ends first, and the drop comes three reg_clk edges later
+            fork
+              reg_reset_fall(1.1, 3);
+              begin
+                #2.0;
+                rst_n = 1'b1;
+              end
+            join
+          end else begin
+            @(posedge reg_clk);
+            fork
+              reg_reset_fall(1.1, core_ends_first ? 6 : 3);
+              begin
+                // the request falls at the third edge after the fall
+                repeat (3) @(posedge reg_clk);
+                #(core_ends_first ? 4.0 : 20.0);
+                rst_n = 1'b1;
+              end
+            join
+          end
+        end
+      join
+      wait_reset_end();
+      while (reg_in_reset) begin
+        @(posedge clk);
+      end
+      acks = reg_acks - acks_before;
+
+      if (!reg_aborted || acks != 0) begin
+        mcw_log::error($sformatf("cut write %0d: %0d acknowledges, aborted %0b", trial, acks, reg_aborted));
+      end
+      if (cut_writes != cut_before + 1 || cut_fate != (carried ? CUT_DONE : CUT_LOST)) begin
+        mcw_log::error($sformatf("bench: cut write %0d settled as %s", trial, cut_fate.name()));
+      end
+      expected = carried ? written : kept;
+      reg_read(group_register(GROUP, 1'b1), value);
+      if (value != expected[63:32] || groups.entry[GROUP] != expected) begin
+        mcw_log::error($sformatf("cut write %0d: GROUP_HI read %08h, expected %08h, model %016h", trial, value,
+                                 expected[63:32], groups.entry[GROUP]));
+      end
+      reg_expect(group_register(GROUP, 1'b0), expected[31:0], '1, "GROUP_LO after a cut write");
+      write_group(GROUP, kept);
+      wait_cycles(100);
+    end
+    $display("reg_reset: five group writes cut by both resets");
+  endtask
+
   task automatic test_reg_reset();
     logic [31:0] value;
     longint refused_before;
@@ -2736,8 +2916,9 @@ module mcw_tb;
       repeat (3) @(posedge reg_clk);
       reg_expect(REG_ID, ID_VALUE, '1, "ID after a register-port reset");
       reg_read(REG_ERROR_INJECT, value);
-      if ((value & ERROR_INJECT_FIELDS) != 32'h0 && (value & ERROR_INJECT_FIELDS) != 32'h0012_3456) begin
-        mcw_log::error($sformatf("ERROR_INJECT read %08h after a cut write", value));
+      if ((value & ERROR_INJECT_FIELDS) != error_inject_value) begin
+        mcw_log::error($sformatf("ERROR_INJECT read %08h after a cut write, expected %08h", value,
+                                 error_inject_value));
       end
       wait_cycles(300);
     end
@@ -2781,6 +2962,8 @@ module mcw_tb;
                  "GROUP_LO after a read cut by both resets");
       wait_cycles(200);
     end
+
+    cut_write_orders();
 
     // Resets that fall early, halfway and late in a reg_clk cycle while
     // reg_ack is high. reg_ack falls at an edge of reg_clk all the same.
@@ -2954,6 +3137,9 @@ module mcw_tb;
     table_accesses = 0;
     reg_aborted = 1'b0;
     reg_ack_cycle = 0;
+    write_serial = 0;
+    cut_writes = 0;
+    reg_acks = 0;
 
     case (test_name)
       "workload": test_workload();
