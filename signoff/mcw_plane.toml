@@ -34,11 +34,28 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 
 # PORT BUDGETS
 # The plane's own budgets, split from each crossing's top-level budget;
-# the reasons stand in the SDC.
+# the reasons stand in the SDC. The first figure of each input is its
+# earliest arrival, which every input but scan_en takes from the flat
+# timing of the routed top, less 15 ps (the SDC's section Earliest inputs).
 [[timing.port]]
-name = ["wr_*", "cr_*", "dest_enable*", "st_select*"]
+name = ["wr_*"]
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.01, 0.6]
+
+[[timing.port]]
+name = ["cr_*"]
+modes = ["func"]
+input_ns = [0.02, 0.6]
+
+[[timing.port]]
+name = ["dest_enable*"]
+modes = ["func"]
+input_ns = [0.08, 0.6]
+
+[[timing.port]]
+name = ["st_select*"]
+modes = ["func"]
+input_ns = [0.025, 0.6]
 
 [[timing.port]]
 name = ["out_tdata*", "out_tuser*", "out_tlast", "out_tvalid", "st_free", "st_ecc_*", "st_credit_*", "st_drop*", "st_stall", "st_oldest_*", "st_held"]
@@ -48,12 +65,12 @@ output_ns = [0.0, 0.756]
 [[timing.port]]
 name = "out_tready"
 modes = ["func"]
-input_ns = [0.0, 0.6]
+input_ns = [0.02, 0.6]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.36]
+input_ns = [0.045, 0.36]
 
 [[timing.port]]
 name = "scan_en"
@@ -63,12 +80,43 @@ input_ns = [0.0, 0.4]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.47]
+input_ns = [0.07, 0.47]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
 output_ns = [0.0, 0.47]
+
+# In shift mode the same wires and registers drive the inputs.
+[[timing.port]]
+name = ["wr_*"]
+modes = ["shift"]
+input_ns = [0.01, 4.0]
+
+[[timing.port]]
+name = ["cr_*", "out_tready"]
+modes = ["shift"]
+input_ns = [0.02, 4.0]
+
+[[timing.port]]
+name = ["dest_enable*"]
+modes = ["shift"]
+input_ns = [0.08, 4.0]
+
+[[timing.port]]
+name = ["st_select*"]
+modes = ["shift"]
+input_ns = [0.025, 4.0]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [0.045, 4.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.07, 4.0]
 
 [[timing.port]]
 name = "*"
