@@ -170,7 +170,10 @@ facing two 15.12 um logic lanes that hold the capture flops
 lane's six macros.
 
 Both steps are timed at SS with the 10% derate of a typical-only view,
-which puts the macro's clock-to-output at 239.8 ps.
+which puts the macro's clock-to-output at 239.8 ps. The slacks below come
+from a timing session on the routed plane of the release build, with the
+extraction of its finish stage and the func constraints (the sign-off
+report lists only the worst paths, none of which is a row read).
 
 .. list-table::
    :header-rows: 1
@@ -182,11 +185,11 @@ which puts the macro's clock-to-output at 239.8 ps.
    * - address and enable (R1)
      - ``u_window.pick_read``
      - address and enable pins of the eight payload banks
-     - FIGURE
+     - +231.0 ps at ``addr_in``, +276.2 ps at ``ce_in``
    * - data (R2)
      - read data of the eight payload banks
      - ``u_reader.g_capture``
-     - FIGURE
+     - +603.9 ps
 
 Area and power
 --------------
@@ -249,26 +252,26 @@ Tests
      - release pick to first beat at most 7 cycles
      - 5
      - bench of the plane's sign-off run, commit ``3653261``
-     - FIGURE
+     - 5, bench of the plane's sign-off run of the release build
    * - capacity run (testbench ``capacity``)
      - every row holds a cell
      - 256 cells per plane
      - 256
      - bench of the plane's sign-off run, commit ``3653261``
-     - FIGURE
+     - 256, the same run
    * - plane-rate run (testbench ``workload``)
      - the banks take a write and a read in every two cycles, with refills
      - 50 cells per 100 cycles
      - 50
      - bench of the plane's sign-off run, commit ``3653261``
-     - FIGURE
+     - 50, the same run
    * - withdrawn macro (``make check-macros``,
        ``checks/check_withdrawn_macro.sh``)
      - no instance of ``fakeram_256x128``
      - no netlist or DEF of any level names it
      - none of 5 files
      - own checks of ``make signoff``, commit ``3653261``
-     - FIGURE
+     - none of 5 files (the routed netlists and DEFs of both levels and the top's synthesized netlist), own checks of the release build
 
 The withdrawn-macro check fails when it is given no file, a missing or
 unreadable file, or a netlist that names the macro

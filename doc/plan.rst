@@ -348,9 +348,10 @@ clock domain.
    * - 40
      - top, register domain
 
-A plane's 8 chains hold about 6,400 flops, about 800 a chain, and a load
-takes about 8 us at 100 MHz. The top's chain lengths are to be set from the
-first synthesis.
+A plane's 8 chains were planned at about 6,400 flops, about 800 a chain.
+As built they hold 6,822 flops, 853 or 852 a chain, and a load takes about
+8.5 us at 100 MHz. At the top, chains 32 to 39 hold 763 or 764 flops and
+chain 40, in the register domain, 85.
 
 Floorplan
 ---------
@@ -517,9 +518,11 @@ reason that a run showed.
   and 3, and the ``tready`` reset gates were placed 95 um from their ports.
 * The die is 396.52 x 388.80 um.
 
-Plane outlines (lower-left corner, um): ``u_plane0`` (63.13, 194.40) R0,
-``u_plane1`` (223.47, 194.40) R0, ``u_plane2`` (63.13, 35.10) MX,
-``u_plane3`` (223.47, 35.10) MX.
+The plane's outline then grew to 156.114 x 156.060 um with its margins,
+and the die to 402.246 x 394.200 um, the outlines that the locked limits
+take as goals. Plane outlines in the routed top (lower-left corner, um):
+``u_plane0`` (69.168, 202.512) R0, ``u_plane1`` (237.072, 202.512) R0,
+``u_plane2`` (69.168, 35.676) MX, ``u_plane3`` (237.072, 35.676) MX.
 
 Plane pins
 ~~~~~~~~~~
@@ -602,24 +605,32 @@ north-east plane is no farther from the corner than the others, about 490 um
 of top wire before the plane's tree. The split is an estimate, to be set
 from the first clock tree of each level.
 
-As built, the planes stand about 523 ps from the corner pin at SS, about
-256 ps of it inside the plane. The top's own tree is built with a 60 ps
-skew limit and then matched to the planes with delay buffers at its root,
-20 ps ahead of them, because routing stretches its far branches by up to
-about 30 ps over the tree stage's estimate. Two edits follow the tree
-builder:
+As built, the trunk is driven by BUFx16f, which took 40 ps off the plane
+pins' clock arrival against BUFx12. The planes stand about 530
+ps from the corner pin at SS, about 270 ps of it inside
+the plane. The top's own tree is built by the tree builder with a 60 ps
+skew limit over the west strip, the row channel and the west halves of the
+corridors, and is then matched to the planes with delay buffers at its
+root, with no lead. Three edits follow the tree builder:
 
-* the four copies of the last reset stage that gate the plane outputs each
-  take a buffer of their own on the tree net one level above their leaf;
+* the top's registers in the corridors east of the middle of the west
+  planes leave the tree builder's net. They hang on seven corridor leaves,
+  in groups of at most 40 registers and 70 um, fed from the trunk's tap up
+  and down the column channel. Each leaf is delayed at its input to stand
+  70 ps ahead of the mean on the estimate, because routing makes these
+  long legs beside the corridor buses later than estimated (see the run
+  record of top route 5);
 * a buffer whose leaves take the clock more than 25 ps after the mean moves
   one level up, and so does a single late leaf of a buffer that is not late
-  on average.
+  on average;
+* the scan chains are stitched again in the order of their leaves.
 
-The routed top of commit ``3653261`` holds its registers at 483 to 546 ps
-at SS, and the flat timing reads 578.9 ps of insertion with the 5% late
-derate and 63.0 ps of skew. The credit decoder's registers at the corridor
-ends are still 50.2 ps after the mean of the port registers, against the
-47 ps that sign-off allows them.
+The routed top of the release run holds its registers at
+448 to 556 ps at SS. The flat timing reads 592.7
+ps of insertion with the 5% late derate, SRAMs included, and
+115.1 ps of skew at SS, over the 100 ps limit: one gated branch of the
+top's tree in the south corridor routed 40 ps later than its estimate
+(run record of top route 5).
 
 Power
 -----
@@ -674,15 +685,26 @@ depth 8 and 23,732 at depth 4, of which the credit bank took about 4,500,
 the slot queue about 4,000 and the reader with its ECC decoders about
 4,600. The first placement at depth 4 held 24,858 cells before the clock
 tree and hold repair, so every depth overshoots 24,000 and depth 4 lands
-nearest. We set ``WINDOW_DEPTH`` to 4. The routed plane holds 34,080
-cells, of which 7,297 are hold buffers, most of them on scan paths between
-neighbouring flops and on the input pins, whose minimum delay we take as 0.
-The planned plane is therefore corrected to about 34,000 instances, and
-about 163,000 placed in all with the top's own cells. No function was cut.
-The top's own logic came to about 16,600 instances at synthesis against the
-planned 12,000, most of it the 512-bit ingress pipeline registered seven
-times on its way to the two corridor buses and the 32 counters of the
-register port.
+nearest. We set ``WINDOW_DEPTH`` to 4.
+
+Routed, the plane of commit ``3653261`` held 36,442 standard cells, 6,786
+of them hold cells, and the top 45,560 of its own, 11,354 of them hold
+cells. Most of those hold cells had causes in the flow rather than in the
+design: plane inputs taken at 0 ps though a top register drives each of
+them across the corridor, scan chains stitched before the tree, a 10 ps
+hold margin, chains of buffers where one delay cell serves, and the top
+matched 20 ps ahead of the planes. With each fixed (run record Hold cells
+by cause), the release run holds 31,914 cells in a plane
+(2,358 hold cells) and 40,250 at the top
+(5,264). The planned size is corrected to about
+32,000 instances per plane and 40,000 of the
+top's own, about 168,000 placed in all. The rest of the excess
+over the plan is in synthesis (26,912 cells in a plane, as above) and in
+the repair buffers of placement. At the top it is the 512-bit ingress
+pipeline registered seven times on its way to the two corridor buses, the
+32 counters of the register port, the 1,260 port buffers, and the hold
+cells on the ingress, whose 0 ps minimum delay is the chip's budget. No
+function was cut.
 
 Verification figures
 --------------------
