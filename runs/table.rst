@@ -153,3 +153,59 @@ area over the core.
      - 0
      - 0
      - 
+   * - hold_cells, plane
+     - routed and streamed with its ECO stage, 31,914 cells (2,358 hold)
+     - -13.1 (sign-off +2.8)
+     - -583.4
+     - +6.1 (sign-off +6.0)
+     - 0
+     - 0
+     - 
+   * - top_route_5, run 1
+     - routed, credit words on a branch of their own
+     - -57.5
+     - 
+     - +5.5
+     - 0
+     - 0
+     - 
+   * - top_route_5, run 2
+     - routed and streamed, trunk on BUFx16f
+     - +3.8 (flat +1.5)
+     - 
+     - +6.7 (flat +6.6)
+     - 0
+     - 0
+     - 
+   * - top_route_5, run 3
+     - stopped after global route, late leaves moved three times
+     - -162.4 (global route)
+     - -3,535.6
+     - -167.7 (global route)
+     - 0
+     - 
+     - 
+   * - top_route_5, run 4
+     - routed and streamed, corridor leaves on the mean
+     - -3.8
+     - 
+     - +6.7
+     - 0
+     - 0
+     - 
+   * - top_route_5, run 5
+     - routed and streamed, corridor leaves 40 ps ahead
+     - +8.9 (flat -3.0)
+     - 
+     - +7.1 (flat +7.0)
+     - 0
+     - 0
+     - 
+   * - release build, top
+     - routed and streamed, corridor leaves 70 ps ahead, 40,250 cells (5,264 hold); whole sign-off
+     - -19.9 (sign-off TOPSETUP, flat +1.5)
+     - -283.5
+     - +6.2 (sign-off TOPHOLD, flat +5.3)
+     - 0
+     - 0
+     - 

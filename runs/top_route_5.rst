@@ -158,10 +158,13 @@ late arrival; a plane counts as its clock pin plus the view's insertion).
      - +2.0
      - +2.8
 
-The script finds 1,174 port registers on ``clk``, where sign-off counted
-1,170 in the run of ``3653261``. Its figures for that run are 2 to 4 ps
-under sign-off's (47.8 ps against 50.2 ps at SS), and the reasons were not
-looked into, so sign-off's figure stays the one that counts.
+The script finds 1,174 or 1,175 port registers on ``clk``, where sign-off
+counts 1,170. Its figures differ from sign-off's by a few ps either way:
+47.8 ps against 50.2 ps at SS for the credit words of ``3653261``, 63.7 ps
+against 53.4 ps for the spray's south registers of the release build. The
+reasons were not looked into, so sign-off's figure is the one that counts.
+In the top's sign-off of the release build only the port skew at SS
+fails, on those two registers (53.4 ps); TT and FF pass.
 
 Flat timing of the release build
 --------------------------------
@@ -183,7 +186,7 @@ Flat timing of the release build
      - 592.7 (``u_spray.south_data[93]``), 477.6 (``u_credit_decoder.cr_dest_a[5]``)
    * - skew at SS and FF, ps
      - 64.7, 66.5
-     - 115.1, 65.2
+     - 115.1, 65.3
 
 The skew at SS misses the 100 ps limit. Its two ends are the gated branch
 above and a corridor leaf, which stands 15 ps earlier than the rest of
