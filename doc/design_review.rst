@@ -6,7 +6,8 @@ budgets. Each row below gives a fault that was shown with a failing case,
 its severity, the fix that the plan now carries, and the test or run that
 covers it. R15 to R18 are later changes to the architecture, reviewed in
 the same way. R19 to R23 come from a second reading of the plan against the
-requirements, with cases worked by hand.
+requirements, with cases worked by hand. R24 to R31 come from a reading of
+the routed design of commit ``3653261``.
 
 The status column says whether the covering test or run has passed, as of
 the commit that last changed this table.
@@ -167,7 +168,7 @@ the commit that last changed this table.
      - The specification states the credit-to-pick latency. The testbench
        measures credit to first beat and subtracts it.
      - Latency run on the RTL and on both netlists.
-     - passed on the RTL (5 cycles) and on the plane's synthesized and final netlists (gate-level runs of its sign-off); the top's netlists not yet
+     - passed on the RTL and on both netlists of the plane and of the top: each gate-level latency run of the top's sign-off (synthesized and final netlists, seeds 1 to 3 and the all-ones start) prints 5 cycles, derived as credit to first beat (9) less the credit-to-pick latency of 4
    * - R15
      - Refills of the header bank would compete with cell reads on a
        single-port bank at full write and read rate. A write and a read
@@ -290,3 +291,80 @@ the commit that last changed this table.
        grows, the registers name the cell and the destination, and
        clearing the destination in ``DEST_ENABLE`` lets the ingress go on.
      - passed on the RTL (idwrap run: ID_STALL_CYCLES grows over the wait, OLDEST_BITMAP names the destination)
+   * - R24
+     - The credit decoder's word registers at the corridor ends took the
+       clock 50.2 ps after the port registers' mean at SS, against 47 ps.
+       The tree builder reached them through branch points legalized into
+       the column channel, and routing stretched those branches.
+     - serious
+     - The top's registers in the east halves of the corridors hang on
+       corridor leaves fed from the trunk's tap, balanced ahead of the mean
+       for the wire that routing adds; the levels are matched with no lead.
+     - Top sign-off, clocks; ``make port-groups`` at SS, TT and FF (run
+       record of top route 5).
+     - open: in the top's sign-off of the release build the credit words stand within the 47 ps at every corner, but two of the spray's gated south registers stand 53.4 ps after the mean at SS (run record of top route 5)
+   * - R25
+     - A fifth of all instances were hold cells (6,786 of 36,442 in a
+       plane, 11,354 of 45,560 at the top), and their causes were not
+       counted.
+     - moderate
+     - Counted by endpoint and by where the clock paths part. Plane inputs
+       take their earliest arrival from the flat timing, scan runs are
+       stitched again by clock leaf after the tree, the hold margin is
+       3 ps, delay cells are allowed for hold, and the levels are matched
+       with no lead.
+     - ``make hold-cells`` on the release build; hold at FF in both
+       sign-off runs and in the flat timing (run record Hold cells by
+       cause).
+     - passed in part: the release build holds 2,358 hold cells in a plane and 5,264 at the top (6,786 and 11,354 before, ``make hold-cells``); hold is met at FF in the plane's sign-off (+6.0 ps), the top's (+5.2 ps) and the flat timing (+5.3 ps); 512 ``wr_data`` chains and the top's input ports keep their padding (run record Hold cells by cause)
+   * - R26
+     - The flat timing left the 49 SRAM clock pins out of insertion and
+       skew, though they are sinks of the core clock.
+     - moderate
+     - The flat timing counts every sink and names the latest and earliest
+       of each kind.
+     - ``make flat-timing``, and its bad case with late SRAM clocks.
+     - passed: the flat timing counts 33,445 sinks with the 49 SRAMs and fails on its late-SRAM case; on the release build it reads 592.7 ps of insertion and 115.1 ps of skew at SS, over the limit (R31)
+   * - R27
+     - The repair on extracted wires was the tail of the route stage, not a
+       stage that can be rerun or read on its own.
+     - minor
+     - ``eco.tcl`` at each level, with its own database, make target and
+       a record of what it changed (``eco_changes.txt``).
+     - The release build's ECO logs.
+     - passed: in the release build the ECO added 414 cells in the plane and 2,059 at the top, each recorded in its ``eco_changes.txt``
+   * - R28
+     - Two slot-queue clock-gate enable mutants survived the top's draw,
+       argued but not proven to have no effect.
+     - minor
+     - Proved equal to the original, with the credit bank's count term.
+     - ``make mutant-proofs`` and its refuted bad cases (run record
+       Mutant proofs).
+     - passed at commit ``f1e1267``: ``make mutant-proofs`` proves 3 of 3 and refutes both bad cases; two proofs run by SBY, since the equivalence checker gave no answer for them (run record Mutant proofs)
+   * - R29
+     - A register write whose request a register-port reset drops while a
+       core reset holds the core was loose in the specification, and the
+       testbench accepted either outcome.
+     - minor
+     - The Interface note, Resets, settles it: the write is never carried
+       out nor acknowledged, with the exact bound at the end of the core
+       reset.
+     - ``reg_reset`` run, in every order of the two resets.
+     - passed: ``reg_reset`` run in the bench of the plane's sign-off of the release build
+   * - R30
+     - The testbench's runs took about 63 s, over the 40 s that the
+       sign-off command notes as slowing its gate-level and mutant runs.
+     - minor
+     - Inputs change at the falling edge, the stall and latency runs wait
+       no longer than they must, and ``make bench`` runs four at a time.
+     - Bench time in the sign-off runs (run record Bench time).
+     - open: 51 s, over 40 s (run record Bench time)
+   * - R31
+     - The insertion and skew figures were read without the clock's
+       behaviour under routing: long clock legs beside the corridor buses
+       route later than the tree stage's estimate.
+     - serious
+     - Corridor leaves balanced with an allowance for the routed wire;
+       gated branches are not yet covered.
+     - Flat timing of the release build.
+     - open: the skew across both levels is 115.1 ps at SS in the release build (run record of top route 5)

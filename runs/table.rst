@@ -203,9 +203,9 @@ area over the core.
      - 
    * - release build, top
      - routed and streamed, corridor leaves 70 ps ahead, 40,250 cells (5,264 hold); whole sign-off
-     - -19.9 (sign-off TOPSETUP, flat +1.5)
+     - -19.9 (sign-off +5.5, flat +1.5)
      - -283.5
-     - +6.2 (sign-off TOPHOLD, flat +5.3)
+     - +6.2 (sign-off +5.2, flat +5.3)
      - 0
      - 0
      - 
