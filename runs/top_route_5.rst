@@ -1,5 +1,5 @@
 Top route 5: the corridor registers' clock and the port skew
-==========================================================
+============================================================
 
 The routed top of commit ``3653261`` failed one sign-off item: the credit
 decoder's word registers at the east ends of the corridors took the clock
