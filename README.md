@@ -95,8 +95,9 @@ What is closed:
 * The project's own checks but the flat skew: scan shift through every
   chain of both levels, the four-state check after reset, the reset paths
   and the targets.
-* CI: a clean clone of `4a78801` with an empty HOME passed 10 of 10 in
-  about 19 minutes, beside the sign-off run.
+* CI: clean clones with an empty HOME passed 10 of 10, of `4a78801` in
+  about 19 minutes beside the sign-off run, and of `d1c30ab` in about
+  22 minutes.
 
 What is open (each with its figure in `signoff/pending` or below):
 
@@ -126,8 +127,9 @@ Release 1.0 holds the figures of the table above. Its known weaknesses:
 
 * Not signed off: the open items above, each in `signoff/pending` with its
   figure.
-* Uncovered RTL: one branch in each level, the plane's `else` at
-  `rtl/mcw_plane.sv` line 294 and the same line among the top's branches, since the top's coverage takes the planes in.
+* Uncovered RTL: one branch, the plane's `else` at `rtl/mcw_plane.sv`
+  line 294, which is also the one branch that the top's coverage misses,
+  since it takes the planes in.
 * Mutants: the three survivors of the earlier top draws are proved equal
   to the original by `make mutant-proofs` (`runs/mutant_proofs.rst`): the
   credit bank's count term by the equivalence checker, register by
@@ -173,8 +175,8 @@ Release 1.0 holds the figures of the table above. Its known weaknesses:
   the RTL, the floorplan and scan target check, the check for the withdrawn
   macro, the reset paths of the top's synthesized netlist, and the early
   sign-off of both levels. It ends with a `N passed, M failed` line.
-  A clean clone of `4a78801` with an empty HOME passed 10 of 10 in
-  about 19 minutes.
+  A clean clone of `d1c30ab` with an empty HOME passed 10 of 10 in
+  about 22 minutes.
 * `make bench` and `make bench-four-state` run the testbench on the RTL,
   `make model` the two protocol models (outside CI), `make mutant-proofs`
   the proofs of the mutant survivors, `make port-groups` the clock arrival
