@@ -14,60 +14,70 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M6 -clock M4-M6
 
 # PORT BUFFERS
-# A port may meet buffers, inverters and registers, but never logic.
-# Placement leaves a few ports on logic, and each of those gets a buffer of
-# its own beside its pin. The buffers are kept from later repairs, which
-# would take them out again.
-set block [ord::get_db_block]
-set core [$block getCoreArea]
+# An input may meet only buffers and inverters, and an output registers as
+# well: a register's pin counts as logic at an input. Before the tree,
+# every port that meets logic gets a buffer of its own beside its pin, and
+# an input may still meet registers there, since hold repair puts a buffer
+# in front of most of them. After hold repair, each input that still meets
+# a register gets its buffer too. Buffered before the tree, all 1,063
+# inputs on registers took one, and the plane's worst setup path at SS
+# ended 7 ps worse. The buffers are kept from later repairs, which would
+# take them out again.
 set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
-    continue
-  }
-  set logic 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![$master isBlock] && ![regexp {^(BUF|INV|TIE|SDF|DFF|ICG)} [$master getName]]} {
-      incr logic
+proc buffer_ports {inputs_meet outputs_meet} {
+  global port_buffers
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
+      continue
     }
-  }
-  if {!$logic} {
-    continue
-  }
+    set allowed [expr {[$bterm getIoType] eq "INPUT" ? $inputs_meet : $outputs_meet}]
+    set logic 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] && ![regexp $allowed [$master getName]]} {
+        incr logic
+      }
+    }
+    if {!$logic} {
+      continue
+    }
 
-  # An input keeps its net, whose name the netlist gives the port, and its
-  # loads move behind the buffer.
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] port_buffer_$port_buffers]
-  set buffered [odb::dbNet_create $block port_net_$port_buffers]
-  if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $buffered
+    # An input keeps its net, whose name the netlist gives the port, and its
+    # loads move behind the buffer.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] port_buffer_$port_buffers]
+    set buffered [odb::dbNet_create $block port_net_$port_buffers]
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $buffered
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $buffered
+    } else {
+      # An output keeps its net too, and the driver and any other loads move
+      # in front of the buffer. Moving the port instead left a net of the
+      # port's name inside, which the netlist then joined to the port.
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $buffered
+      }
+      [$buffer findITerm A] connect $buffered
+      [$buffer findITerm Y] connect $net
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffered
-  } else {
-    # An output keeps its net too, and the driver and any other loads move
-    # in front of the buffer. Moving the port instead left a net of the
-    # port's name inside, which the netlist then joined to the port.
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $buffered
-    }
-    [$buffer findITerm A] connect $buffered
-    [$buffer findITerm Y] connect $net
+    set pin [$bterm getBBox]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [$buffer getName]
+    puts "FLOW port buffer on [$bterm getName]"
+    incr port_buffers
   }
-  set pin [$bterm getBBox]
-  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
-  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set_dont_touch [$buffer getName]
-  puts "FLOW port buffer on [$bterm getName]"
-  incr port_buffers
 }
+buffer_ports {^(BUF|HB|INV|TIE|SDF|DFF|ICG)} {^(BUF|INV|TIE|SDF|DFF|ICG)}
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -114,6 +124,9 @@ set delay_cells [get_lib_cells */HB*]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 3
 set_dont_use $delay_cells
+buffer_ports {^(BUF|HB|INV)} {^(BUF|INV|TIE|SDF|DFF|ICG)}
+global_connect
+puts "FLOW port buffers: $port_buffers"
 detailed_placement
 check_layout
 
