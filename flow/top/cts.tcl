@@ -175,6 +175,57 @@ foreach side {north south} {
   puts "FLOW corridor sinks, $side: [llength [dict get $corridor_sinks $side]] registers"
 }
 
+# CLOCK GATES AT THEIR REGISTERS' MIDDLE
+# Placement leaves each clock gate beside its enable logic, at one end of
+# its registers. The spray's south gate stood at the west end of its 630
+# registers, 36 um west of the leaf that fed it, and the tree below it ran
+# from two buffers beside the gate on 55 and 76 um legs back east: in the
+# release build's routed top that branch took the clock 42 ps after the
+# top registers' mean at SS, 30 ps later than estimated at the tree, while
+# the north gate, whose legs are short, came out as estimated. Each gate
+# moves to the median place of its registers, so that the tree below it
+# runs outward from the middle, and the tree above reaches it there. The
+# enable paths grow by the same distance; repair after the tree meets them.
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gclk [[$inst findITerm GCLK] getNet]
+  if {$gclk eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[llength $xs] < 2} {
+    continue
+  }
+  set middle [expr {[llength $xs] / 2}]
+  set x [lindex [lsort -integer $xs] $middle]
+  set y [lindex [lsort -integer $ys] $middle]
+  set old [$inst getLocation]
+  set new_x [expr {$x - [[$inst getMaster] getWidth] / 2}]
+  set new_y [expr {$y - [[$inst getMaster] getHeight] / 2}]
+  $inst setLocation $new_x $new_y
+  $inst setPlacementStatus PLACED
+  incr gates_moved
+  set shift [expr {abs($new_x - [lindex $old 0]) + abs($new_y - [lindex $old 1])}]
+  if {$shift > [dbu 10]} {
+    puts [format "FLOW clock gate %s: %d registers, moved %.1f um to (%.1f, %.1f) um" \
+      [$inst getName] [llength $xs] [um $shift] [um $x] [um $y]]
+  }
+}
+detailed_placement
+puts "FLOW clock gates placed at their registers' middle: $gates_moved"
+
 # The skew limit is 60 ps. At 20 ps the builder padded the registers in the
 # west strip, next to the clock pin, to the far ones at the east edge and
 # the corridor ends, and the tree's latency rose from about 515 ps to 620 ps,

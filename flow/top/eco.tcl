@@ -31,6 +31,42 @@ layout_high_effort
 set cells_before [eco_cells]
 set slacks_before [eco_slacks]
 
+# LATE LEAVES ON ROUTED WIRES
+# Routing makes some branches of the top's tree later than the tree
+# stage's estimate, which the late-leaf move there can't see: a gated
+# branch of 630 registers (the spray's south gate) came out 30 ps later
+# than estimated, and in another route the leaves of the segmenter's
+# oldest-id registers beside the trunk's tap 80 ps after the mean, while
+# the estimate had both under 25 ps. On the extracted wires, each branch
+# whose registers stand more than 30 ps after the mean at SS moves one
+# level up, up to six times, and the nets whose pins changed are routed
+# again each time, before the repair below mends the hold and setup that
+# the moves shift.
+set_routing_layers -signal M2-M7 -clock M4-M7
+source $flow/late_leaves.tcl
+for {set round 1} {$round <= 6} {incr round} {
+  set ::late_leaf_nets {}
+  global_route -start_incremental
+  set late_moved [move_late_leaves 30.0]
+  puts "FLOW late buffers moved on routed wires, round $round: $late_moved"
+  foreach net [lsort -unique $::late_leaf_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  if {!$late_moved} {
+    break
+  }
+  detailed_route -droute_end_iter 64 -verbose 0
+  extract_parasitics -ext_model_file $rules
+  write_spef $results/5_route_leaves.spef
+  read_spef $results/5_route_leaves.spef
+  report_levels "after the late leaves, round $round"
+}
+report_corners "after the late leaves"
+
 # REPAIR
 # Setup, hold, slew and capacitance on extracted wires, with 3 ps of hold
 # margin as at the tree, and the routes they change. Global routes read
@@ -39,7 +75,9 @@ set slacks_before [eco_slacks]
 # which would take them out, and free in a second pass, since hold repair
 # adds no buffer behind a kept cell. That pass takes out no buffer at all:
 # in an earlier route it took out the buffers between the outputs of
-# planes 1 and 3 and their ports.
+# planes 1 and 3 and their ports. Each pass may take eight rounds: with
+# three, the repair of a trial route ended short of its target, as its log
+# said, and left two paths missing setup at sign-off by 12.0 and 4.2 ps.
 proc free_port_buffers {free} {
   foreach inst [get_cells -quiet port_buffer_*] {
     if {$free} {
@@ -51,9 +89,9 @@ proc free_port_buffers {free} {
 }
 set_routing_layers -signal M2-M7 -clock M4-M7
 layout_wide_late_nets 4
-layout_repair_routed $rules 3
+layout_repair_routed $rules 3 0 8
 free_port_buffers 1
-layout_repair_routed $rules 3 1
+layout_repair_routed $rules 3 1 8
 free_port_buffers 0
 extract_parasitics -ext_model_file $rules
 write_spef $results/5_eco.spef

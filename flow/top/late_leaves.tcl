@@ -3,7 +3,15 @@
 # after the mean at SS moves one level nearer the root: its input joins
 # its parent's input net. Where all the leaves under one parent are late
 # on average, the parent moves instead, since hanging every leaf on the
-# level above loaded that net and made them later still.
+# level above loaded that net and made them later still; where the parent
+# can't move, its late leaves move one by one. Where all the registers
+# below a clock gate are late on average, the gate moves instead, so that
+# its whole branch stays balanced. Only the tree builder's buffers
+# (clkbuf_*) and clock gates move: the trunk, the corridor branches and
+# their delay buffers keep their places. Each net whose pins change is
+# kept in ::late_leaf_nets, for a router that works incrementally.
+set ::late_leaf_nets {}
+
 proc tree_buffer_of {net} {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
@@ -12,16 +20,50 @@ proc tree_buffer_of {net} {
   return [$driver getInst]
 }
 
-proc move_up {buffer} {
-  set input [$buffer findITerm A]
-  set parent [tree_buffer_of [$input getNet]]
+proc clock_input_of {inst} {
+  if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
+proc movable {inst} {
+  return [expr {$inst ne "NULL" && ([regexp {^clkbuf_} [$inst getName]] || \
+    [regexp {^ICG} [[$inst getMaster] getName]])}]
+}
+
+proc move_up {inst} {
+  set input [clock_input_of $inst]
+  set old [$input getNet]
+  set parent [tree_buffer_of $old]
   if {$parent eq "NULL"} {
     return NULL
   }
   set net [[$parent findITerm A] getNet]
   $input disconnect
   $input connect $net
+  lappend ::late_leaf_nets $old $net
   return $net
+}
+
+# The clock gate above a leaf, through buffers only, or NULL
+proc gate_of {leaf} {
+  set inst $leaf
+  for {set level 0} {$level < 8} {incr level} {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+      return $inst
+    }
+    if {![regexp {^BUF} $master]} {
+      return NULL
+    }
+  }
+  return NULL
 }
 
 proc mean_of {values} {
@@ -39,33 +81,69 @@ proc move_late_leaves {threshold} {
       dict lappend leaves [$leaf getName] [expr {$arrival - $mean}]
     }
   }
-  set families [dict create]
+  set moved 0
+
+  # Gated branches
+  set gates [dict create]
   dict for {name lates} $leaves {
-    set parent [tree_buffer_of [[[$block findInst $name] findITerm A] getNet]]
-    if {$parent ne "NULL"} {
-      dict lappend families [$parent getName] $name
+    set gate [gate_of [$block findInst $name]]
+    if {$gate ne "NULL"} {
+      dict lappend gates [$gate getName] $name
     }
   }
-  set moved 0
-  dict for {parent names} $families {
+  set done [dict create]
+  dict for {gate names} $gates {
     set all {}
     foreach name $names {
       lappend all {*}[dict get $leaves $name]
     }
     set late [mean_of $all]
     if {$late > $threshold} {
-      set net [move_up [$block findInst $parent]]
+      set net [move_up [$block findInst $gate]]
       if {$net ne "NULL"} {
-        puts [format "FLOW late branch %s: %d registers %.1f ps after the mean, now on %s" \
-          $parent [llength $all] $late [$net getName]]
+        puts [format "FLOW late gate %s: %d registers %.1f ps after the mean, now on %s" \
+          $gate [llength $all] $late [$net getName]]
         incr moved
+        foreach name $names {
+          dict set done $name 1
+        }
       }
+    }
+  }
+
+  # Families of leaves
+  set families [dict create]
+  dict for {name lates} $leaves {
+    if {[dict exists $done $name]} {
       continue
+    }
+    set parent [tree_buffer_of [[[$block findInst $name] findITerm A] getNet]]
+    set key [expr {$parent eq "NULL" ? "" : [$parent getName]}]
+    dict lappend families $key $name
+  }
+  dict for {parent names} $families {
+    if {$parent ne ""} {
+      set all {}
+      foreach name $names {
+        lappend all {*}[dict get $leaves $name]
+      }
+      set late [mean_of $all]
+      set inst [$block findInst $parent]
+      if {$late > $threshold && [movable $inst]} {
+        set net [move_up $inst]
+        if {$net ne "NULL"} {
+          puts [format "FLOW late branch %s: %d registers %.1f ps after the mean, now on %s" \
+            $parent [llength $all] $late [$net getName]]
+          incr moved
+          continue
+        }
+      }
     }
     foreach name $names {
       set late [mean_of [dict get $leaves $name]]
-      if {$late > $threshold} {
-        set net [move_up [$block findInst $name]]
+      set inst [$block findInst $name]
+      if {$late > $threshold && [movable $inst]} {
+        set net [move_up $inst]
         if {$net ne "NULL"} {
           puts [format "FLOW late leaf %s: %d registers %.1f ps after the mean, now on %s" \
             $name [llength [dict get $leaves $name]] $late [$net getName]]
