@@ -159,6 +159,64 @@ release build reads:
      - 
      - 60 / 118
 
+Release 1.1 (``make hold-cells`` on a build of commit ``0cf1bd5`` made
+beside the release build, from the same committed flow on 8 threads and
+with the same final figures), chains / hold cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoint
+     - plane
+     - top
+   * - scan SI
+     - 475 / 560
+     - 230 / 269
+   * - functional D
+     - 846 / 892
+     - 2,422 / 4,401
+   * - SRAM input
+     - 420 / 528
+     - 101 / 103
+   * - output port
+     - 0 / 0
+     - 2 / 6
+   * - plane input
+     - 
+     - 33 / 33
+   * - other
+     - 2 / 2
+     - 0 / 0
+   * - total
+     - 1,743 / 1,982
+     - 2,788 / 4,812
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock paths part at
+     - plane
+     - top
+   * - two or more levels up
+     - 276 / 288
+     - 1,610 / 1,990
+   * - the root or the clock pin
+     - 817 / 1,008
+     - 5 / 15
+   * - launch at an input port
+     - 650 / 686
+     - 1,135 / 2,763
+   * - inside a plane
+     - 
+     - 38 / 44
+
+Against release 1.0, the plane's functional D cells fell from 1,278 to
+892, and the top's from 4,720 to 4,401, while the top's cells behind input
+ports rose from 2,213 to 2,763. The release's changes were the plane's 72
+port buffers after hold repair and the top's narrower clock spread (69.8 ps
+at SS in place of 107.9 ps, ``runs/top_route_6.rst``); which chains went
+or came with which change was not traced.
+
 In all, the block's hold cells fell from about 38,500 to 14,700 (4 x 2,358
 + 5,264), and its standard cells from about 191,300 to 167,900. What
 remains, by cause:
@@ -184,34 +242,51 @@ from its report), with the hold cells among them.
 
    * - stage
      - plane, ``3653261``
-     - plane, release
+     - plane, release 1.0
+     - plane, release 1.1
      - top, ``3653261``
-     - top, release
+     - top, release 1.0
+     - top, release 1.1
    * - synthesis
      - 26,912
      - 26,912
+     - 26,912
+     - 18,412
      - 18,412
      - 18,412
    * - placement
      - 28,851
      - 28,850
+     - 28,850
      - 28,809
      - 29,266
+     - 29,083
    * - clock tree
      - 34,596 (5,051 hold)
      - 30,753 (1,287 hold)
+     - 30,825 (1,287 hold)
      - 36,970 (5,744 hold)
      - 34,539 (2,631 hold)
+     - 33,075 (2,115 hold)
    * - route
      - 36,442 (6,786 hold)
      - 31,500 (1,950 hold)
+     - 31,619 (1,947 hold)
      - 45,560 (11,354 hold)
      - 38,191 (3,205 hold)
+     - 36,664 (2,183 hold)
    * - ECO
      - 
      - 31,914 (2,358 hold)
+     - 31,658 (1,982 hold)
      - 
      - 40,250 (5,264 hold)
+     - 39,297 (4,812 hold)
+
+Release 1.1's plane adds 72 port buffers after hold repair at the tree
+stage (``runs/plane_port_buffers.rst``); its four planes and top hold
+165,929 standard cells and 12,740 hold cells, against 167,906 and 14,696
+in release 1.0.
 
 Before the ECO stage stood on its own, the route stage held the repair on
 extracted wires, so its count for ``3653261`` is the routed one.

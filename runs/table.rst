@@ -209,3 +209,59 @@ area over the core.
      - 0
      - 0
      - 
+   * - plane_port_buffers, run A
+     - routed and streamed, 1,063 port buffers before the tree
+     - -20.4 (sign-off -18.7)
+     - -8,093.6
+     - +5.1
+     - 0
+     - 0
+     - 
+   * - plane_port_buffers, run B
+     - routed and streamed, port buffers after hold repair, inverters barred
+     - -27.2
+     - -9,970.6
+     - +5.9
+     - 0
+     - 0
+     - 
+   * - plane_port_buffers, run B' (release 1.1's plane)
+     - routed and streamed, 339 + 72 port buffers
+     - -12.4 (sign-off +1.1)
+     - -490.9
+     - +5.5 (sign-off +5.5)
+     - 0
+     - 0
+     - 
+   * - top_route_6, run 1
+     - routed and streamed, clock gates at their registers' middle
+     - -16.0 (flat -11.1, in run A's plane)
+     - -16.1
+     - +4.9 (flat +5.0)
+     - 0
+     - 0
+     - 
+   * - top_route_6, run 2
+     - routed and streamed, corridor leaves 60 ps ahead
+     - -47.0 (sign-off -12.0, flat -21.5)
+     - -799.4
+     - +6.8 (sign-off +6.4, flat +5.4)
+     - 0
+     - 0
+     - 
+   * - top_route_6, run 3
+     - routed and streamed, corridor leaves 70 ps ahead
+     - +6.7
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 
+   * - top_route_6, run 4 (release 1.1's top)
+     - routed and streamed, late branches moved on routed wires
+     - +5.4 (sign-off +34.9, flat +9.0)
+     - 0
+     - +6.6 (sign-off +6.6, flat +5.4)
+     - 0
+     - 0
+     - 
