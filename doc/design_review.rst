@@ -7,7 +7,8 @@ its severity, the fix that the plan now carries, and the test or run that
 covers it. R15 to R18 are later changes to the architecture, reviewed in
 the same way. R19 to R23 come from a second reading of the plan against the
 requirements, with cases worked by hand. R24 to R31 come from a reading of
-the routed design of commit ``3653261``.
+the routed design of commit ``3653261``, and R32 from release 1.0's
+sign-off.
 
 The status column says whether the covering test or run has passed, as of
 the commit that last changed this table.
@@ -302,7 +303,7 @@ the commit that last changed this table.
        for the wire that routing adds; the levels are matched with no lead.
      - Top sign-off, clocks; ``make port-groups`` at SS, TT and FF (run
        record of top route 5).
-     - open: in the top's sign-off of the release build the credit words stand within the 47 ps at every corner, but two of the spray's gated south registers stand 53.4 ps after the mean at SS (run record of top route 5)
+     - passed in release 1.1: every port register within 47 ps of the mean at SS, TT and FF in the top's sign-off, with the clock gates placed at their registers' middle and late branches moved up on the routed wires (run record of top route 6); release 1.0 had two of the spray's gated south registers 53.4 ps after the mean at SS
    * - R25
      - A fifth of all instances were hold cells (6,786 of 36,442 in a
        plane, 11,354 of 45,560 at the top), and their causes were not
@@ -316,7 +317,7 @@ the commit that last changed this table.
      - ``make hold-cells`` on the release build; hold at FF in both
        sign-off runs and in the flat timing (run record Hold cells by
        cause).
-     - passed in part: the release build holds 2,358 hold cells in a plane and 5,264 at the top (6,786 and 11,354 before, ``make hold-cells``); hold is met at FF in the plane's sign-off (+6.0 ps), the top's (+5.2 ps) and the flat timing (+5.3 ps); 512 ``wr_data`` chains and the top's input ports keep their padding (run record Hold cells by cause)
+     - passed in part: release 1.1 holds 1,982 hold cells in a plane and 4,812 at the top (6,786 and 11,354 before, ``make hold-cells``); hold is met at FF in the plane's sign-off (+5.5 ps), the top's (+6.6 ps) and the flat timing (+5.4 ps); the top's input ports keep their padding (run record Hold cells by cause)
    * - R26
      - The flat timing left the 49 SRAM clock pins out of insertion and
        skew, though they are sinks of the core clock.
@@ -324,7 +325,7 @@ the commit that last changed this table.
      - The flat timing counts every sink and names the latest and earliest
        of each kind.
      - ``make flat-timing``, and its bad case with late SRAM clocks.
-     - passed: the flat timing counts 33,445 sinks with the 49 SRAMs and fails on its late-SRAM case; on the release build it reads 592.7 ps of insertion and 115.1 ps of skew at SS, over the limit (R31)
+     - passed: the flat timing counts 33,445 sinks with the 49 SRAMs and fails on its late-SRAM case; on release 1.1 it reads 576.5 ps of insertion and 80.6 ps of skew at SS (R31)
    * - R27
      - The repair on extracted wires was the tail of the route stage, not a
        stage that can be rerun or read on its own.
@@ -332,7 +333,7 @@ the commit that last changed this table.
      - ``eco.tcl`` at each level, with its own database, make target and
        a record of what it changed (``eco_changes.txt``).
      - The release build's ECO logs.
-     - passed: in the release build the ECO added 414 cells in the plane and 2,059 at the top, each recorded in its ``eco_changes.txt``
+     - passed: in release 1.1 the ECO added 39 cells in the plane and 2,633 at the top, each recorded in its ``eco_changes.txt``; the top's ECO also moved five clock branches up on the routed wires, 16 moves in four rounds, which only its log records
    * - R28
      - Two slot-queue clock-gate enable mutants survived the top's draw,
        argued but not proven to have no effect.
@@ -350,7 +351,7 @@ the commit that last changed this table.
        out nor acknowledged, with the exact bound at the end of the core
        reset.
      - ``reg_reset`` run, in every order of the two resets.
-     - passed: ``reg_reset`` run in the bench of the plane's sign-off of the release build
+     - passed: ``reg_reset`` run in the bench of both sign-off runs of release 1.1
    * - R30
      - The testbench's runs took about 63 s, over the 40 s that the
        sign-off command notes as slowing its gate-level and mutant runs.
@@ -358,13 +359,25 @@ the commit that last changed this table.
      - Inputs change at the falling edge, the stall and latency runs wait
        no longer than they must, and ``make bench`` runs four at a time.
      - Bench time in the sign-off runs (run record Bench time).
-     - open: 51 s, over 40 s (run record Bench time)
+     - open: 49 s in the plane's and 47 s in the top's sign-off of release 1.1, over 40 s (run record Bench time)
    * - R31
      - The insertion and skew figures were read without the clock's
        behaviour under routing: long clock legs beside the corridor buses
        route later than the tree stage's estimate.
      - serious
      - Corridor leaves balanced with an allowance for the routed wire;
-       gated branches are not yet covered.
-     - Flat timing of the release build.
-     - open: the skew across both levels is 115.1 ps at SS in the release build (run record of top route 5)
+       clock gates placed at their registers' middle; branches more than
+       30 ps after the mean on the extracted wires moved up a level in the
+       ECO stage, up to six times, and routed again.
+     - Flat timing of the release build; the top's sign-off, clocks.
+     - passed in release 1.1: skew across both levels 80.6 ps at SS and 65.4 ps at FF, insertion 576.5 ps (run record of top route 6); release 1.0 read 115.1 ps at SS
+   * - R32
+     - The plane's inputs met their registers with no buffer once their
+       hold cells were gone, and sign-off's ``port_buffers`` failed on 63
+       of them.
+     - moderate
+     - After hold repair, every input that still meets a register gets a
+       buffer beside its pin (72 in the release build); inputs may meet
+       only buffers and inverters.
+     - The plane's sign-off, electrical (run record Plane port buffers).
+     - passed in release 1.1: ``port_buffers`` passes, setup +1.1 ps at SS and hold +5.5 ps at FF in the plane's sign-off

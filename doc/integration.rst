@@ -9,9 +9,9 @@ the Interface note.
 
 Outlines, pins and scan chains are read from the routed build of commit
 ``3653261``, and the floorplan, pin and scan stitching scripts have not
-changed since. Clock, IR drop and power figures come from the release run,
-a clean ``make signoff`` of commit ``a32ee28``, because the top's clock
-tree has changed since commit ``3653261``.
+changed since. Clock, IR drop and power figures come from release 1.1's
+run, a clean ``make signoff`` of commit ``0cf1bd5``, because the top's
+clock tree has changed since commit ``3653261``.
 
 Placement and edges
 -------------------
@@ -136,12 +136,12 @@ registers, clock gates and SRAMs hang on a tree of their own from the pin,
 which is matched at SS to the mean of the planes' registers with no lead
 (``flow/top/cts.tcl``).
 
-The flat timing of the release run gives the late arrival of ``clk`` at
+The flat timing of release 1.1's run gives the late arrival of ``clk`` at
 every register and SRAM clock pin of both levels, with the 5% derate. The
 writer holds insertion from the pin to at most 600 ps and skew to at most
 100 ps.
 
-.. list-table:: Insertion from the ``clk`` pin, flat timing of the release build
+.. list-table:: Insertion from the ``clk`` pin, flat timing of release 1.1
    :header-rows: 1
 
    * - corner
@@ -151,17 +151,17 @@ writer holds insertion from the pin to at most 600 ps and skew to at most
      - earliest (ps)
      - skew (ps)
    * - SS
-     - ``u_spray.south_data[93]``
-     - 592.7
-     - ``u_credit_decoder.cr_dest_a[5]``
-     - 477.6
-     - 115.1 (over the limit)
+     - ``u_plane2/u_window.u_credits.g_counter[1].count[39]``
+     - 576.5
+     - ``u_credit_decoder.cr_count_b[4]``
+     - 495.9
+     - 80.6
    * - FF
-     - ``u_spray.south_data[93]``
-     - 353.9
-     - ``u_group_lookup.g_bank[0]`` SRAM
-     - 288.7
-     - 65.3
+     - ``u_segmenter.oldest_valid[0]``
+     - 361.9
+     - ``u_group_lookup.g_bank[1]`` SRAM
+     - 296.5
+     - 65.4
 
 The port budgets count from the mean clock arrival of the top's port
 registers, and the chip balances the writer at that mean. The chip's clock
@@ -169,18 +169,21 @@ must reach the ``clk`` pin earlier, by the mean, than it reaches the
 neighbour registers that face the writer. Sign-off holds the port
 registers within 5% of the period (47 ps) of the mean at each corner.
 
-.. list-table:: Port registers, top's sign-off in the release run
+.. list-table:: Port registers, top's sign-off in release 1.1's run
    :header-rows: 1
 
    * - corner
      - mean arrival from the pin (ps)
      - farthest register from the mean (ps)
    * - SS
-     - 501.3
-     - 53.4 (two of the spray's gated south registers, over the 47 ps)
+     - 517.4
+     - 39.8 (a core reset copy, before the mean)
+   * - TT
+     - 385.5
+     - 40.9 (a core reset copy, after the mean)
    * - FF
-     - 299.8
-     - 42.2
+     - 310.3
+     - 46.6 (a core reset copy, after the mean)
 
 Register and shift clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -367,7 +370,7 @@ percentages are of its 0.7 V supply. The budgets leave the chip no share of
 the 3%. The package, the bumps and the chip's grid above the writer must
 fit in what the measured drop leaves (last row).
 
-.. list-table:: Static IR drop, sign-off runs of the release build
+.. list-table:: Static IR drop, sign-off runs of release 1.1
    :header-rows: 1
 
    * - level
@@ -390,16 +393,16 @@ fit in what the measured drop leaves (last row).
 Power is taken from the testbench's workload run, with traffic at the full
 ingress rate and ``clk`` at 940 ps, at the typical corner.
 
-.. list-table:: Power, sign-off runs of the release build
+.. list-table:: Power, sign-off runs of release 1.1
    :header-rows: 1
 
    * - level
      - power (mW)
    * - one plane, from the plane's sign-off
-     - 74.4
+     - 74.3
    * - whole writer, from the top's sign-off, each plane at the figure
        above
-     - 352.1
+     - 351.8
 
 Each SRAM counts its Liberty power at the workload's activity (about 3 mW
 in the sign-off run of commit ``3653261``) and 3 mW more that the sign-off

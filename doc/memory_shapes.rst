@@ -171,9 +171,11 @@ lane's six macros.
 
 Both steps are timed at SS with the 10% derate of a typical-only view,
 which puts the macro's clock-to-output at 239.8 ps. The slacks below come
-from a timing session on the routed plane of the release build, with the
+from a timing session on the routed plane of release 1.1's build, with the
 extraction of its finish stage and the func constraints (the sign-off
-report lists only the worst paths, none of which is a row read).
+report lists only the worst paths, none of which is a row read). Release
+1.0's plane read +231.0 ps at ``addr_in``, +276.2 ps at ``ce_in`` and
++603.9 ps for the data.
 
 .. list-table::
    :header-rows: 1
@@ -185,11 +187,11 @@ report lists only the worst paths, none of which is a row read).
    * - address and enable (R1)
      - ``u_window.pick_read``
      - address and enable pins of the eight payload banks
-     - +231.0 ps at ``addr_in``, +276.2 ps at ``ce_in``
+     - +279.0 ps at ``addr_in``, +280.8 ps at ``ce_in``
    * - data (R2)
      - read data of the eight payload banks
      - ``u_reader.g_capture``
-     - +603.9 ps
+     - +603.5 ps
 
 Area and power
 --------------
@@ -246,13 +248,13 @@ Tests
      - limit
      - on record
      - run
-     - release run
+     - release 1.1 run
    * - latency run (testbench ``latency``)
      - the row read fits the read pipeline
      - release pick to first beat at most 7 cycles
      - 5
      - bench of the plane's sign-off run, commit ``3653261``
-     - 5, bench of the plane's sign-off run of the release build
+     - 5, bench of the plane's sign-off run of release 1.1
    * - capacity run (testbench ``capacity``)
      - every row holds a cell
      - 256 cells per plane
@@ -271,7 +273,7 @@ Tests
      - no netlist or DEF of any level names it
      - none of 5 files
      - own checks of ``make signoff``, commit ``3653261``
-     - none of 5 files (the routed netlists and DEFs of both levels and the top's synthesized netlist), own checks of the release build
+     - none of 5 files (the routed netlists and DEFs of both levels and the top's synthesized netlist), own checks of release 1.1
 
 The withdrawn-macro check fails when it is given no file, a missing or
 unreadable file, or a netlist that names the macro

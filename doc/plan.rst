@@ -620,17 +620,22 @@ root, with no lead. Three edits follow the tree builder:
   70 ps ahead of the mean on the estimate, because routing makes these
   long legs beside the corridor buses later than estimated (see the run
   record of top route 5);
+* each clock gate stands at the median place of its registers before the
+  tree is built, so that its branch runs outward from the middle;
 * a buffer whose leaves take the clock more than 25 ps after the mean moves
   one level up, and so does a single late leaf of a buffer that is not late
-  on average;
-* the scan chains are stitched again in the order of their leaves.
+  on average, or a clock gate whose registers are late on average;
+* the scan chains are stitched again in the order of their leaves;
+* in the ECO stage, on the extracted wires, each branch more than 30 ps
+  after the mean at SS moves one level up, up to six times, with its nets
+  routed again (run record of top route 6).
 
-The routed top of the release run holds its registers at
-448 to 556 ps at SS. The flat timing reads 592.7
-ps of insertion with the 5% late derate, SRAMs included, and
-115.1 ps of skew at SS, over the 100 ps limit: one gated branch of the
-top's tree in the south corridor routed 40 ps later than its estimate
-(run record of top route 5).
+The routed top of release 1.1 holds its registers at 466 to 536 ps at
+SS. The flat timing reads 576.5 ps of insertion with the 5% late derate,
+SRAMs included, and 80.6 ps of skew at SS (65.4 ps at FF). Release 1.0 had
+read 115.1 ps at SS, over the 100 ps limit, from one gated branch of the
+top's tree in the south corridor that routed 40 ps later than its estimate
+(run records of top routes 5 and 6).
 
 Power
 -----
@@ -694,9 +699,9 @@ design: plane inputs taken at 0 ps though a top register drives each of
 them across the corridor, scan chains stitched before the tree, a 10 ps
 hold margin, chains of buffers where one delay cell serves, and the top
 matched 20 ps ahead of the planes. With each fixed (run record Hold cells
-by cause), the release run holds 31,914 cells in a plane
-(2,358 hold cells) and 40,250 at the top
-(5,264). The planned size is corrected to about
+by cause), release 1.1 holds 31,658 cells in a plane
+(1,982 hold cells) and 39,297 at the top
+(4,812). The planned size is corrected to about
 32,000 instances per plane and 40,000 of the
 top's own, about 168,000 placed in all. The rest of the excess
 over the plan is in synthesis (26,912 cells in a plane, as above) and in

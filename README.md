@@ -21,140 +21,131 @@ south-west corner pin in `doc/images/mcw_top_clock.png` (trunk, tap,
 branches and corridor leaves in green, the tree builder's nets in orange
 and purple).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is cut from the routed databases of one build in a clean
-clone, and it is **not signed off**. The build began empty at commit
-`a32ee28` with `make signoff`, which rebuilt both levels from RTL to GDS
-and wrote the hand-off views; the sign-off command then ran on both levels
-at commit `4a78801` (which changes only the plane's port bars in its
-sign-off configuration and the pending list), with `--record -j 8`,
-followed by the project's own checks. The RTL is frozen at commit
-`15beaf0`. The run is recorded in `runs/release_1_0.rst`, with excerpts
-of both sign-off reports in `signoff/excerpts/`, and the commits after
-`4a78801` change only documents, records and the pending list.
-
-The plane gives SIGNOFF FAIL on one item, `port_buffers`. The top gives
-SIGNOFF FAIL: 26 checks pass, the port skew at SS is open (two of the
-spray's gated south registers take the clock 53.4 ps after the port
-registers' mean, against 47 ps; TT and FF pass), and `levels` fails because
-the plane's own run failed. The own checks pass but for the skew across
-both levels, 115.1 ps at SS against 100 ps. No `signoff run --release` was
-made, since both levels have open items, which a release run fails. Each
-open item stands in `signoff/pending` with its figure and cause.
+Release 1.1 is cut from the routed databases of one build in a clean
+clone, and **both levels are signed off**. The build began empty at
+commit `0cf1bd5` with `make signoff SIGNOFF_FLAGS="--record -j 8"`, which
+rebuilt both levels from RTL to GDS on 8 threads, wrote the hand-off views,
+ran the sign-off command on the plane and then on the top, and ran the
+project's own checks. The plane gives SIGNOFF PASS (27 checks) and the top
+SIGNOFF PASS (28 checks); the own checks pass 6 of 6. The RTL is
+frozen at commit `15beaf0`. The run is recorded in `runs/release_1_1.rst`,
+with excerpts of both sign-off reports and their five worst paths at SS
+and FF in `signoff/excerpts/`; the commits after `0cf1bd5` change only
+documents, records, pictures and `runs/signoff.csv`. No `signoff run
+--release` was made: the whole runs took the time left (see Release
+notes). Release 1.0 (`runs/release_1_0.rst`) was not signed off and is
+replaced by this release.
 
 | target | limit | measured | commit and run |
 |---|---|---|---|
-| plane sign-off | SIGNOFF PASS | FAIL: 26 of 27 checks pass, `port_buffers` fails | `4a78801`, plane sign-off run |
-| plane setup at SS, hold at FF | 0 ps | +2.8 ps, +6.0 ps | `4a78801`, plane sign-off run |
-| top sign-off | SIGNOFF PASS | FAIL: 26 checks pass; open: the port skew at SS; failed: `levels`, since the plane's run failed | `4a78801`, top sign-off run |
-| top setup at SS, hold at FF, by the plane's views | 0 ps | +5.5 ps, +5.2 ps (42 slack items pass) | `4a78801`, top sign-off run |
-| port registers within 5% of the period of their mean | at most 47 ps | 53.4 ps at SS on two of the spray's gated south registers (2 of 1,170 over); the credit words and every register at TT and FF within | `4a78801`, top sign-off run |
-| setup at SS across both levels | 0 ps | +1.5 ps | release build, flat timing |
-| hold at FF across both levels | 0 ps | +5.3 ps | release build, flat timing |
-| insertion from the corner pin, SRAMs counted | at most 600 ps | 592.7 ps latest, 477.6 ps earliest, at SS with the 5% late derate | release build, flat timing |
-| skew across both levels, SRAMs counted | at most 100 ps | 115.1 ps at SS (missed), 65.3 ps at FF | release build, flat timing |
-| static IR drop | 0.6% plane, 2.4% top | plane 0.23% VDD, 0.22% VSS; top 1.93% VDD, 2.04% VSS | `4a78801`, sign-off runs |
-| power in the workload run, TT | | plane 74.4 mW; whole writer 352.1 mW | `4a78801`, sign-off runs |
-| ingress rate | 100 cells per 100 cycles | 100 | `4a78801`, bench of the sign-off runs |
-| plane rate | 50 cells per 100 cycles | 50 | `4a78801`, bench of the sign-off runs |
-| release pick to first beat | at most 7 cycles | 5, on the RTL and on both levels' netlists | `4a78801`, bench and gate-level runs |
-| capacity | 256 cells per plane | 256 | `4a78801`, bench of the sign-off runs |
-| withdrawn 256x128 macro | no instance | none in any netlist or DEF | release build, `make targets` |
-| plane and die outlines | 24,400 um2 and 159,000 um2 | 24,363 um2 and 158,565 um2 | `4a78801`, sign-off goals |
-| plane utilization at the floorplan | 53% | 53.0% | release build, `make targets` |
-| SLVT share per level | at most 28% | 0% at both levels | release build, `make targets` |
-| coverage of the RTL | 90% of lines and branches | plane 334 of 334 lines, 103 of 104 branches; top 760 of 760 lines, 276 of 277 branches | `4a78801`, sign-off coverage |
-| mutants caught | the sign-off bars | plane 30 of 30 and 20 of 20; top 29 of 30 and 18 of 20 (survivors 5, 91 and 104, the same three as before); the three survivors of earlier draws proved equal | `4a78801`, sign-off mutants; `f1e1267`, `make mutant-proofs` |
-| plane instances | about 24,000 planned, corrected to 32,000 | 26,912 at synthesis, 31,914 routed (2,358 hold cells) | release build, final DEF |
-| top instances | about 12,000 planned, corrected to 40,000 | 18,412 at synthesis, 40,250 routed (5,264 hold cells) | release build, final DEF |
-| bench time | under 40 s noted by sign-off | about 51 s in Verilator (16 s on four cores) | `f1e1267`, bench |
+| plane sign-off | SIGNOFF PASS | PASS, 27 checks | `0cf1bd5`, plane sign-off run |
+| plane setup at SS, hold at FF | 0 ps | +1.1 ps, +5.5 ps | `0cf1bd5`, plane sign-off run |
+| top sign-off | SIGNOFF PASS | PASS, 28 checks | `0cf1bd5`, top sign-off run |
+| top setup at SS, hold at FF, by the plane's views | 0 ps | +34.9 ps, +6.6 ps (42 slack items pass) | `0cf1bd5`, top sign-off run |
+| port registers within 5% of the period of their mean | at most 47 ps | 39.8 ps at SS, 40.9 ps at TT, 46.6 ps at FF (0 of 1,169 over) | `0cf1bd5`, top sign-off run |
+| setup at SS across both levels | 0 ps | +9.0 ps | `0cf1bd5`, flat timing |
+| hold at FF across both levels | 0 ps | +5.4 ps | `0cf1bd5`, flat timing |
+| insertion from the corner pin, SRAMs counted | at most 600 ps | 576.5 ps latest, 495.9 ps earliest, at SS with the 5% late derate | `0cf1bd5`, flat timing |
+| skew across both levels, SRAMs counted | at most 100 ps | 80.6 ps at SS, 65.4 ps at FF | `0cf1bd5`, flat timing |
+| static IR drop | 0.6% plane, 2.4% top | plane 0.23% VDD, 0.22% VSS; top 1.93% VDD, 2.04% VSS | `0cf1bd5`, sign-off runs |
+| power in the workload run, TT | | plane 74.3 mW; whole writer 351.8 mW | `0cf1bd5`, sign-off runs |
+| ingress rate | 100 cells per 100 cycles | 100 | `0cf1bd5`, bench of the sign-off runs |
+| plane rate | 50 cells per 100 cycles | 50 | `0cf1bd5`, bench of the sign-off runs |
+| release pick to first beat | at most 7 cycles | 5, on the RTL and on both levels' netlists | `0cf1bd5`, bench and gate-level runs |
+| capacity | 256 cells per plane | 256 | `0cf1bd5`, bench of the sign-off runs |
+| withdrawn 256x128 macro | no instance | none in any netlist or DEF | `0cf1bd5`, `make targets` |
+| plane and die outlines | 24,400 um2 and 159,000 um2 | 24,363 um2 and 158,565 um2 | `0cf1bd5`, sign-off goals |
+| plane utilization at the floorplan | 53% | 53.0% | `0cf1bd5`, `make targets` |
+| SLVT share per level | at most 28% | 0% at both levels | `0cf1bd5`, `make targets` |
+| coverage of the RTL | 90% of lines and branches | plane 334 of 334 lines, 103 of 104 branches; top 760 of 760 lines, 276 of 277 branches | `0cf1bd5`, sign-off coverage |
+| mutants caught | the sign-off bars | plane 30 of 30 and 20 of 20; top 29 of 30 and 18 of 20 (survivors 5, 91 and 104, the same three as before); the three survivors of earlier draws proved equal | `0cf1bd5`, sign-off mutants; `f1e1267`, `make mutant-proofs` |
+| plane instances | about 24,000 planned, corrected to 32,000 | 26,912 at synthesis, 31,658 routed (1,982 hold cells) | `0cf1bd5`, final DEF |
+| top instances | about 12,000 planned, corrected to 40,000 | 18,412 at synthesis, 39,297 routed (4,812 hold cells) | `0cf1bd5`, final DEF |
+| bench time | under 40 s noted by sign-off | 47 s (top) and 49 s (plane) in Verilator | `0cf1bd5`, bench of the sign-off runs |
 
 What is closed:
 
+* Both levels signed off in one `make signoff` from an empty build
+  (SIGNOFF PASS), and the project's own checks: flat timing with the 49
+  SRAM clock pins counted, scan shift through every chain of both levels,
+  the four-state check after reset, the reset paths and the targets.
 * The specification (`doc/interface.rst`, `doc/plan.rst`), the protocol
   models (`doc/models.rst`), the review table (`doc/design_review.rst`,
-  R1 to R31 with the run that covers each), the integration notes
+  R1 to R32 with the run that covers each), the integration notes
   (`doc/integration.rst`) and the note on the memory shapes
   (`doc/memory_shapes.rst`).
 * Full RTL of both levels, frozen, and the top-level testbench with its
-  reference model: all twelve runs pass in the two-state and four-state
-  simulators and on both levels' netlists. A register write cut by a
-  register-port reset during a core reset is settled and checked in every
-  order of the two resets.
+  reference model: every run passes in the two-state and four-state
+  simulators and on both levels' netlists.
+* The plane's port buffers: every input meets a buffer or an inverter
+  first (`runs/plane_port_buffers.rst`).
+* The top's clock: clock gates stand at their registers' middle, and
+  branches that routing leaves more than 30 ps after the mean move up a
+  level in the ECO stage; the port registers stand within 47 ps of their
+  mean at every corner and the skew across both levels is 80.6 ps at SS
+  (`runs/top_route_6.rst`).
 * Hold cells counted by cause and fixed at four of their causes
   (`runs/hold_cells.rst`): the block's hold cells fell from about 38,500
-  to 14,700, and its standard cells from about 191,300 to 167,900.
+  to 12,700, and its standard cells from about 191,300 to 165,900.
 * The ECO on extracted wires is a stage of its own at each level
-  (`eco-plane`, `eco-top`), with a record of what it changed.
-* The credit words' port skew: on corridor leaves of their own they stand
-  within the 47 ps of the port registers' mean at every corner in the
-  top's sign-off (`runs/top_route_5.rst`).
-* The flat timing counts the 49 SRAM clock pins in insertion and skew.
+  (`eco-plane`, `eco-top`).
 * The hand-off views of both levels (`make views`).
-* The project's own checks but the flat skew: scan shift through every
-  chain of both levels, the four-state check after reset, the reset paths
-  and the targets.
-* CI: clean clones with an empty HOME passed 10 of 10, of `4a78801` in
-  about 19 minutes beside the sign-off run, and of `d1c30ab` in about
-  22 minutes.
+* CI: a clean clone of `0cf1bd5` with an empty HOME passed 10 of 10 in
+  about 24 minutes, beside the sign-off run.
 
-What is open (each with its figure in `signoff/pending` or below):
+What is open:
 
-* The plane's `port_buffers`: 63 inputs, the `dest_enable` pins first
-  among them, drive their registers straight from the pin. They lost the
-  hold cells that had served as their buffers when their earliest arrival
-  was taken from the top. The next step is a buffer at every input that
-  meets anything but a buffer, in the tree stage's port-buffer rule.
-* The top's port skew: two of the spray's south data registers, behind
-  the spray's south clock gate in the west half of the south corridor,
-  take the clock 53.4 ps after the port registers' mean at SS (47 ps
-  allowed). Routing makes that gated branch 40 ps later than the tree
-  stage's estimate, and the late-leaf move does not reach leaves below a
-  clock gate (`runs/top_route_5.rst`).
-* The top's `levels` check, which fails while the plane's run fails.
-* The skew across both levels: 115.1 ps at SS against 100 ps, from one
-  gated branch of the top's tree in the south corridor (the spray's south
-  data registers, 592.7 ps), which routing made 40 ps later than its
-  estimate, to a corridor leaf (477.6 ps).
-* The bench takes about 51 s in Verilator, still over the 40 s that the
+* No `signoff run --release` was made on either level.
+* The bench takes 47 to 49 s in Verilator, still over the 40 s that the
   sign-off command notes as slowing its gate-level and mutant runs
   (`runs/bench_time.rst`).
+* The top's ECO record (`eco_changes.txt`) counts the cells that the ECO
+  adds and sizes, not the clock branches that it moves; those stand only
+  in its log (`FLOW late branch` lines).
 
 ## Release notes
 
-Release 1.0 holds the figures of the table above. Its known weaknesses:
+Release 1.1 holds the figures of the table above. Its known weaknesses:
 
-* Not signed off: the open items above, each in `signoff/pending` with its
-  figure.
+* No `signoff run --release` was made; the release bars were not run.
+* Thin margins: the top's port skew at FF is 46.6 ps against 47 ps, and
+  the plane's setup at SS +1.1 ps. Both depend on routing: the corridor
+  leaves are balanced 70 ps ahead of the mean for the wire that routing
+  adds, an allowance measured on routes of this floorplan (aimed 60 ps
+  ahead, 45 port registers stood over 47 ps at FF, `runs/top_route_6.rst`).
+* The top's tree is corrected after routing: branches that routing leaves
+  more than 30 ps after the mean are moved up a level in the ECO stage,
+  and in release 1.1 the segmenter's oldest-id registers beside the
+  trunk's tap needed four such moves. The tree stage's estimate does not
+  see these branches, and the ECO's record counts cells, not moved
+  branches.
 * Uncovered RTL: one branch, the plane's `else` at `rtl/mcw_plane.sv`
   line 294, which is also the one branch that the top's coverage misses,
   since it takes the planes in.
-* Mutants: the three survivors of the earlier top draws are proved equal
-  to the original by `make mutant-proofs` (`runs/mutant_proofs.rst`): the
-  credit bank's count term by the equivalence checker, register by
-  register, and the two slot-queue gate-enable terms by k-induction with
-  SBY on the module as the release window uses it, since the equivalence
-  checker found no relation for them. That the model stands for the
-  window is argued from its RTL, not proved. The plane's draw set aside
-  one mutant by rule, without proof: `u_writer.cell_enable` stuck at 1,
-  which makes every idle cycle of the payload macros an unused read.
+* Mutants: the three survivors of the top's draw (5, 91 and 104) are
+  proved equal to the original by `make mutant-proofs`
+  (`runs/mutant_proofs.rst`): the credit bank's count term by the
+  equivalence checker, register by register, and the two slot-queue
+  gate-enable terms by k-induction with SBY on the module as the release
+  window uses it, since the equivalence checker found no relation for
+  them. That the model stands for the window is argued from its RTL, not
+  proved. The plane's draw set aside one mutant by rule, without proof:
+  `u_writer.cell_enable` stuck at 1, which makes every idle cycle of the
+  payload macros an unused read.
 * The specification has no loose point left on record. The register
   write cut during a core reset is never carried out nor acknowledged,
   with the exact bound in `doc/interface.rst`, Resets.
-* The corridor leaves are balanced 70 ps ahead of the mean for the wire
-  that routing adds, an allowance measured on one route
-  (`runs/top_route_5.rst`). A change of floorplan or corridor buses needs
-  it measured again.
-* `make port-groups` and sign-off differ by up to 10 ps on the same
-  registers (63.7 ps against 53.4 ps for the spray's south registers at
-  SS); sign-off's figure is the one that counts.
+* The bench takes 47 to 49 s, over the 40 s that sign-off notes as
+  slowing its gate-level and mutant runs (`runs/bench_time.rst`).
 * The SRAMs are black boxes in the GDS, with a typical timing view
   derated 10%; every corner's SPEF is the same extraction, since ASAP7 has
   one set of RC rules. `doc/integration.rst`, Not checked, lists the rest.
 * The planned sizes are corrected from the runs (`doc/plan.rst`, Instance
   counts): about 32,000 instances in a plane and 40,000 of the top's own,
-  about 168,000 placed in all, against 108,000 planned.
+  about 168,000 placed in all, against 108,000 planned; release 1.1 places
+  165,929.
 
 ## Building and checking
 
@@ -164,7 +155,9 @@ Release 1.0 holds the figures of the table above. Its known weaknesses:
   timing, scan shift through every chain of both levels, the four-state
   check after reset, the reset paths and the targets). Every part runs
   even after an earlier one fails. `SIGNOFF_FLAGS="--record -j 8"` renews
-  `runs/signoff.csv`. From an empty build it takes about three hours.
+  `runs/signoff.csv`. From an empty build it took 2 h 16 min to the end
+  of the top's sign-off, and about 20 minutes more for the own checks,
+  for release 1.1.
 * `make views` writes each level's GDS, LEF, Liberty at SS, TT and FF, SPEF
   for each corner, routed netlist and SDC for each mode into
   `build/handoff/` and checks every file (`doc/integration.rst`, Hand-off
@@ -175,8 +168,8 @@ Release 1.0 holds the figures of the table above. Its known weaknesses:
   the RTL, the floorplan and scan target check, the check for the withdrawn
   macro, the reset paths of the top's synthesized netlist, and the early
   sign-off of both levels. It ends with a `N passed, M failed` line.
-  A clean clone of `d1c30ab` with an empty HOME passed 10 of 10 in
-  about 22 minutes.
+  A clean clone of `0cf1bd5` with an empty HOME passed 10 of 10 in
+  about 24 minutes.
 * `make bench` and `make bench-four-state` run the testbench on the RTL,
   `make model` the two protocol models (outside CI), `make mutant-proofs`
   the proofs of the mutant survivors, `make port-groups` the clock arrival
