@@ -85,3 +85,83 @@ What was not tried: a branch of its own from the tap for registers that
 placement puts beside it, and a clock wire estimate closer to the routed
 wires at the tree stage. Both would find late branches before routing,
 where the routed move finds them after.
+
+Port skew by group
+------------------
+
+Largest distance of each group from the port registers' mean, in ps, by
+``make port-groups`` (a register's arrival is the mean of its early and
+late arrival; a plane counts as its clock pin plus the view's insertion).
+Release 1.0's columns are those of ``runs/top_route_5.rst``; release
+1.1's were read on the build of run 4 described above, whose final figures
+the release build reproduced. Sign-off's own figures for release 1.1 are
+39.8 ps at SS, 40.9 ps at TT and 46.6 ps at FF; the two measures differ by
+up to 6 ps on the same registers, and sign-off's is the one that counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - registers
+     - 1.0 SS
+     - 1.0 TT
+     - 1.0 FF
+     - 1.1 SS
+     - 1.1 TT
+     - 1.1 FF
+   * - ingress
+     - 1,082
+     - +10.9
+     - -9.3
+     - -12.7
+     - +16.9
+     - -12.2
+     - -13.3
+   * - plane stream (``cell_sent``)
+     - 4
+     - +30.0
+     - +25.1
+     - +26.0
+     - +26.1
+     - +36.0
+     - +40.4
+   * - credits
+     - 68
+     - -43.8
+     - -19.8
+     - +25.5
+     - -31.8
+     - +14.9
+     - +23.5
+   * - reset copies
+     - 6
+     - -42.5
+     - +24.9
+     - +25.6
+     - -41.7
+     - +36.3
+     - +40.6
+   * - scan
+     - 10
+     - +63.7
+     - +51.3
+     - +44.5
+     - +26.5
+     - +20.0
+     - +17.2
+   * - planes
+     - 4
+     - +38.9
+     - +37.2
+     - +35.9
+     - +23.4
+     - +23.8
+     - +24.1
+   * - register port (``reg_clk``)
+     - 82
+     - -2.0
+     - +2.0
+     - +2.8
+     - +1.9
+     - +1.6
+     - +2.3
