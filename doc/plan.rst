@@ -611,7 +611,7 @@ ps from the corner pin at SS, about 270 ps of it inside
 the plane. The top's own tree is built by the tree builder with a 60 ps
 skew limit over the west strip, the row channel and the west halves of the
 corridors, and is then matched to the planes with delay buffers at its
-root, with no lead. Three edits follow the tree builder:
+root, with no lead. Five edits go with the tree builder:
 
 * the top's registers in the corridors east of the middle of the west
   planes leave the tree builder's net. They hang on seven corridor leaves,
@@ -620,8 +620,8 @@ root, with no lead. Three edits follow the tree builder:
   70 ps ahead of the mean on the estimate, because routing makes these
   long legs beside the corridor buses later than estimated (see the run
   record of top route 5);
-* each clock gate stands at the median place of its registers before the
-  tree is built, so that its branch runs outward from the middle;
+* before the tree is built, each clock gate moves to the median place of
+  its registers, so that its branch runs outward from the middle;
 * a buffer whose leaves take the clock more than 25 ps after the mean moves
   one level up, and so does a single late leaf of a buffer that is not late
   on average, or a clock gate whose registers are late on average;
