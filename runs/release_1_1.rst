@@ -7,8 +7,17 @@ to an empty folder, and one call, ``make signoff SIGNOFF_FLAGS="--record
 -j 8"``, rebuilt both levels from RTL to GDS on 8 threads, wrote the
 hand-off views, ran the sign-off command on the plane and then on the top,
 and ran the project's own checks. The call began at 01:08 and the top's
-sign-off ended at 03:24 (UTC, from the run's log times). No ``--release``
-run followed, since the whole runs took the time left; that is open.
+sign-off ended at 03:24 (UTC, from the run's log times). On the same
+build, with the clone brought to commit ``1acf107`` (documents and records
+only), ``signoff run signoff/mcw_plane.toml --release -j 8`` ran from 03:37
+to 04:09 and gave SIGNOFF PASS on 28 checks, ``record`` included (18
+figures within 2% of ``runs/signoff.csv``). The top's ``--release`` run,
+about 75 minutes, was not made for lack of time; that is open.
+
+::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mcw_plane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 Release 1.0 (``runs/release_1_0.rst``) had failed on three items: the
 plane's ``port_buffers``, the top's port skew at SS and the flat skew.
@@ -77,7 +86,7 @@ memory banks in ``doc/memory_shapes.rst``.
 What failed or went unchecked
 -----------------------------
 
-* No ``signoff run --release`` was made on either level.
+* The top's ``signoff run --release`` was not made; the plane's passed.
 * The top's port skew at FF, 46.6 ps against 47 ps, passes by 0.4 ps; the
   plane's setup at SS passes by 1.1 ps.
 * CI ran on a clean clone of ``0cf1bd5`` with an empty HOME beside the

@@ -33,8 +33,10 @@ SIGNOFF PASS (28 checks); the own checks pass 6 of 6. The RTL is
 frozen at commit `15beaf0`. The run is recorded in `runs/release_1_1.rst`,
 with excerpts of both sign-off reports and their five worst paths at SS
 and FF in `signoff/excerpts/`; the commits after `0cf1bd5` change only
-documents, records, pictures and `runs/signoff.csv`. No `signoff run
---release` was made: the whole runs took the time left (see Release
+documents, records, pictures and `runs/signoff.csv`. On the same build,
+brought to commit `1acf107`, `signoff run signoff/mcw_plane.toml
+--release` gave SIGNOFF PASS (28 checks, the recorded figures among them).
+The top's `--release` run was not made, for lack of time (see Release
 notes). Release 1.0 (`runs/release_1_0.rst`) was not signed off and is
 replaced by this release.
 
@@ -97,7 +99,7 @@ What is closed:
 
 What is open:
 
-* No `signoff run --release` was made on either level.
+* The top's `signoff run --release` was not made; the plane's passed.
 * The bench takes 47 to 49 s in Verilator, still over the 40 s that the
   sign-off command notes as slowing its gate-level and mutant runs
   (`runs/bench_time.rst`).
@@ -109,7 +111,8 @@ What is open:
 
 Release 1.1 holds the figures of the table above. Its known weaknesses:
 
-* No `signoff run --release` was made; the release bars were not run.
+* The top's `signoff run --release` was not made, so the release bars
+  were run on the plane alone.
 * Thin margins: the top's port skew at FF is 46.6 ps against 47 ps, and
   the plane's setup at SS +1.1 ps. Both depend on routing: the corridor
   leaves are balanced 70 ps ahead of the mean for the wire that routing
