@@ -7,17 +7,42 @@ to an empty folder, and one call, ``make signoff SIGNOFF_FLAGS="--record
 -j 8"``, rebuilt both levels from RTL to GDS on 8 threads, wrote the
 hand-off views, ran the sign-off command on the plane and then on the top,
 and ran the project's own checks. The call began at 01:08 and the top's
-sign-off ended at 03:24 (UTC, from the run's log times). On the same
-build, with the clone brought to commit ``1acf107`` (documents and records
-only), ``signoff run signoff/mcw_plane.toml --release -j 8`` ran from 03:37
+sign-off ended at 03:24 (UTC, from the run's log times).
+
+Release runs
+------------
+
+The release runs were made on the same build. The first,
+``signoff run signoff/mcw_plane.toml --release -j 8`` in the clean clone
+brought to commit ``1acf107`` (documents and records only), ran from 03:37
 to 04:09 and gave SIGNOFF PASS on 28 checks, ``record`` included (18
-figures within 2% of ``runs/signoff.csv``). The top's ``--release`` run,
-about 75 minutes, was not made for lack of time; that is open.
+figures within 2% of ``runs/signoff.csv``). The clean clone stands apart
+from the locked limits, so ``lock`` was not applicable there.
+
+Both levels were then run again from a clone of commit ``96082fe``
+(documents and records only since ``0cf1bd5``) where the sign-off command
+finds the locked limits, with ``build`` linked to the same build, one run
+at a time: the top from 04:31 to 05:42 and the plane from 05:48 to
+06:25, each ``--release -j 8``.
 
 ::
 
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mcw_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
     PASS  record       18 of 18 items passed, 0 s
-    SIGNOFF PASS mcw_plane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mcw_plane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The excerpts are in ``signoff/excerpts/mcw_top_release.txt`` and
+``signoff/excerpts/mcw_plane_release.txt``. Each release run read
+every figure of its report (100 at the top, 92 in the plane) as the
+record run did, but the bench time, which follows the load of the
+machine (top 44 s against 47 s, plane 47 s against 49 s).
 
 Release 1.0 (``runs/release_1_0.rst``) had failed on three items: the
 plane's ``port_buffers``, the top's port skew at SS and the flat skew.
@@ -55,10 +80,10 @@ branches, mutants 29 of 30 and 18 of 20, DRC and LVS clean
     PASS  levels       1 of 1 items passed, 0 s
     SIGNOFF PASS mcw_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-``lock`` is not applicable in the clone, which has no locked limits beside
-it to compare; the working copy's sign-off configuration includes the
-locked limits themselves. ``record`` wrote the figures of both runs to
-``runs/signoff.csv``, which is committed.
+``lock`` is not applicable in the clean clone, which has no locked limits
+beside it to compare; the release runs above compared them. ``record``
+wrote the figures of both runs to ``runs/signoff.csv``, which is
+committed.
 
 Own checks
 ----------
@@ -86,7 +111,6 @@ memory banks in ``doc/memory_shapes.rst``.
 What failed or went unchecked
 -----------------------------
 
-* The top's ``signoff run --release`` was not made; the plane's passed.
 * The top's port skew at FF, 46.6 ps against 47 ps, passes by 0.4 ps; the
   plane's setup at SS passes by 1.1 ps.
 * CI ran on a clean clone of ``0cf1bd5`` with an empty HOME beside the

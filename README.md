@@ -34,17 +34,20 @@ frozen at commit `15beaf0`. The run is recorded in `runs/release_1_1.rst`,
 with excerpts of both sign-off reports and their five worst paths at SS
 and FF in `signoff/excerpts/`; the commits after `0cf1bd5` change only
 documents, records, pictures and `runs/signoff.csv`. On the same build,
-brought to commit `1acf107`, `signoff run signoff/mcw_plane.toml
---release` gave SIGNOFF PASS (28 checks, the recorded figures among them).
-The top's `--release` run was not made, for lack of time (see Release
-notes). Release 1.0 (`runs/release_1_0.rst`) was not signed off and is
-replaced by this release.
+from a clone of commit `96082fe` where the sign-off command finds the
+locked limits, `signoff run signoff/NAME.toml --release` gave SIGNOFF PASS
+at both levels: the top on 30 checks and the plane on 29, `lock` and
+`record` among them (`signoff/excerpts/mcw_top_release.txt`,
+`signoff/excerpts/mcw_plane_release.txt`). Release 1.0
+(`runs/release_1_0.rst`) was not signed off and is replaced by this
+release.
 
 | target | limit | measured | commit and run |
 |---|---|---|---|
 | plane sign-off | SIGNOFF PASS | PASS, 27 checks | `0cf1bd5`, plane sign-off run |
 | plane setup at SS, hold at FF | 0 ps | +1.1 ps, +5.5 ps | `0cf1bd5`, plane sign-off run |
 | top sign-off | SIGNOFF PASS | PASS, 28 checks | `0cf1bd5`, top sign-off run |
+| release runs (`--release`) | SIGNOFF PASS | plane PASS, 29 checks; top PASS, 30 checks | build of `0cf1bd5` at `96082fe`, release runs |
 | top setup at SS, hold at FF, by the plane's views | 0 ps | +34.9 ps, +6.6 ps (42 slack items pass) | `0cf1bd5`, top sign-off run |
 | port registers within 5% of the period of their mean | at most 47 ps | 39.8 ps at SS, 40.9 ps at TT, 46.6 ps at FF (0 of 1,169 over) | `0cf1bd5`, top sign-off run |
 | setup at SS across both levels | 0 ps | +9.0 ps | `0cf1bd5`, flat timing |
@@ -73,6 +76,9 @@ What is closed:
   (SIGNOFF PASS), and the project's own checks: flat timing with the 49
   SRAM clock pins counted, scan shift through every chain of both levels,
   the four-state check after reset, the reset paths and the targets.
+* The release runs (`signoff run --release`) of both levels on that
+  build, with the locked limits compared and the recorded figures
+  matched.
 * The specification (`doc/interface.rst`, `doc/plan.rst`), the protocol
   models (`doc/models.rst`), the review table (`doc/design_review.rst`,
   R1 to R32 with the run that covers each), the integration notes
@@ -99,7 +105,6 @@ What is closed:
 
 What is open:
 
-* The top's `signoff run --release` was not made; the plane's passed.
 * The bench takes 47 to 49 s in Verilator, still over the 40 s that the
   sign-off command notes as slowing its gate-level and mutant runs
   (`runs/bench_time.rst`).
@@ -111,8 +116,6 @@ What is open:
 
 Release 1.1 holds the figures of the table above. Its known weaknesses:
 
-* The top's `signoff run --release` was not made, so the release bars
-  were run on the plane alone.
 * Thin margins: the top's port skew at FF is 46.6 ps against 47 ps, and
   the plane's setup at SS +1.1 ps. Both depend on routing: the corridor
   leaves are balanced 70 ps ahead of the mean for the wire that routing
