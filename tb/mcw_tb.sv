@@ -227,19 +227,6 @@ module mcw_tb;
     forever #(reg_clk_period / 2.0) reg_clk = ~reg_clk;
   end
 
-  // WATCHDOG
-  initial begin
-    wait (bench_started);
-    forever begin
-      @(posedge clk);
-      if (cycle > watchdog_cycles) begin
-        $display("BENCH ERROR watchdog: run %s passed %0d cycles", test_name, watchdog_cycles);
-        $display("BENCH FAIL");
-        $finish;
-      end
-    end
-  end
-
   // RESET EDGES
   // A fall within 0.1 ns of a rising edge may take effect one edge later.
   function automatic bit near_edge(realtime fall, realtime next_edge, real period);
@@ -369,8 +356,18 @@ module mcw_tb;
       @(posedge clk);
       cycle++;
       mcw_log::cycle = cycle;
+      watchdog();
     end
   end
+
+  // WATCHDOG
+  function automatic void watchdog();
+    if (cycle > watchdog_cycles) begin
+      $display("BENCH ERROR watchdog: run %s passed %0d cycles", test_name, watchdog_cycles);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
 
   function automatic void sample();
     bit busy;
@@ -753,6 +750,18 @@ module mcw_tb;
     read_data = agent_result;
   endtask
 
+  // core_in_reset as sample() leaves it at this falling edge. The probe
+  // waits 0.05 ns for sample() only while rst_n is low or a reset is in
+  // effect, because every write runs it and each wait costs a time step.
+  task automatic core_reset_sampled(output bit value);
+    if (rst_n === 1'b1 && !core_in_reset) begin
+      value = 1'b0;
+      return;
+    end
+    #0.05;
+    value = core_in_reset;
+  endtask
+
   // A write that a register-port reset cuts is settled by the rule of the
   // model once its request falls. That is at the third reg_clk edge after
   // the reset's fall, or the fourth after a fall near an edge. The probes
@@ -771,15 +780,15 @@ module mcw_tb;
     hold = CUT_FREE;
     if (launched) begin
       bit first;
+      bit second;
       @(posedge clk);
       @(negedge clk);
-      #0.05;
-      first = core_in_reset;
+      core_reset_sampled(first);
       @(negedge clk);
-      #0.05;
-      if (first && core_in_reset) begin
+      core_reset_sampled(second);
+      if (first && second) begin
         hold = CUT_HELD;
-      end else if (first || core_in_reset) begin
+      end else if (first || second) begin
         hold = CUT_RUNNING;
       end
     end
