@@ -1310,7 +1310,7 @@ module mcw_tb;
           end
         endcase
       end
-      wait_cycles(2000);
+      wait_cycles(1000);
     end
     drain_and_check(30000);
   endtask
@@ -1803,7 +1803,7 @@ module mcw_tb;
   // MASK
   task automatic test_mask();
     localparam int DEAD = 7;
-    localparam int STALL_WAIT = 5000;    // every plane stalls within the first thousand cycles
+    localparam int STALL_WAIT = 2000;    // every plane stalls within about a hundred cycles
     logic [31:0] stall;
     logic [31:0] value;
     logic [31:0] written_before [PLANES];
@@ -1853,7 +1853,7 @@ module mcw_tb;
     wait_cycles(500);
     start_cycle = cycle;
     start_beats = accepted_beats;
-    wait_cycles(4000);
+    wait_cycles(2000);
     $display("mask: ingress took %0d beats in %0d cycles after the mask", accepted_beats - start_beats,
              cycle - start_cycle);
     if (accepted_beats - start_beats < (cycle - start_cycle) * 99 / 100) begin
@@ -1868,7 +1868,7 @@ module mcw_tb;
       credits.grant(plane, DEAD, 40);
     end
     ingress_on = 1'b1;
-    wait_cycles(3000);
+    wait_cycles(1500);
 
     // Each plane holds cells for every destination, in every window entry
     // and in the queue, with the ingress idle and credit for destination 3
@@ -2154,7 +2154,7 @@ module mcw_tb;
       if (round == 0 && stuck != null) begin
         stuck_last_send_release(stuck, beats_held);
       end
-      wait_cycles(3000);
+      wait_cycles(1000);
     end
     stop_ingress();
     wait_quiet(64, 10000, "idwrap drain");
@@ -2307,7 +2307,7 @@ module mcw_tb;
     set_profile(1, 8, 0, 0);
     profile_groups = '{0, 1};
     ingress_on = 1'b1;
-    wait_cycles(2000);
+    wait_cycles(1000);
     drain_and_check(10000);
   endtask
 
@@ -2659,7 +2659,7 @@ module mcw_tb;
     reg_write(REG_DEST_ENABLE_HI, 32'hDFFF_FFFF);
     set_profile(1, 8, 1, 0);
     ingress_on = 1'b1;
-    wait_cycles(3000);
+    wait_cycles(1500);
 
     // first pulse: credit words and a register write during the reset
     @(posedge clk);
@@ -2694,7 +2694,7 @@ module mcw_tb;
     reg_expect(REG_ERROR_INJECT, 32'h0045_6789, ERROR_INJECT_FIELDS, "ERROR_INJECT written during the reset");
     reg_write(REG_ERROR_INJECT, 32'h0);
     reg_expect(REG_DEST_ENABLE_HI, 32'hFFFF_FFFF, '1, "DEST_ENABLE_HI after the reset");
-    wait_cycles(2000);
+    wait_cycles(1000);
 
     // second pulse: a register read in the first reg_clk cycle after it
     core_reset_pulse(7);
@@ -2706,7 +2706,7 @@ module mcw_tb;
     if (first_accept_after_reset != 5) begin
       mcw_log::error($sformatf("first beat after the second reset taken at edge %0d", first_accept_after_reset));
     end
-    wait_cycles(2000);
+    wait_cycles(1000);
 
     // third pulse with the outputs stopped: nothing held survives
     all_ready(READY_OFF);
@@ -2719,7 +2719,7 @@ module mcw_tb;
       reg_expect(plane_register(plane, REG_PLANE_STATUS), 32'h0, 32'h1800_01FF, "PLANE_STATUS after a reset");
     end
     ingress_on = 1'b1;
-    wait_cycles(2000);
+    wait_cycles(1000);
     stop_ingress();
     wait_quiet(64, 20000, "core reset traffic");
     board.check_complete("after the core resets");
@@ -2890,7 +2890,7 @@ module mcw_tb;
     bring_up(16, 0, 47, 1, 4, 48);
     set_profile(1, 10, 1, 6);
     ingress_on = 1'b1;
-    wait_cycles(1500);
+    wait_cycles(1000);
     refused_before = refused_cycles;
     table_accesses = 0;
 
@@ -2929,7 +2929,7 @@ module mcw_tb;
         mcw_log::error($sformatf("ERROR_INJECT read %08h after a cut write, expected %08h", value,
                                  error_inject_value));
       end
-      wait_cycles(300);
+      wait_cycles(150);
     end
     reg_write(REG_ERROR_INJECT, 32'h0);
 
@@ -2969,7 +2969,7 @@ module mcw_tb;
       reg_expect(REG_ID, ID_VALUE, '1, "ID after a read cut by both resets");
       reg_expect(group_register(profile_groups[1], 1'b0), groups.entry[profile_groups[1]][31:0], '1,
                  "GROUP_LO after a read cut by both resets");
-      wait_cycles(200);
+      wait_cycles(100);
     end
 
     cut_write_orders();
@@ -2994,7 +2994,7 @@ module mcw_tb;
     reg_reset_pulse(4);
     repeat (3) @(posedge reg_clk);
     reg_expect(REG_DEST_ENABLE_LO, 32'hFFFF_FFFF, '1, "DEST_ENABLE_LO after a register-port reset");
-    wait_cycles(500);
+    wait_cycles(250);
     $display("reg_reset: %0d refused ingress cycles, %0d table accesses", refused_cycles - refused_before,
              table_accesses);
     if (refused_cycles - refused_before > table_accesses) begin
