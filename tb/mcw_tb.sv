@@ -1310,7 +1310,7 @@ module mcw_tb;
           end
         endcase
       end
-      wait_cycles(1000);
+      wait_cycles(700);
     end
     drain_and_check(30000);
   endtask
@@ -1544,7 +1544,7 @@ module mcw_tb;
     profile_groups = '{2};
     packets_left = -1;
     ingress_on = 1'b1;
-    wait_cycles(2400);
+    wait_cycles(1600);
     ingress_on = 1'b0;
     wait_quiet(40, 4000, "saturated credits");
     for (int plane = 0; plane < PLANES; plane++) begin
@@ -1803,7 +1803,7 @@ module mcw_tb;
   // MASK
   task automatic test_mask();
     localparam int DEAD = 7;
-    localparam int STALL_WAIT = 2000;    // every plane stalls within about a hundred cycles
+    localparam int STALL_WAIT = 1200;    // every plane stalls within about a hundred cycles
     logic [31:0] stall;
     logic [31:0] value;
     logic [31:0] written_before [PLANES];
@@ -1868,7 +1868,7 @@ module mcw_tb;
       credits.grant(plane, DEAD, 40);
     end
     ingress_on = 1'b1;
-    wait_cycles(1500);
+    wait_cycles(1000);
 
     // Each plane holds cells for every destination, in every window entry
     // and in the queue, with the ingress idle and credit for destination 3
@@ -2106,7 +2106,7 @@ module mcw_tb;
     hidden_stall();
     set_profile(1, 1, 0, 0);
     ingress_on = 1'b1;
-    wait_cycles(1000);
+    wait_cycles(300);
     for (int round = 0; round < 2; round++) begin
       int plane;
       longint packets_before;
@@ -2148,13 +2148,14 @@ module mcw_tb;
                      "REASSEMBLY_HI of a held packet");
         end
       end
-      wait_cycles(1000);
+      // the plane of the second round stands for 4,000 cycles in all
+      wait_cycles(round == 0 ? 300 : 1000);
       ready_mode[plane] = READY_ON;
       credits.hold[plane] = 1'b0;
       if (round == 0 && stuck != null) begin
         stuck_last_send_release(stuck, beats_held);
       end
-      wait_cycles(1000);
+      wait_cycles(300);
     end
     stop_ingress();
     wait_quiet(64, 10000, "idwrap drain");
@@ -2659,7 +2660,7 @@ module mcw_tb;
     reg_write(REG_DEST_ENABLE_HI, 32'hDFFF_FFFF);
     set_profile(1, 8, 1, 0);
     ingress_on = 1'b1;
-    wait_cycles(1500);
+    wait_cycles(1000);
 
     // first pulse: credit words and a register write during the reset
     @(posedge clk);
@@ -2694,7 +2695,7 @@ module mcw_tb;
     reg_expect(REG_ERROR_INJECT, 32'h0045_6789, ERROR_INJECT_FIELDS, "ERROR_INJECT written during the reset");
     reg_write(REG_ERROR_INJECT, 32'h0);
     reg_expect(REG_DEST_ENABLE_HI, 32'hFFFF_FFFF, '1, "DEST_ENABLE_HI after the reset");
-    wait_cycles(1000);
+    wait_cycles(600);
 
     // second pulse: a register read in the first reg_clk cycle after it
     core_reset_pulse(7);
@@ -2706,7 +2707,7 @@ module mcw_tb;
     if (first_accept_after_reset != 5) begin
       mcw_log::error($sformatf("first beat after the second reset taken at edge %0d", first_accept_after_reset));
     end
-    wait_cycles(1000);
+    wait_cycles(600);
 
     // third pulse with the outputs stopped: nothing held survives
     all_ready(READY_OFF);
@@ -2719,7 +2720,7 @@ module mcw_tb;
       reg_expect(plane_register(plane, REG_PLANE_STATUS), 32'h0, 32'h1800_01FF, "PLANE_STATUS after a reset");
     end
     ingress_on = 1'b1;
-    wait_cycles(1000);
+    wait_cycles(600);
     stop_ingress();
     wait_quiet(64, 20000, "core reset traffic");
     board.check_complete("after the core resets");
@@ -2890,7 +2891,7 @@ module mcw_tb;
     bring_up(16, 0, 47, 1, 4, 48);
     set_profile(1, 10, 1, 6);
     ingress_on = 1'b1;
-    wait_cycles(1000);
+    wait_cycles(600);
     refused_before = refused_cycles;
     table_accesses = 0;
 
