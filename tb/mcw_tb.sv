@@ -1804,6 +1804,8 @@ module mcw_tb;
   task automatic test_mask();
     localparam int DEAD = 7;
     localparam int STALL_WAIT = 1200;    // every plane stalls within about a hundred cycles
+    localparam int MASKED_WAIT = 18000;
+    localparam int WITHHELD_MIN = 20000;
     logic [31:0] stall;
     logic [31:0] value;
     logic [31:0] written_before [PLANES];
@@ -1811,6 +1813,7 @@ module mcw_tb;
     logic [31:0] held [PLANES];
     longint start_cycle;
     longint start_beats;
+    longint withheld_start;
     power_up();
     credit_start();
     profile_groups.delete();
@@ -1830,6 +1833,7 @@ module mcw_tb;
     all_ready(READY_ON);
     set_profile(1, 6, 0, 0);
     ingress_on = 1'b1;
+    withheld_start = cycle;
     wait_cycles(STALL_WAIT);
     for (int plane = 0; plane < PLANES; plane++) begin
       reg_read(plane_register(plane, REG_STALL_CYCLES), stall);
@@ -1853,7 +1857,7 @@ module mcw_tb;
     wait_cycles(500);
     start_cycle = cycle;
     start_beats = accepted_beats;
-    wait_cycles(2000);
+    wait_cycles(MASKED_WAIT);
     $display("mask: ingress took %0d beats in %0d cycles after the mask", accepted_beats - start_beats,
              cycle - start_cycle);
     if (accepted_beats - start_beats < (cycle - start_cycle) * 99 / 100) begin
@@ -1863,6 +1867,11 @@ module mcw_tb;
     // enable again, with credit
     stop_ingress();
     reg_write(REG_DEST_ENABLE_LO, 32'hFFFF_FFFF);
+    $display("mask: destination %0d had no credit for %0d cycles", DEAD, cycle - withheld_start);
+    if (cycle - withheld_start < WITHHELD_MIN) begin
+      mcw_log::error($sformatf("mask: destination %0d went without credit for %0d cycles, fewer than %0d", DEAD,
+                               cycle - withheld_start, WITHHELD_MIN));
+    end
     for (int plane = 0; plane < PLANES; plane++) begin
       credits.return_enable[plane][DEAD] = 1'b1;
       credits.grant(plane, DEAD, 40);
