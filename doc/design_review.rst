@@ -95,7 +95,7 @@ the commit that last changed this table.
        Per-plane stall counter.
      - Testbench run that withholds one destination's credits for 20,000
        cycles. The other destinations keep their rate once it is masked.
-     - passed on the RTL (mask run)
+     - passed on the RTL at commit ``b82fcea`` (mask run, 20,605 cycles without credit, 18,000 beats in 18,000 cycles once masked); release 1.1's mask run withheld the credit for about 10,400 cycles only (run record Bench time)
    * - R8
      - 11-bit packet ids wrap while a plane still holds a cell of the old
        packet (one-cell packets, plane 0 stopped for 3,200 cycles), and the
@@ -359,7 +359,7 @@ the commit that last changed this table.
      - Inputs change at the falling edge, the stall and latency runs wait
        no longer than they must, and ``make bench`` runs four at a time.
      - Bench time in the sign-off runs (run record Bench time).
-     - open: 49 s in the plane's and 47 s in the top's sign-off of release 1.1, over 40 s (run record Bench time)
+     - open: 43 s at the top and 36 s in the plane at commit ``b82fcea``, against 47 s and 49 s in the sign-off of release 1.1 (run record Bench time)
    * - R31
      - The insertion and skew figures were read without the clock's
        behaviour under routing: long clock legs beside the corridor buses

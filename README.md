@@ -32,11 +32,12 @@ project's own checks. The plane gives SIGNOFF PASS (27 checks) and the top
 SIGNOFF PASS (28 checks); the own checks pass 6 of 6. The RTL is
 frozen at commit `15beaf0`. The run is recorded in `runs/release_1_1.rst`,
 with excerpts of both sign-off reports and their five worst paths at SS
-and FF in `signoff/excerpts/`; the commits after `0cf1bd5` change only
-documents, records, pictures and `runs/signoff.csv`. On the same build,
-from a clone of commit `96082fe` where the sign-off command finds the
-locked limits, `signoff run signoff/NAME.toml --release` gave SIGNOFF PASS
-at both levels: the top on 30 checks and the plane on 29, `lock` and
+and FF in `signoff/excerpts/`; the commits after `0cf1bd5` up to
+`b2e165a` change only documents, records, pictures and `runs/signoff.csv`,
+and those from `28e31ff` to `b82fcea` the bench alone (`tb/mcw_tb.sv`,
+see Release notes). On the same build, from a clone of commit `96082fe`
+where the sign-off command finds the locked limits, `signoff run
+signoff/NAME.toml --release` gave SIGNOFF PASS at both levels: the top on 30 checks and the plane on 29, `lock` and
 `record` among them (`signoff/excerpts/mcw_top_release.txt`,
 `signoff/excerpts/mcw_plane_release.txt`). Release 1.0
 (`runs/release_1_0.rst`) was not signed off and is replaced by this
@@ -68,7 +69,7 @@ release.
 | mutants caught | the sign-off bars | plane 30 of 30 and 20 of 20; top 29 of 30 and 18 of 20 (survivors 5, 91 and 104, the same three as before); the three survivors of earlier draws proved equal | `0cf1bd5`, sign-off mutants; `f1e1267`, `make mutant-proofs` |
 | plane instances | about 24,000 planned, corrected to 32,000 | 26,912 at synthesis, 31,658 routed (1,982 hold cells) | `0cf1bd5`, final DEF |
 | top instances | about 12,000 planned, corrected to 40,000 | 18,412 at synthesis, 39,297 routed (4,812 hold cells) | `0cf1bd5`, final DEF |
-| bench time | under 40 s noted by sign-off | 47 s (top) and 49 s (plane) in Verilator | `0cf1bd5`, bench of the sign-off runs |
+| bench time | under 40 s noted by sign-off | 47 s (top) and 49 s (plane) in Verilator; 43 s and 36 s on the bench of `b82fcea` | `0cf1bd5`, bench of the sign-off runs; `b82fcea`, `--only` runs |
 
 What is closed:
 
@@ -105,8 +106,9 @@ What is closed:
 
 What is open:
 
-* The bench takes 47 to 49 s in Verilator, still over the 40 s that the
-  sign-off command notes as slowing its gate-level and mutant runs
+* The bench takes about 43 s at the top in Verilator since commit
+  `b82fcea` (47 s in release 1.1), still over the 40 s that the sign-off
+  command notes as slowing its gate-level and mutant runs
   (`runs/bench_time.rst`).
 * The top's ECO record (`eco_changes.txt`) counts the cells that the ECO
   adds and sizes, not the clock branches that it moves; those stand only
@@ -143,8 +145,17 @@ Release 1.1 holds the figures of the table above. Its known weaknesses:
 * The specification has no loose point left on record. The register
   write cut during a core reset is never carried out nor acknowledged,
   with the exact bound in `doc/interface.rst`, Resets.
-* The bench takes 47 to 49 s, over the 40 s that sign-off notes as
-  slowing its gate-level and mutant runs (`runs/bench_time.rst`).
+* The mask run of release 1.1 withheld the dead destination's credit
+  for about 10,400 cycles, short of the 20,000 that review row R7 names
+  for it. The bench of commit `b82fcea` withholds it for 20,605 cycles
+  and fails below 20,000; it passes on the RTL of both levels and in the
+  gate-level runs on release 1.1's netlists (24 of 24 at each level,
+  `runs/bench_time.rst`).
+* The bench took 47 to 49 s in release 1.1, and about 43 s at the top
+  since `b82fcea`, over the 40 s that sign-off notes as slowing its
+  gate-level and mutant runs. Six of its runs carry less random traffic
+  since `b82fcea`, judged by coverage and the mutant draws only
+  (`runs/bench_time.rst`).
 * The SRAMs are black boxes in the GDS, with a typical timing view
   derated 10%; every corner's SPEF is the same extraction, since ASAP7 has
   one set of RC rules. `doc/integration.rst`, Not checked, lists the rest.
