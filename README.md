@@ -37,8 +37,9 @@ and FF in `signoff/excerpts/`; the commits after `0cf1bd5` up to
 and those from `28e31ff` to `b82fcea` the bench alone (`tb/mcw_tb.sv`,
 see Release notes). On the same build, from a clone of commit `96082fe`
 where the sign-off command finds the locked limits, `signoff run
-signoff/NAME.toml --release` gave SIGNOFF PASS at both levels: the top on 30 checks and the plane on 29, `lock` and
-`record` among them (`signoff/excerpts/mcw_top_release.txt`,
+signoff/NAME.toml --release` gave SIGNOFF PASS at both levels: the top
+on 30 checks and the plane on 29, `lock` and `record` among them
+(`signoff/excerpts/mcw_top_release.txt`,
 `signoff/excerpts/mcw_plane_release.txt`). Release 1.0
 (`runs/release_1_0.rst`) was not signed off and is replaced by this
 release.
