@@ -44,6 +44,12 @@ set slacks_before [eco_slacks]
 # the moves shift.
 set_routing_layers -signal M2-M7 -clock M4-M7
 source $flow/late_leaves.tcl
+set branch_nets [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[movable $inst]} {
+    dict set branch_nets [$inst getName] [[[clock_input_of $inst] getNet] getName]
+  }
+}
 for {set round 1} {$round <= 6} {incr round} {
   set ::late_leaf_nets {}
   global_route -start_incremental
@@ -66,6 +72,15 @@ for {set round 1} {$round <= 6} {incr round} {
   report_levels "after the late leaves, round $round"
 }
 report_corners "after the late leaves"
+
+# moved branches, for the ECO record
+set branch_lines {}
+dict for {name old_net} $branch_nets {
+  set new_net [[[clock_input_of [[ord::get_db_block] findInst $name]] getNet] getName]
+  if {$new_net ne $old_net} {
+    lappend branch_lines "ECO clock branch moved: $name from $old_net to $new_net"
+  }
+}
 
 # REPAIR
 # Setup, hold, slew and capacitance on extracted wires, with 3 ps of hold
@@ -101,6 +116,14 @@ report_insertion "after the ECO"
 report_levels "after the ECO"
 report_check_types -violators -max_slew -max_capacitance
 eco_report $results/eco_changes.txt $cells_before $slacks_before
+set record [open $results/eco_changes.txt a]
+puts $record "ECO clock branches moved: [llength $branch_lines]"
+puts "FLOW ECO clock branches moved: [llength $branch_lines]"
+foreach line $branch_lines {
+  puts "FLOW $line"
+  puts $record $line
+}
+close $record
 
 # CHECKS
 check_routed $results 5_eco
