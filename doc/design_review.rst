@@ -333,7 +333,7 @@ the commit that last changed this table.
      - ``eco.tcl`` at each level, with its own database, make target and
        a record of what it changed (``eco_changes.txt``).
      - The release build's ECO logs.
-     - passed: in release 1.1 the ECO added 39 cells in the plane and 2,633 at the top, each recorded in its ``eco_changes.txt``; the top's ECO also moved five clock branches up on the routed wires, 16 moves in four rounds, which only its log records
+     - passed: in release 1.1 the ECO added 39 cells in the plane and 2,633 at the top, each recorded in its ``eco_changes.txt``; the top's ECO also moved five clock branches up on the routed wires, 16 moves in four rounds, which release 1.1's record left to the log and the record of commit ``6124dc0`` lists
    * - R28
      - Two slot-queue clock-gate enable mutants survived the top's draw,
        argued but not proven to have no effect.

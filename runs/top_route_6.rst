@@ -81,6 +81,20 @@ Runs
   committed as ``0cf1bd5``, and the release build reproduced its final
   report to the tenth of a picosecond.
 
+The ECO record (``eco_changes.txt``) of release 1.1 counts the cells that
+the stage adds and sizes, and left the moved branches to the log. Since
+commit ``6124dc0`` the stage also writes each branch whose clock input
+ended on another net. Run again on release 1.1's routed database, it gave
+a ``5_eco.odb``, DEF and SPEF equal to the release's byte for byte, so
+the later stages were not redone, and these lines::
+
+    ECO clock branches moved: 5
+    ECO clock branch moved: clkbuf_8_0__f_clk from clknet_7_5_0_clk to clknet_4_2_0_clk
+    ECO clock branch moved: clkbuf_8_1__f_clk from clknet_7_5_0_clk to clknet_4_2_0_clk
+    ECO clock branch moved: clkbuf_8_2__f_clk from clknet_7_5_0_clk to clknet_4_2_0_clk
+    ECO clock branch moved: clkbuf_8_3__f_clk from clknet_7_5_0_clk to clknet_4_2_0_clk
+    ECO clock branch moved: clkbuf_9_0__f_clk from clknet_8_4_0_clk to clknet_4_2_0_clk
+
 What was not tried: a branch of its own from the tap for registers that
 placement puts beside it, and a clock wire estimate closer to the routed
 wires at the tree stage. Both would find late branches before routing,

@@ -100,7 +100,8 @@ What is closed:
   (`runs/hold_cells.rst`): the block's hold cells fell from about 38,500
   to 12,700, and its standard cells from about 191,300 to 165,900.
 * The ECO on extracted wires is a stage of its own at each level
-  (`eco-plane`, `eco-top`).
+  (`eco-plane`, `eco-top`), and its record lists the cells it adds
+  and sizes and, at the top, the clock branches it moves.
 * The hand-off views of both levels (`make views`).
 * CI: a clean clone of `0cf1bd5` with an empty HOME passed 10 of 10 in
   about 24 minutes, beside the sign-off run.
@@ -111,9 +112,6 @@ What is open:
   `b82fcea` (47 s in release 1.1), still over the 40 s that the sign-off
   command notes as slowing its gate-level and mutant runs
   (`runs/bench_time.rst`).
-* The top's ECO record (`eco_changes.txt`) counts the cells that the ECO
-  adds and sizes, not the clock branches that it moves; those stand only
-  in its log (`FLOW late branch` lines).
 
 ## Release notes
 
@@ -128,8 +126,10 @@ Release 1.1 holds the figures of the table above. Its known weaknesses:
   more than 30 ps after the mean are moved up a level in the ECO stage,
   and in release 1.1 the segmenter's oldest-id registers beside the
   trunk's tap needed four such moves. The tree stage's estimate does not
-  see these branches, and the ECO's record counts cells, not moved
-  branches.
+  see these branches. Release 1.1's ECO record counts cells only; since
+  commit `6124dc0` it also lists each moved branch with its old and
+  new net (five for release 1.1's database, which that commit's ECO stage
+  gives again bit for bit, `runs/top_route_6.rst`).
 * Uncovered RTL: one branch, the plane's `else` at `rtl/mcw_plane.sv`
   line 294, which is also the one branch that the top's coverage misses,
   since it takes the planes in.
