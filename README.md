@@ -34,8 +34,9 @@ frozen at commit `15beaf0`. The run is recorded in `runs/release_1_1.rst`,
 with excerpts of both sign-off reports and their five worst paths at SS
 and FF in `signoff/excerpts/`; the commits after `0cf1bd5` up to
 `b2e165a` change only documents, records, pictures and `runs/signoff.csv`,
-and those from `28e31ff` to `b82fcea` the bench alone (`tb/mcw_tb.sv`,
-see Release notes). On the same build, from a clone of commit `96082fe`
+those from `28e31ff` to `b82fcea` the bench alone (`tb/mcw_tb.sv`,
+see Release notes), and `6124dc0` the top's ECO record, whose stage gives
+the release's database again byte for byte. On the same build, from a clone of commit `96082fe`
 where the sign-off command finds the locked limits, `signoff run
 signoff/NAME.toml --release` gave SIGNOFF PASS at both levels: the top
 on 30 checks and the plane on 29, `lock` and `record` among them
