@@ -35,11 +35,12 @@ with excerpts of both sign-off reports and their five worst paths at SS
 and FF in `signoff/excerpts/`; the commits after `0cf1bd5` up to
 `b2e165a` change only documents, records, pictures and `runs/signoff.csv`,
 those from `28e31ff` to `b82fcea` the bench alone (`tb/mcw_tb.sv`,
-see Release notes), and `6124dc0` the top's ECO record, whose stage gives
-the release's database again byte for byte. On the same build, from a clone of commit `96082fe`
-where the sign-off command finds the locked limits, `signoff run
-signoff/NAME.toml --release` gave SIGNOFF PASS at both levels: the top
-on 30 checks and the plane on 29, `lock` and `record` among them
+see Release notes), and `6124dc0` the top's ECO record, whose stage
+gives the release's database again byte for byte. On the same build, from
+a clone of commit `96082fe` where the sign-off command finds the locked
+limits, `signoff run signoff/NAME.toml --release` gave SIGNOFF PASS at
+both levels: the top on 30 checks and the plane on 29, `lock` and
+`record` among them
 (`signoff/excerpts/mcw_top_release.txt`,
 `signoff/excerpts/mcw_plane_release.txt`). Release 1.0
 (`runs/release_1_0.rst`) was not signed off and is replaced by this
