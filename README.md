@@ -106,7 +106,8 @@ What is closed:
   and sizes and, at the top, the clock branches it moves.
 * The hand-off views of both levels (`make views`).
 * CI: a clean clone of `0cf1bd5` with an empty HOME passed 10 of 10 in
-  about 24 minutes, beside the sign-off run.
+  about 24 minutes, beside the sign-off run, and one of `f582255`, with
+  the bench of `b82fcea`, in about 19 minutes.
 
 What is open:
 
@@ -188,8 +189,8 @@ Release 1.1 holds the figures of the table above. Its known weaknesses:
   the RTL, the floorplan and scan target check, the check for the withdrawn
   macro, the reset paths of the top's synthesized netlist, and the early
   sign-off of both levels. It ends with a `N passed, M failed` line.
-  A clean clone of `0cf1bd5` with an empty HOME passed 10 of 10 in
-  about 24 minutes.
+  A clean clone of `f582255` with an empty HOME passed 10 of 10 in
+  about 19 minutes.
 * `make bench` and `make bench-four-state` run the testbench on the RTL,
   `make model` the two protocol models (outside CI), `make mutant-proofs`
   the proofs of the mutant survivors, `make port-groups` the clock arrival
