@@ -174,31 +174,34 @@ module mcw_cell_writer (
 
   for (genvar bank = 0; bank < 9; bank++) begin : g_cell_bank
     mcw_sram_256x64 u_bank (
-      .clk   (clk),
-      .ce    (cell_enable),
-      .we    (bank_write),
-      .addr  (cell_address),
-      .wdata (stored[bank]),
-      .rdata (cell_rdata[64*bank +: 64])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (cell_enable),
+      .we      (bank_write),
+      .addr    (cell_address),
+      .wdata   (stored[bank]),
+      .rdata   (cell_rdata[64*bank +: 64])
     );
   end
 
   mcw_sram_256x64 u_bitmap_bank (
-    .clk   (clk),
-    .ce    (refill_enable),
-    .we    (bank_write),
-    .addr  (refill_address),
-    .wdata (input_bitmap),
-    .rdata (refill_bitmap)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (refill_enable),
+    .we      (bank_write),
+    .addr    (refill_address),
+    .wdata   (input_bitmap),
+    .rdata   (refill_bitmap)
   );
 
   mcw_sram_256x32 u_header_bank (
-    .clk   (clk),
-    .ce    (refill_enable),
-    .we    (bank_write),
-    .addr  (refill_address),
-    .wdata (input_header),
-    .rdata (refill_header)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (refill_enable),
+    .we      (bank_write),
+    .addr    (refill_address),
+    .wdata   (input_header),
+    .rdata   (refill_header)
   );
 
 endmodule

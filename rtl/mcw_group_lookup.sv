@@ -79,12 +79,13 @@ module mcw_group_lookup (
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     mcw_sram_256x64 u_bank (
-      .clk   (clk),
-      .ce    (bank_enable[b]),
-      .we    (bank_write),
-      .addr  (bank_row),
-      .wdata (table_wdata),
-      .rdata (bank_rdata[b])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (bank_enable[b]),
+      .we      (bank_write),
+      .addr    (bank_row),
+      .wdata   (table_wdata),
+      .rdata   (bank_rdata[b])
     );
   end
 

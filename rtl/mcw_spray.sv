@@ -244,12 +244,13 @@ module mcw_spray (
   assign table_free = ~entry_valid;
 
   mcw_sram_2048x39 u_reassembly (
-    .clk   (clk),
-    .ce    (entry_valid | table_issue),
-    .we    (entry_valid),
-    .addr  (entry_valid ? entry_id : table_addr),
-    .wdata (entry_data),
-    .rdata (table_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (entry_valid | table_issue),
+    .we      (entry_valid),
+    .addr    (entry_valid ? entry_id : table_addr),
+    .wdata   (entry_data),
+    .rdata   (table_rdata)
   );
 
 endmodule

@@ -1,6 +1,7 @@
 // Single-port 256x64 SRAM wrapper.
 module mcw_sram_256x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -8,8 +9,20 @@ module mcw_sram_256x64 (
   output logic [63:0] rdata
 );
 
-  fakeram_256x64 u_macro (
+  logic macro_clk;
+
+  // CLOCK GATE
+  // The macro draws its clock energy on every edge that reaches it, so its
+  // clock runs only in cycles that access it.
+  mcw_clock_gate u_gate (
     .clk     (clk),
+    .enable  (ce),
+    .scan_en (scan_en),
+    .gclk    (macro_clk)
+  );
+
+  fakeram_256x64 u_macro (
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
