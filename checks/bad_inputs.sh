@@ -93,5 +93,41 @@ expect_fail hold_cells_missing "is missing or empty" \
   env HOLD_DESIGN=mcw_plane HOLD_NETLIST="$out/no_such_netlist.v" HOLD_SPEF=none \
   HOLD_SDC=tests/cases/hold_cells_case.sdc HOLD_WORK="$out/hold_cells" sta -no_init -exit checks/hold_cells.tcl
 
+# SRAM CLOCK GATES
+sram_gates() {
+  local count=$1
+  shift
+  python3 checks/sram_gates.py --expect "sram_case=$count" "$@"
+}
+expect_fail sram_gates_enable_high "FAIL sram_case u_bank\[1\].u_macro: ENA tied by enable_tie
+PASS sram_case u_bank\[0\].u_macro
+SRAM GATES: FAIL (1 of 2)" \
+  sram_gates 2 tests/cases/sram_gates_enable_high.v
+expect_fail sram_gates_bypass "FAIL sram_case u_bank\[1\].u_macro: clock from port clk through 1 buffer, not from a clock gate
+SRAM GATES: FAIL (1 of 2)" \
+  sram_gates 2 tests/cases/sram_gates_bypass.v
+expect_fail sram_gates_scan_low "FAIL sram_case u_bank\[1\].u_macro: SE tied by scan_tie
+SRAM GATES: FAIL (1 of 2)" \
+  sram_gates 2 tests/cases/sram_gates_scan_low.v
+expect_fail sram_gates_clock_tied "FAIL sram_case u_bank\[1\].u_macro: gate CLK tied to 1'b0
+SRAM GATES: FAIL (1 of 2)" \
+  sram_gates 2 tests/cases/sram_gates_clock_tied.v
+expect_fail sram_gates_two_macros "u_bank\[1\].u_macro: gate also drives u_bank\[2\].u_macro (fakeram_256x64) pin clk
+u_bank\[2\].u_macro: .*ENA (from port access_b) and ce_in (from port access_c) share no net
+SRAM GATES: FAIL (1 of 3)" \
+  sram_gates 3 tests/cases/sram_gates_two_macros.v
+expect_fail sram_gates_inverted "u_bank\[1\].u_macro: clock is the gate's output inverted
+u_bank\[2\].u_macro: ENA is the inverse of ce_in
+SRAM GATES: FAIL (1 of 3)" \
+  sram_gates 3 tests/cases/sram_gates_inverted.v
+expect_fail sram_gates_count "holds 2 SRAMs, 3 expected" \
+  sram_gates 3 tests/cases/sram_gates_good.v
+expect_fail sram_gates_level_missing "no netlist of mcw_top was read" \
+  sram_gates 2 tests/cases/sram_gates_good.v --expect mcw_top=5
+expect_fail sram_gates_unread "sram_gates_unread.v line 14: statement not read" \
+  sram_gates 1 tests/cases/sram_gates_unread.v
+expect_fail sram_gates_missing "cannot read" \
+  sram_gates 11 "$out/no_such_netlist.v"
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -1,10 +1,11 @@
 # OWN CHECKS
 # What sign-off does not check: flat timing over both levels, the scan
-# chains, unknown control outputs after reset, the reset paths and the
-# targets it does not measure. Each target fails when an input is missing.
+# chains, unknown control outputs after reset, the reset paths, the
+# targets it does not measure and the SRAM clock gates. Each target fails
+# when an input is missing.
 OWN_CHECKS := $(BUILD)/own_checks
 PYTHON ?= python3
-OWN_CHECK_NAMES := flat-timing scan-shift-plane scan-shift-top x-check reset-paths targets
+OWN_CHECK_NAMES := flat-timing scan-shift-plane scan-shift-top x-check reset-paths targets sram-gates-final
 CHECK_THREADS := $(if $(filter 1 2 3,$(THREADS)),$(THREADS),4)
 
 # The latest netlist and DEF of each level, routed where it exists
@@ -115,3 +116,4 @@ hold-cells-top:
 	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $(OWN_CHECKS)/hold_cells_top.log)" = "hold_cells: PASS" ]
 
 include checks/mutant_proofs.mk
+include checks/sram_gates.mk
