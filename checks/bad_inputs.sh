@@ -129,5 +129,29 @@ expect_fail sram_gates_unread "sram_gates_unread.v line 14: statement not read" 
 expect_fail sram_gates_missing "cannot read" \
   sram_gates 11 "$out/no_such_netlist.v"
 
+# POWER SPLIT
+power_case=tests/cases/power_split
+power_split() {
+  python3 checks/power_split.py "$@" --limits $power_case/limits.toml --activity $power_case/activity.tcl \
+    --liberty $power_case/sram.lib
+}
+expect_fail power_split_no_power "report_no_power.json: no figures.power_mw" \
+  power_split $power_case/report_no_power.json $power_case/instances.tsv
+expect_fail power_split_no_column "instances_no_leakage.tsv: no column leakage_w" \
+  power_split $power_case/report.json $power_case/instances_no_leakage.tsv
+expect_fail power_split_unclassified "spare_0 (DHLx1_ASAP7_75t_R) fits no kind
+clkbuf_9_clk (AND2x2_ASAP7_75t_R) fits no kind" \
+  power_split $power_case/report.json $power_case/instances_unclassified.tsv
+expect_fail power_split_allowance "FAIL case_level power_mw less its table, 1 SRAM allowance: 4.000 mW against 3.000 mW" \
+  power_split $power_case/report_allowance.json $power_case/instances.tsv
+
+# CELLS BY STAGE
+expect_fail stage_cells_spare "spare_0 (BUFx2_ASAP7_75t_R) fits no kind" \
+  python3 checks/stage_cells.py --level stage_case --synthesis tests/cases/stage_cells_synth.v \
+  --stage final=tests/cases/stage_cells_spare.def "${lef_options[@]}"
+expect_fail stage_cells_missing "no_such.def" \
+  python3 checks/stage_cells.py --level stage_case --synthesis tests/cases/stage_cells_synth.v \
+  --stage final="$out/no_such.def" "${lef_options[@]}"
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -117,3 +117,4 @@ hold-cells-top:
 
 include checks/mutant_proofs.mk
 include checks/sram_gates.mk
+include checks/recovery.mk
