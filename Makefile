@@ -86,7 +86,7 @@ place-plane: $(PLANE)/3_place.odb $(PLANE)/place.png
 cts-plane: $(PLANE)/4_cts.odb
 route-plane: $(PLANE)/5_route.odb
 eco-plane: $(PLANE)/5_eco.odb
-final-plane: $(PLANE)/6_final.odb $(PLANE)/6_final.gds
+final-plane: $(PLANE)/6_final.odb $(PLANE)/6_final.gds $(PLANE)/ports.txt
 views-plane: $(PLANE)/views/mcw_plane.lef $(PLANE)/views/mcw_plane.gds \
              $(foreach corner,SS TT FF,$(PLANE)/views/mcw_plane_$(corner).lib)
 
@@ -129,6 +129,16 @@ $(PLANE)/6_final.odb: $(PLANE)/final.stamp
 	$(call run_layout,mcw_plane,$(PLANE),flow/plane/finish.tcl,$(PLANE_SDC),6_final)
 
 $(PLANE)/6_final.def $(PLANE)/6_final.v: $(PLANE)/6_final.odb
+
+# PORT BUDGETS AS SIGN-OFF READS THEM
+# The ECO's and the final database's port paths, timed in the open timer
+# one corner a session, as sign-off times them.
+$(PLANE)/ports.stamp: $(PLANE)/6_final.odb FORCE
+	@flow/stamp.sh $@ $(PLANE)/5_eco.def $(PLANE)/5_eco.spef $(PLANE)/6_final.def $(PLANE)/6_final.spef \
+	  $(PLANE_SDC) flow/port_report.tcl flow/port_report.sh -- "VT=$(SYNTH_VT)"
+
+$(PLANE)/ports.txt: $(PLANE)/ports.stamp
+	flow/port_report.sh mcw_plane $(PLANE) $(PLANE_SDC) $@
 
 # GDS
 # The routed DEF is streamed with the platform's layer map and its cells'

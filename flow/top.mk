@@ -41,7 +41,7 @@ $(TOP)/3_place.odb: $(TOP)/place-top.stamp
 cts-top: $(TOP)/4_cts.odb
 route-top: $(TOP)/5_route.odb
 eco-top: $(TOP)/5_eco.odb
-final-top: $(TOP)/6_final.odb $(TOP)/6_final.gds
+final-top: $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/ports.txt
 
 $(TOP)/cts-top.stamp: $(TOP)/3_place.odb $(TOP_BACK_VIEWS) FORCE
 	@flow/stamp.sh $@ $(TOP)/3_place.odb $(TOP_BACK_VIEWS) $(TOP_SDC) $(TOP_CTS_SCRIPTS) -- "VT=$(SYNTH_VT)" "THREADS=$(THREADS)"
@@ -77,6 +77,14 @@ $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb
 # black boxes. The plane's GDS is the copy that stands beside its views.
 PLANE_GDS ?= $(PLANE_VIEWS)/mcw_plane.gds
 TOP_LEFS = $(PLANE_LEFS) $(PLANE_VIEWS)/mcw_plane.lef
+
+# The top's port paths as sign-off reads them, by the plane's views.
+$(TOP)/ports.stamp: $(TOP)/6_final.odb FORCE
+	@flow/stamp.sh $@ $(TOP)/5_eco.def $(TOP)/5_eco.spef $(TOP)/6_final.def $(TOP)/6_final.spef \
+	  $(TOP_SDC) $(TOP_BACK_VIEWS) $(PLANE_VIEWS)/mcw_plane_TT.lib flow/port_report.tcl flow/port_report.sh -- "VT=$(SYNTH_VT)"
+
+$(TOP)/ports.txt: $(TOP)/ports.stamp
+	PLANE_VIEWS=$(PLANE_VIEWS) flow/port_report.sh mcw_top $(TOP) $(TOP_SDC) $@
 
 gds-top: $(TOP)/6_final.gds
 
