@@ -103,6 +103,7 @@ estimate_parasitics -placement
 read_checked_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source flow/plane/sram_clocks.tcl
 report_insertion cts
 report_corners "after the tree"
 

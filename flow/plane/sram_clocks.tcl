@@ -1,0 +1,93 @@
+# SRAM CLOCKS AHEAD OF THE REGISTERS
+# The tree builder balances each SRAM's gated clock with the registers. Its
+# read data then reaches the window's counters with 2 ps to spare at SS,
+# and its inputs, which the macro's view holds 50 ps past the clock, took
+# most of the plane's hold buffers at SRAM pins. Each SRAM's clock gate
+# moves one level nearer the root at a time, until the macro takes the
+# clock at least sram_clock_lead before the registers' mean at SS. The
+# address, enable and data have over 250 ps to spare at SS, so an earlier
+# clock costs them nothing that matters.
+set sram_clock_lead 30.0         ;# ps before the registers' mean, at SS
+
+proc clock_mid_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene SS -digits 6 $pin]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "sram_clocks: no rising clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# The buffer that drives a clock net, or NULL where a gate or the port does
+proc clock_buffer_of {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    return NULL
+  }
+  return [$driver getInst]
+}
+
+# The clock gate that drives a macro's clock pin through buffers only
+proc sram_gate_of {macro} {
+  set net [[$macro findITerm clk] getNet]
+  for {set level 0} {$level < 4} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "sram_clocks: no clock gate drives [$macro getName]"
+}
+
+# A tree buffer left without loads goes, with the net it drove
+proc remove_unloaded {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set buffer [clock_buffer_of $net]
+  if {$buffer eq "NULL" || [llength [$net getBTerms]]} {
+    return
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+
+set block [ord::get_db_block]
+set register_mean [mean_clock_arrival clk SS]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[regexp {^fakeram} [[$inst getMaster] getName]]} {
+    lappend macros $inst
+  }
+}
+foreach macro $macros {
+  set gate [sram_gate_of $macro]
+  set pin [get_pins [$macro getName]/clk]
+  set before [clock_mid_arrival $pin]
+  set levels 0
+  while {[clock_mid_arrival $pin] > $register_mean - $sram_clock_lead && $levels < 4} {
+    set clock_pin [$gate findITerm CLK]
+    set parent [clock_buffer_of [$clock_pin getNet]]
+    if {$parent eq "NULL"} {
+      break
+    }
+    set net [[$parent findITerm A] getNet]
+    set old [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    remove_unloaded $old
+    incr levels
+    estimate_parasitics -placement
+  }
+  puts [format "FLOW SRAM clock %s: %.1f ps to %.1f ps against the registers' mean %.1f ps, %d levels up" \
+    [$macro getName] $before [clock_mid_arrival $pin] $register_mean $levels]
+}
