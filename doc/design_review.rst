@@ -8,7 +8,8 @@ covers it. R15 to R18 are later changes to the architecture, reviewed in
 the same way. R19 to R23 come from a second reading of the plan against the
 requirements, with cases worked by hand. R24 to R31 come from a reading of
 the routed design of commit ``3653261``, and R32 from release 1.0's
-sign-off.
+sign-off. R33 to R41 come from a reading of the SRAM clock gates of commit
+``dd9c7c6``, with the runs named in each row.
 
 The status column says whether the covering test or run has passed, as of
 the commit that last changed this table.
@@ -381,3 +382,160 @@ the commit that last changed this table.
        only buffers and inverters.
      - The plane's sign-off, electrical (run record Plane port buffers).
      - passed in release 1.1: ``port_buffers`` passes, setup +1.1 ps at SS and hold +5.5 ps at FF in the plane's sign-off
+   * - R33
+     - The gated macro keeps its last read data where the model gave X in a
+       cycle after one without an access, so a consumer that read the banks
+       a cycle late would now take an old word unnoticed. Every consumer
+       takes the data in the cycle after its own access: the reader's
+       capture registers on ``landing``, the window's insert on
+       ``refill_pending``, the lookup on ``lookup_fresh`` (with
+       ``held_bitmap`` loaded in that same cycle) and both table reads on
+       ``reading``. A read that meets a write enables the cell banks in both
+       cycles, and back-to-back accesses keep the gate open.
+     - none
+     - None needed.
+     - The four-state bench, all 12 runs, on the RTL with each wrapper's
+       read data forced to X in every cycle after one without ``ce``, and
+       the same forcing a cycle late as its bad case (directed runs outside
+       the repository).
+     - passed: 12 of 12 with the forcing, capacity 256, the mask run's
+       credit stall and table access under traffic (``regs``) among them;
+       the bad case fails ``workload`` with 41 errors and ``regs``
+   * - R34
+     - With the gate, a macro never sees a clock edge without ``ce`` in
+       functional mode, so the models' X on a read after an idle cycle is
+       dead code. That X was how the bench checked that bank data is used
+       only in the cycle after its access. A later change that reads a held word would pass the bench, and line
+       and branch coverage cannot show it, since the wrappers hold only
+       instances.
+     - moderate
+     - Each wrapper drives its read data to X in simulation in a cycle after
+       one without ``ce``, from a flop on the free clock that synthesis
+       leaves out, so the rule is checked again in every run. This is an RTL
+       change and is not made here.
+     - The four-state bench with a probe in each of the 49 wrappers that
+       counts macro clock edges without ``ce`` (directed run outside the
+       repository).
+     - open: 0 such edges over the 49 macros in all 12 runs, so the rule is
+       unchecked until the wrappers change
+   * - R35
+     - A gate that never closes changes only power. Each wrapper with ``ENA``
+       tied high, or with the macro's ``ce_in`` tied high (which the gate
+       makes redundant in functional mode), passes every run of the bench.
+       The equivalence proof holds ``scan_en`` at 0 and so does not see the
+       gate's ``SE`` pin either. A mutant draw that lands on the wrappers'
+       gate connections would leave survivors.
+     - minor
+     - The SRAM-gate check of the netlists covers these faults (it fails on
+       an enable tied high, a bypassed gate and ``SE`` tied low, and matches
+       ``ENA`` with ``ce_in``). Survivors on those lines are recorded as
+       power-only and referred to that check.
+     - The four-state bench on both mutants (directed runs outside the
+       repository); ``make sram-gates-final`` on the routed netlists of both
+       levels.
+     - open for the mutant record: both mutants pass 12 of 12 runs, and the
+       SRAM-gate check passes 16 of 16 (49 SRAMs) on the routed build of
+       ``dd9c7c6``
+   * - R36
+     - The gate's latch starts unknown in four states, and so does the
+       macro clock until the enable's flops are reset. Every SRAM enable
+       comes from flops that the core reset clears, or is cut by the
+       plane's reset itself (``refill_read``), so the latch is known from
+       the first reset cycle on. A core or register-port reset later in a
+       run never makes it unknown again.
+     - none
+     - None needed.
+     - ``make bench-four-state`` and ``make x-check``, and both again with a
+       probe on the output of each of the 49 gates (directed runs outside
+       the repository).
+     - passed: the bench 12 of 12 and the X check with 0 unknown samples;
+       the last unknown gate output is at 2.35 ns in every bench run and at
+       4.23 ns in the X check, inside the first reset, and none follows in
+       the ``core_reset`` and ``reg_reset`` runs
+   * - R37
+     - The SRAM gates have no reset term in their enables, unlike the
+       register gates (``| ~rst_n``), so a reset clocks no macro by itself.
+       The enables of the cycle in which a reset takes effect still reach
+       the macros, as before the change, and from the next edge every enable
+       is low. The
+       group and reassembly tables are therefore kept through a core reset,
+       in either order with a register-port reset.
+     - none
+     - None needed.
+     - The ``core_reset`` and ``reg_reset`` runs, two-state and four-state,
+       with their group writes held across a core reset and dropped at
+       points inside a cycle (R19, R29).
+     - passed: both runs pass in ``make bench`` and ``make bench-four-state``
+       on the RTL of ``dd9c7c6``
+   * - R38
+     - In shift mode ``SE`` opens every gate, so each macro takes every shift
+       edge as it did without the gate, and samples ``ce`` and ``we`` from
+       flops that hold shifting data. The macros are then written at random
+       rows. In a plane that does not matter, since a core reset empties the
+       window. The group table, however, is kept through a core reset, so a
+       scan test leaves random entries that no reset clears, and the
+       Interface note says only that the tables are undefined until written.
+     - minor
+     - The Interface note, Scan, states that a shift leaves both tables
+       undefined and that software writes the group table again after a
+       scan test. Gating ``we`` with ``scan_en`` in the wrappers would keep
+       the tables, but is not needed where software rewrites the table.
+     - Scan shift of the routed netlists of both levels through all 41
+       chains, 918 shifts at 10 ns (seed 1), with SRAM models that count
+       writes (a copy of the scan-shift check outside the repository).
+     - open for the note: every macro took 918 clock edges in 918 shifts,
+       each plane bank was written 428 to 464 times, the reassembly table
+       437 times and the group table 4 times (banks 1 and 3); the chains
+       themselves passed
+   * - R39
+     - ``mcw_clock_gate`` names the RVT gate, and the layout keeps clock gates
+       to the first Vt flavour only through its dont-use list, which an
+       instantiated cell passes. Every other clock gate in the routed
+       netlists is an LVT cell, but 13 of the 49 SRAM gates, which drive one
+       buffer each, stay ``ICGx1_ASAP7_75t_R`` (two in each plane and all
+       five at the top). Release 1.1's netlists hold no RVT clock gate.
+     - minor
+     - The flow swaps each instantiated RVT clock gate for its LVT
+       equivalent before the tree. The testbench's model of the RVT cell is
+       not affected.
+     - Cell counts of the routed netlists of ``dd9c7c6`` and of release 1.1;
+       open-timer sessions at SS (see R40).
+     - open: from gate to macro clock pin the RVT gates take 69 to 79 ps at
+       SS, against 61 to 67 ps for the plane's LVT ``ICGx1`` gates
+   * - R40
+     - The enable now meets the gate's clock-gating check at the gate's
+       clock pin, which the tree places well ahead of the macro's clock. At
+       SS the gates take the clock 35 to 71 ps ahead of the mean arrival at
+       the plane's flops and 60 to 105 ps ahead at the top, so each enable
+       meets a check earlier than its ``ce_in`` does.
+     - none
+     - None needed on this build. A flow that moves the gates nearer the
+       root, as commit ``d170775`` does in the plane, takes the same amount
+       from these margins, and they are read again on such a build.
+     - Open-timer sessions on the routed build of ``dd9c7c6``, one corner a
+       session with the final DEF and SPEF and each level's constraints
+       (setup at SS, hold at FF), and the same on release 1.1's build.
+     - passed: worst enable setup +96.5 ps in the plane (bitmap bank, from
+       ``rst_n`` through ``refill_read``, whose ``ce_in`` read +130.9 ps in
+       release 1.1) and +148.4 ps at the top (group bank 3, from ``i3_drop``
+       through the lookup); enable hold at least +96.7 ps and +117.9 ps; not
+       yet read on a build of commit ``d170775``
+   * - R41
+     - The macro's clock now passes the gate and a buffer. The tree
+       balances the gated branch, so each macro takes the clock about where
+       it did before (at SS, -4.4 to +7.5 ps from the mean arrival at the
+       plane's flops against -1.3 to +5.0 ps in release 1.1, and -34.9 to
+       +9.6 ps at the top against -33.4 to +20.7 ps). Read data leaves the
+       macros as before, and the hold margins at their inputs move by up to
+       16 ps.
+     - none
+     - None needed. The bitmap bank's read into ``u_window.insert_drops`` is
+       the plane's thinnest SRAM path.
+     - The open-timer sessions of R40.
+     - passed: read data at SS at least +5.3 ps in the plane (bitmap bank
+       into ``u_window.insert_drops``, +9.0 ps in release 1.1; the cell
+       banks at least +597.0 ps) and +124.2 ps at the top (group bank 0
+       into ``i3_drop``, +162.3 ps); hold at FF into the SRAM inputs at
+       least +14.9 ps in the plane (+25.5 ps) and +20.4 ps at the top
+       (+14.7 ps), and out of the macros at least +162.7 ps; the flat timing
+       across both levels was not run
