@@ -483,10 +483,10 @@ the commit that last changed this table.
      - Scan shift of the routed netlists of both levels through all 41
        chains, 918 shifts at 10 ns (seed 1), with SRAM models that count
        writes (a copy of the scan-shift check outside the repository).
-     - open for the note: every macro took 918 clock edges in 918 shifts,
-       each plane bank was written 428 to 464 times, the reassembly table
-       437 times and the group table 4 times (banks 1 and 3); the chains
-       themselves passed
+     - closed by the note (Interface, Scan): every macro took 918 clock
+       edges in 918 shifts, each plane bank was written 428 to 464 times,
+       the reassembly table 437 times and the group table 4 times (banks 1
+       and 3); the chains themselves passed
    * - R39
      - ``mcw_clock_gate`` names the RVT gate, and the layout keeps clock gates
        to the first Vt flavour only through its dont-use list, which an

@@ -580,3 +580,10 @@ in plane order (``8p`` to ``8p + 7`` for plane ``p``), 32 to 39 the top's
 core-domain chains and 40 the register-domain chain. The reset synchronizer
 flops are not on any chain. In functional mode ``scan_en`` is low, and
 ``scan_out`` carries no meaning.
+
+The SRAMs are clocked in every shift cycle and take whatever enable, write
+enable, address and data the shifting flops present, so a scan test writes
+the group table, the reassembly table and the cell banks at random. The
+cell banks and the reassembly table hold nothing that outlives a core
+reset. The group table does: software must write it again after a scan
+test, as after power-up.
