@@ -153,5 +153,22 @@ expect_fail stage_cells_missing "no_such.def" \
   python3 checks/stage_cells.py --level stage_case --synthesis tests/cases/stage_cells_synth.v \
   --stage final="$out/no_such.def" "${lef_options[@]}"
 
+# SRAM READ DATA AFTER IDLE CYCLES
+# Without its held bitmap the group lookup passes the testbench as it is,
+# since a gated bank keeps its word, and must fail here in the mask run.
+held_lookup="$out/sram_idle_read_held_lookup.f"
+sed 's|^rtl/mcw_group_lookup.sv$|tests/cases/sram_idle_read_held_lookup.sv|' tb/bench.f >"$held_lookup"
+expect_fail sram_idle_read_held_lookup "^mask  *FAIL
+SRAM IDLE READ: FAIL (1 of 12 runs)" \
+  "$make" --no-print-directory sram-idle-read OWN_CHECKS="$out" SRAM_IDLE_READ_BENCH="$held_lookup"
+expect_fail sram_idle_read_missing "no_such_bench.f is missing or empty" \
+  "$make" --no-print-directory sram-idle-read OWN_CHECKS="$out" SRAM_IDLE_READ_BENCH="$out/no_such_bench.f"
+expect_fail sram_idle_read_endless "did not end within 1 s
+SRAM IDLE READ: FAIL (1 of 1 runs)" \
+  "$make" --no-print-directory sram-idle-read OWN_CHECKS="$out" SRAM_IDLE_READ_RUNS=workload SRAM_IDLE_READ_TIMEOUT_S=1
+expect_fail sram_idle_read_no_simulator "^workload  *FAIL
+SRAM IDLE READ: FAIL (1 of 1 runs)" \
+  env PATH=/usr/bin:/bin "$make" --no-print-directory sram-idle-read OWN_CHECKS="$out" SRAM_IDLE_READ_RUNS=workload
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -5,7 +5,7 @@
 # when an input is missing.
 OWN_CHECKS := $(BUILD)/own_checks
 PYTHON ?= python3
-OWN_CHECK_NAMES := flat-timing scan-shift-plane scan-shift-top x-check reset-paths targets sram-gates-final
+OWN_CHECK_NAMES := flat-timing scan-shift-plane scan-shift-top x-check reset-paths targets sram-gates-final sram-idle-read
 CHECK_THREADS := $(if $(filter 1 2 3,$(THREADS)),$(THREADS),4)
 
 # The latest netlist and DEF of each level, routed where it exists
@@ -118,3 +118,4 @@ hold-cells-top:
 include checks/mutant_proofs.mk
 include checks/sram_gates.mk
 include checks/recovery.mk
+include checks/sram_idle_read.mk

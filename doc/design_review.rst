@@ -409,15 +409,22 @@ the commit that last changed this table.
        and branch coverage cannot show it, since the wrappers hold only
        instances.
      - moderate
-     - Each wrapper drives its read data to X in simulation in a cycle after
-       one without ``ce``, from a flop on the free clock that synthesis
-       leaves out, so the rule is checked again in every run. This is an RTL
-       change and is not made here.
-     - The four-state bench with a probe in each of the 49 wrappers that
-       counts macro clock edges without ``ce`` (directed run outside the
-       repository).
-     - open: 0 such edges over the 49 macros in all 12 runs, so the rule is
-       unchecked until the wrappers change
+     - An own check runs the four-state bench on the RTL as it is, with
+       macro models of its own in place of the bench's. Their read data is
+       X in every cycle that does not follow an access, counted on the
+       wrapper's free clock, and they behave as the bench's models
+       otherwise. The wrappers and the bench do not change.
+     - ``make sram-idle-read``, all 12 runs, in the own checks. Its bad
+       cases in ``make test-own-checks`` are a group lookup without its held
+       bitmap, a missing file list, a run that does not end in time and a
+       missing simulator.
+     - passed: 12 of 12 runs in 37 s with all 49 macros checked. The cell
+       banks and the group table are read in every run, the bitmap and
+       header banks in eight, and the reassembly table in ``regs``,
+       ``idwrap`` and ``core_reset``. The lookup without its held bitmap
+       passes the bench's four-state runs with its own models 12 of 12 and
+       fails the check in ``mask`` with 40 errors. The other three bad cases
+       fail as well
    * - R35
      - A gate that never closes changes only power. Each wrapper with ``ENA``
        tied high, or with the macro's ``ce_in`` tied high (which the gate
