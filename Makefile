@@ -21,7 +21,8 @@ TOP_SDC := constraints/mcw_top.sdc
 LAYOUT_COMMON := flow/read_platform.tcl tools/layout_hooks.tcl
 PLANE_FLOORPLAN_SCRIPTS := flow/plane/floorplan.tcl flow/plane/macros.tcl flow/plane/pins.tcl \
                            flow/plane/grid.tcl flow/plane/scan_swap.tcl $(LAYOUT_COMMON)
-PLANE_PLACE_SCRIPTS := flow/plane/place.tcl flow/plane/scan_stitch.tcl flow/layout_checks.tcl $(LAYOUT_COMMON)
+PLANE_PLACE_SCRIPTS := flow/plane/place.tcl flow/plane/scan_stitch.tcl flow/spare_cells.tcl flow/layout_checks.tcl \
+                       $(LAYOUT_COMMON)
 PLANE_BACK_COMMON := flow/plane/corners.tcl flow/plane/report.tcl tools/layout_hooks.tcl
 PLANE_CTS_SCRIPTS := flow/plane/cts.tcl flow/scan_reorder.tcl flow/layout_checks.tcl $(PLANE_BACK_COMMON)
 PLANE_ROUTE_SCRIPTS := flow/plane/route.tcl flow/routed_checks.tcl $(PLANE_BACK_COMMON)

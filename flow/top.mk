@@ -5,7 +5,7 @@ PLANE_VIEWS ?= $(PLANE)/views
 TOP_PLANE_VIEWS := $(PLANE_VIEWS)/mcw_plane.lef $(PLANE_VIEWS)/mcw_plane_SS.lib
 TOP_FLOORPLAN_SCRIPTS := flow/top/floorplan.tcl flow/top/read_plane.tcl flow/top/grid.tcl \
                          flow/top/pins.tcl flow/plane/scan_swap.tcl flow/layout_checks.tcl $(LAYOUT_COMMON)
-TOP_PLACE_SCRIPTS := flow/top/place.tcl flow/top/read_plane.tcl flow/top/scan_stitch.tcl \
+TOP_PLACE_SCRIPTS := flow/top/place.tcl flow/top/read_plane.tcl flow/top/scan_stitch.tcl flow/spare_cells.tcl \
                      flow/top/layer_rc.tcl flow/layout_checks.tcl $(LAYOUT_COMMON)
 TOP_BACK_COMMON := flow/plane/corners.tcl flow/plane/report.tcl flow/top/layer_rc.tcl flow/top/levels.tcl tools/layout_hooks.tcl
 TOP_CTS_SCRIPTS := flow/top/cts.tcl flow/top/late_leaves.tcl flow/scan_reorder.tcl flow/layout_checks.tcl $(TOP_BACK_COMMON)

@@ -19,6 +19,12 @@ global_placement -timing_driven -density 0.60
 source flow/plane/scan_stitch.tcl
 global_placement -timing_driven -incremental -density 0.60
 
+# SPARE CELLS
+# A grid of seven by seven boxes of about 21 um over the core
+set spare_grid {7 7}
+set spare_clock clk
+source flow/spare_cells.tcl
+
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement
 repair_design

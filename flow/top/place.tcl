@@ -92,6 +92,40 @@ global_placement -timing_driven -routability_driven -density 0.45
 # SCAN CHAINS
 source $flow/scan_stitch.tcl
 
+# SPARE CELLS
+# A grid of 13 by 13 boxes of about 31 um over the core. The row channel
+# is closed in the clock tree stage, so it is kept free here as well. So
+# are the strip gap over its whole height and the column channel's ends
+# with the corridor beside them, where the corridors are most congested.
+# With spares there, the south corridor's horizontal overflow at this
+# stage rose from 12 gcells to 37 and 62 in two trials, most of it at
+# those places.
+proc um {dbu} { return [ord::dbu_to_microns $dbu] }
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_2048x39"} {
+    set sram_east [um [[$inst getBBox] xMax]]
+  }
+}
+set north_west [[$block findInst u_plane0] getBBox]
+set north_east [[$block findInst u_plane1] getBBox]
+set south_east [[$block findInst u_plane3] getBBox]
+set core_bottom [um [$core yMin]]
+set core_top [um [$core yMax]]
+set mouth 15.0                   ;# um of channel end, and of corridor on either side
+set mouth_west [expr {[um [$north_west xMax]] - $mouth}]
+set mouth_east [expr {[um [$north_east xMin]] + $mouth}]
+set spare_keepouts [list \
+  [list $array_west [um [$south_east yMax]] [um [$south_east xMax]] [um [$north_west yMin]]] \
+  [list $sram_east $core_bottom $array_west $core_top] \
+  [list $mouth_west $core_bottom $mouth_east [expr {$array_bottom + $mouth}]] \
+  [list $mouth_west [expr {$array_top - $mouth}] $mouth_east $core_top]]
+set spare_grid {13 13}
+
+# Spare flops hang on clk, as in the plane. Tied low instead, each clock
+# pin failed the layout check as an unclocked register.
+set spare_clock clk
+source $flow/../spare_cells.tcl
+
 # LEGAL PLACEMENT
 estimate_parasitics -placement
 repair_design
