@@ -8,6 +8,7 @@ PLATFORM = os.environ.get("PLATFORM_DIR", "build/platform/asap7")
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 HALO_UM = 2.0
 SCAN_FLOP = re.compile(r"^SDFH")
+SPARE = re.compile(r"^spare_")  # spare flops stand on no chain
 PASS_CELL = re.compile(r"^(BUF|INV|HB|CKINVDC)")
 
 # TARGETS
@@ -275,7 +276,7 @@ def check_chains(targets, placed, cells):
                         stack.append(driver_net[(inst, out[0])])
         return found
 
-    scan_flops = {name for name, c in components.items() if SCAN_FLOP.match(c["master"])}
+    scan_flops = {name for name, c in components.items() if SCAN_FLOP.match(c["master"]) and not SPARE.match(name)}
     seen_flops = {}
     lengths = []
     for chain in range(targets["chains"]):

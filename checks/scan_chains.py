@@ -9,6 +9,7 @@ PLAIN_FLOP = re.compile(r"^(DFF|SDF)")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE = re.compile(r"^spare_")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
 CLOCK_GATE_PINS = {"CLK": "input", "ENA": "input", "SE": "input", "GCLK": "output"}
 
@@ -233,19 +234,23 @@ class Tracer:
         self.chain_cache[key] = (flops, inverted, members)
         return self.chain_cache[key]
 
+    # Spare flops stand on no chain and are counted apart.
     def scan_flops(self, name, prefix=""):
         module = self.modules[name]
-        found, plain = [], []
+        found, plain, spare = [], [], []
         for instance, (master, _) in module.instances.items():
             if master in self.modules:
-                inner, inner_plain = self.scan_flops(master, f"{prefix}{instance}/")
+                inner, inner_plain, inner_spare = self.scan_flops(master, f"{prefix}{instance}/")
                 found += inner
                 plain += inner_plain
+                spare += inner_spare
+            elif SPARE.match(instance) and PLAIN_FLOP.match(master):
+                spare.append(prefix + instance)
             elif SCAN_FLOP.match(master):
                 found.append(prefix + instance)
             elif PLAIN_FLOP.match(master):
                 plain.append(prefix + instance)
-        return found, plain
+        return found, plain, spare
 
 
 # The clock gates latch the enable while the clock is low, as the
@@ -314,7 +319,7 @@ def main():
             on_chain.update(members)
             print(f"FIGURE chain_{number}_flops {length}")
             print(f"FIGURE chain_{number}_inverted {flip}")
-        flops, plain = tracer.scan_flops(args.top)
+        flops, plain, spare = tracer.scan_flops(args.top)
         off_chain = sorted(set(flops) - on_chain)
     except NetlistError as error:
         print(f"scan_chains: FAIL {error}")
@@ -323,6 +328,7 @@ def main():
     print(f"FIGURE scan_flops {len(flops)}")
     print(f"FIGURE scan_flops_off_chain {len(off_chain)}")
     print(f"FIGURE plain_flops {len(plain)}")
+    print(f"FIGURE spare_flops {len(spare)}")
     if off_chain or min(lengths) == 0:
         reason = f"{len(off_chain)} scan flops on no chain, first {off_chain[0]}" if off_chain else "an empty chain"
         print(f"scan_chains: FAIL {reason}")

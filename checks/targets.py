@@ -14,6 +14,7 @@ PLANNED_INSTANCES = {"plane": 24000, "top": 12000, "all": 108000}
 PLANES = ["u_plane0", "u_plane1", "u_plane2", "u_plane3"]
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 SLVT = re.compile(r"_ASAP7_75t_SL$")
+SPARE = re.compile(r"^spare_")
 
 
 class InputError(Exception):
@@ -129,14 +130,22 @@ def channels(path, sizes):
     return gaps
 
 
+# Spare cells and their ties are counted apart from the design's cells.
 def cell_counts(path, blocks):
     _, _, components = read_def(path)
-    logic = [c["master"] for c in components.values()
-             if not PHYSICAL.match(c["master"]) and c["master"] not in blocks and not c["master"].startswith("fake")]
+    logic, spares = [], 0
+    for name, component in components.items():
+        master = component["master"]
+        if PHYSICAL.match(master) or master in blocks or master.startswith("fake"):
+            continue
+        if SPARE.match(name):
+            spares += 1
+        else:
+            logic.append(master)
     if not logic:
         raise InputError(f"{path}: no standard cells")
     slvt = sum(1 for master in logic if SLVT.search(master))
-    return len(logic), slvt
+    return len(logic), slvt, spares
 
 
 def main():
@@ -166,8 +175,10 @@ def main():
                 failures.append(f"channel {name} is {gap:.2f} um, at most {MAX_CHANNEL_UM}")
 
         # SLVT AND INSTANCES
-        plane_cells, plane_slvt = cell_counts(args.plane, blocks)
-        top_cells, top_slvt = cell_counts(args.top, blocks)
+        plane_cells, plane_slvt, plane_spares = cell_counts(args.plane, blocks)
+        top_cells, top_slvt, top_spares = cell_counts(args.top, blocks)
+        figure("plane_spare_cells", plane_spares)
+        figure("top_spare_cells", top_spares)
         for level, cells, slvt in (("plane", plane_cells, plane_slvt), ("top", top_cells, top_slvt)):
             share = 100 * slvt / cells
             figure(f"{level}_slvt_pct", f"{share:.1f}")
