@@ -93,5 +93,14 @@ expect_fail hold_cells_missing "is missing or empty" \
   env HOLD_DESIGN=mcw_plane HOLD_NETLIST="$out/no_such_netlist.v" HOLD_SPEF=none \
   HOLD_SDC=tests/cases/hold_cells_case.sdc HOLD_WORK="$out/hold_cells" sta -no_init -exit checks/hold_cells.tcl
 
+# SPARE CELLS
+# A spare NAND with an open input, and no spare buffer in the cluster
+expect_fail spare_cells_open_input "spare_0_0_nand0 pin B is not tied, it is open
+no spare buffer
+spare_cells: spare_case FAIL" \
+  python3 checks/spare_cells.py tests/cases/spare_cells_open_input.def "${lef_options[@]}"
+expect_fail spare_cells_missing "no_such.def" \
+  python3 checks/spare_cells.py "$out/no_such.def" "${lef_options[@]}"
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -115,3 +115,4 @@ hold-cells-top:
 	  [ $$status -eq 0 ] && [ "$$(tail -n 1 $(OWN_CHECKS)/hold_cells_top.log)" = "hold_cells: PASS" ]
 
 include checks/mutant_proofs.mk
+include checks/spare.mk
