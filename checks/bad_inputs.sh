@@ -170,5 +170,14 @@ expect_fail sram_idle_read_no_simulator "^workload  *FAIL
 SRAM IDLE READ: FAIL (1 of 1 runs)" \
   env PATH=/usr/bin:/bin "$make" --no-print-directory sram-idle-read OWN_CHECKS="$out" SRAM_IDLE_READ_RUNS=workload
 
+# SPARE CELLS
+# A spare NAND with an open input, and no spare buffer in the cluster
+expect_fail spare_cells_open_input "spare_0_0_nand0 pin B is not tied, it is open
+no spare buffer
+spare_cells: spare_case FAIL" \
+  python3 checks/spare_cells.py tests/cases/spare_cells_open_input.def "${lef_options[@]}"
+expect_fail spare_cells_missing "no_such.def" \
+  python3 checks/spare_cells.py "$out/no_such.def" "${lef_options[@]}"
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

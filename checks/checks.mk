@@ -119,3 +119,4 @@ include checks/mutant_proofs.mk
 include checks/sram_gates.mk
 include checks/recovery.mk
 include checks/sram_idle_read.mk
+include checks/spare.mk
