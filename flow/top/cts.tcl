@@ -127,6 +127,25 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 detailed_placement
 
+# CLOCK GATES IN THE CLOCK VT
+# The RTL's gates are RVT cells. Repair moves most of them to the first Vt
+# by sizing, but leaves the small gates in front of the SRAMs, whose clock
+# then takes up to 12 ps longer at SS. Each gate still in another Vt takes
+# the first Vt's cell of the same size.
+set clock_tag [dict get {RVT R LVT L SLVT SL} [lindex $::env(SYNTH_VT) 0]]
+set gates_swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(ICG\w+)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> size tag] && $tag ne $clock_tag} {
+    set master [[ord::get_db] findMaster ${size}_ASAP7_75t_$clock_tag]
+    if {$master eq "NULL"} {
+      error "cts: no ${size}_ASAP7_75t_$clock_tag for [$inst getName]"
+    }
+    $inst swapMaster $master
+    incr gates_swapped
+  }
+}
+puts "FLOW clock gates moved to the clock Vt: $gates_swapped"
+
 # TOP REGISTER TREE
 # The planes' clock pins leave the net while the top's own tree is built,
 # so that the tree builder balances the top's registers, clock gates and
