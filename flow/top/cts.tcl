@@ -265,7 +265,7 @@ proc center_of {box} {
 
 # LATE LEAVES
 # Leaves of the top's tree whose registers take the clock more than 25 ps
-# after the mean at SS move one level nearer the root. Where a buffer's
+# after the mean at SS or FF move one level nearer the root. Where a buffer's
 # leaves are late on average, that buffer moves instead, since hanging all
 # its leaves on the level above loaded that net and made them later still.
 # Such leaves stand at the corridor ends and the east edge, farthest from

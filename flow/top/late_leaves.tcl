@@ -1,15 +1,19 @@
 # LATE LEAVES
 # A tree buffer whose registers take the clock more than the threshold
-# after the mean at SS moves one level nearer the root: its input joins
-# its parent's input net. Where all the leaves under one parent are late
-# on average, the parent moves instead, since hanging every leaf on the
-# level above loaded that net and made them later still; where the parent
-# can't move, its late leaves move one by one. Where all the registers
-# below a clock gate are late on average, the gate moves instead, so that
-# its whole branch stays balanced. Only the tree builder's buffers
-# (clkbuf_*) and clock gates move: the trunk, the corridor branches and
-# their delay buffers keep their places. Each net whose pins change is
-# kept in ::late_leaf_nets, for a router that works incrementally.
+# after the mean, at SS or at FF, moves one level nearer the root. Wire
+# takes a larger share of a leaf's delay at FF, so a leaf at the end of a
+# long wire can be later there than at SS: release 1.1's worst port
+# register stood 46.6 ps after the mean at FF, against 47. The buffer's
+# input joins its parent's input net. Where all the leaves under one
+# parent are late on average, the parent moves instead, since hanging
+# every leaf on the level above loaded that net and made them later still;
+# where the parent can't move, its late leaves move one by one. Where all
+# the registers below a clock gate are late on average, the gate moves
+# instead, so that its whole branch stays balanced. Only the tree
+# builder's buffers (clkbuf_*) and clock gates move: the trunk, the
+# corridor branches and their delay buffers keep their places. Each net
+# whose pins change is kept in ::late_leaf_nets, for a router that works
+# incrementally.
 set ::late_leaf_nets {}
 
 proc tree_buffer_of {net} {
@@ -72,13 +76,21 @@ proc mean_of {values} {
 
 proc move_late_leaves {threshold} {
   set block [ord::get_db_block]
-  set arrivals [dict get [::clock_arrival::sinks clk] SS]
-  set mean [::clock_arrival::mean $arrivals]
+  set lates [dict create]
+  dict for {corner arrivals} [::clock_arrival::sinks clk] {
+    set mean [::clock_arrival::mean $arrivals]
+    dict for {pin arrival} $arrivals {
+      set late [expr {$arrival - $mean}]
+      if {![dict exists $lates $pin] || $late > [dict get $lates $pin]} {
+        dict set lates $pin $late
+      }
+    }
+  }
   set leaves [dict create]
-  dict for {pin arrival} $arrivals {
+  dict for {pin late} $lates {
     set leaf [tree_buffer_of [[sta::sta_to_db_pin $pin] getNet]]
     if {$leaf ne "NULL"} {
-      dict lappend leaves [$leaf getName] [expr {$arrival - $mean}]
+      dict lappend leaves [$leaf getName] $late
     }
   }
   set moved 0
