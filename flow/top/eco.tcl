@@ -38,7 +38,7 @@ set slacks_before [eco_slacks]
 # than estimated, and in another route the leaves of the segmenter's
 # oldest-id registers beside the trunk's tap 80 ps after the mean, while
 # the estimate had both under 25 ps. On the extracted wires, each branch
-# whose registers stand more than 30 ps after the mean at SS moves one
+# whose registers stand more than 30 ps after the mean at SS or FF moves one
 # level up, up to six times, and the nets whose pins changed are routed
 # again each time, before the repair below mends the hold and setup that
 # the moves shift.
@@ -83,8 +83,11 @@ dict for {name old_net} $branch_nets {
 }
 
 # REPAIR
-# Setup, hold, slew and capacitance on extracted wires, with 3 ps of hold
-# margin as at the tree, and the routes they change. Global routes read
+# Setup, hold, slew and capacitance on extracted wires, and the routes
+# they change. Hold is padded 6 ps past zero here, against 3 ps at the
+# tree: with 3 ps the routed top of the gated SRAM clocks met hold at FF
+# by 4.1 ps in sign-off, below release 1.1's 6.6 ps. A trial at 7 ps read
+# 10.2 ps in the port report, for 717 more hold cells than at 3 ps. Global routes read
 # hold about 70 ps worse than the extracted wires, so the top repairs hold
 # here and at the tree only. The port buffers are kept from setup repair,
 # which would take them out, and free in a second pass, since hold repair
@@ -104,9 +107,9 @@ proc free_port_buffers {free} {
 }
 set_routing_layers -signal M2-M7 -clock M4-M7
 layout_wide_late_nets 4
-layout_repair_routed $rules 3 0 8
+layout_repair_routed $rules 6 0 8
 free_port_buffers 1
-layout_repair_routed $rules 3 1 8
+layout_repair_routed $rules 6 1 8
 free_port_buffers 0
 extract_parasitics -ext_model_file $rules
 write_spef $results/5_eco.spef
