@@ -181,6 +181,21 @@ foreach candidate [lsearch -all -inline -index 4 $candidates 0] {
   }
 }
 
+# Clusters in the boxes of spare_flop_keepouts (um) take no flops
+if {![info exists spare_flop_keepouts]} {
+  set spare_flop_keepouts {}
+}
+proc spare_flop_kept_out {x y} {
+  global spare_flop_keepouts dbu
+  foreach area $spare_flop_keepouts {
+    lassign $area x0 y0 x1 y1
+    if {$x >= $x0 * $dbu && $x <= $x1 * $dbu && $y >= $y0 * $dbu && $y <= $y1 * $dbu} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # PLACEMENT AND TIES
 # Each cluster is placed on its two rows at PLACED, so that legalization
 # makes room for it among the design's cells. NOR inputs are tied high and
@@ -212,6 +227,10 @@ foreach place $places {
     set at [expr {$piece_x0 + (($x - $piece_x0) / $site) * $site}]
     foreach member [lindex $lines $line] {
       lassign $member kind index master width
+      if {$kind eq "flop" && [spare_flop_kept_out $x $y]} {
+        set at [expr {$at + $width}]
+        continue
+      }
       set inst [odb::dbInst_create $block $master ${prefix}_$kind$index]
       $inst setOrient $orient
       $inst setLocation $at $line_y
