@@ -89,7 +89,7 @@ route-plane: $(PLANE)/5_route.odb
 eco-plane: $(PLANE)/5_eco.odb
 final-plane: $(PLANE)/6_final.odb $(PLANE)/6_final.gds $(PLANE)/ports.txt
 views-plane: $(PLANE)/views/mcw_plane.lef $(PLANE)/views/mcw_plane.gds \
-             $(foreach corner,SS TT FF,$(PLANE)/views/mcw_plane_$(corner).lib)
+             $(foreach corner,SS TT FF,$(PLANE)/views/mcw_plane_$(corner).lib $(PLANE)/views/mcw_plane_$(corner).clock)
 
 $(PLANE)/floorplan.stamp: $(PLANE)/1_synth.v FORCE
 	@flow/stamp.sh $@ $(PLANE)/1_synth.v $(PLANE_SDC) $(PLANE_FLOORPLAN_SCRIPTS) -- "VT=$(SYNTH_VT)"
@@ -173,6 +173,8 @@ $(PLANE)/views/mcw_plane.lef: $(PLANE)/views.stamp
 
 $(PLANE)/views/mcw_plane_%.lib: $(PLANE)/views.stamp
 	$(call run_layout,mcw_plane,$(PLANE),flow/plane/views.tcl,$(PLANE)/views/view.sdc,views_$*,VIEW=$* VIEW_CORNER=$*)
+
+$(PLANE)/views/mcw_plane_%.clock: $(PLANE)/views/mcw_plane_%.lib
 
 $(PLANE)/views/mcw_plane.gds: $(PLANE)/6_final.gds
 	@mkdir -p $(@D)

@@ -12,7 +12,8 @@ TOP_CTS_SCRIPTS := flow/top/cts.tcl flow/top/late_leaves.tcl flow/scan_reorder.t
 TOP_ROUTE_SCRIPTS := flow/top/route.tcl flow/routed_checks.tcl $(TOP_BACK_COMMON)
 TOP_ECO_SCRIPTS := flow/top/eco.tcl flow/top/late_leaves.tcl flow/routed_checks.tcl flow/eco_record.tcl $(TOP_BACK_COMMON)
 TOP_FINISH_SCRIPTS := flow/top/finish.tcl flow/layout_checks.tcl $(TOP_BACK_COMMON)
-TOP_BACK_VIEWS := $(TOP_PLANE_VIEWS) $(PLANE_VIEWS)/mcw_plane_FF.lib
+TOP_BACK_VIEWS := $(TOP_PLANE_VIEWS) $(PLANE_VIEWS)/mcw_plane_FF.lib \
+                  $(PLANE_VIEWS)/mcw_plane_SS.clock $(PLANE_VIEWS)/mcw_plane_FF.clock
 TOP_LAYOUT_SETTINGS := TOP_NETLIST=$(TOP_NETLIST) PLANE_VIEWS=$(PLANE_VIEWS)
 TOP_CHECK_LEFS := $(PLANE_VIEWS)/mcw_plane.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                   $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef

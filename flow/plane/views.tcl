@@ -28,4 +28,13 @@ if {$::env(VIEW) eq "lef"} {
   set_propagated_clock [all_clocks]
   write_timing_model -library_name ${design}_$corner -cell_name $design \
     $results/views/${design}_$corner.lib
+
+  # REGISTER INSERTION
+  # The view's earliest clock tree path is an SRAM's, clocked 30 to 60 ps
+  # ahead of the registers, so the midpoint of its earliest and latest
+  # paths no longer stands for the registers. The top balances its own
+  # registers to this mean instead.
+  set insertion [open $results/views/${design}_$corner.clock w]
+  puts $insertion [format "register_insertion_ps %.3f" [mean_clock_arrival clk]]
+  close $insertion
 }

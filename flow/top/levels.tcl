@@ -18,6 +18,11 @@ foreach corner {SS FF} {
     }
     set plane_insertion($corner,$side) [split $values ,]
   }
+  set clock_file [open $plane_views/mcw_plane_$corner.clock]
+  if {![regexp {register_insertion_ps ([-0-9.]+)} [read $clock_file] -> plane_registers($corner)]} {
+    error "levels: the plane's $corner view gives no register insertion"
+  }
+  close $clock_file
 }
 
 proc interpolate {xs ys x} {
@@ -38,14 +43,20 @@ proc clock_arrival {pin {corner SS}} {
   return [expr {($early + $late) / 2}]
 }
 
-# Registers of each plane, in ps: pin arrival and the view's insertion.
+# Registers of each plane, in ps: pin arrival and the registers' mean
+# insertion, which the view's session measured at its own clock slew. The
+# view's tables give how the insertion grows with the slew at the pin.
 proc plane_arrivals {{corner SS}} {
-  global plane_slews plane_insertion
+  global plane_slews plane_insertion plane_registers
   set arrivals {}
   foreach number {0 1 2 3} {
     set slew [get_property [get_pins u_plane$number/clk] slew_max]
-    set inner [expr {([interpolate $plane_slews($corner) $plane_insertion($corner,min) $slew]
-                      + [interpolate $plane_slews($corner) $plane_insertion($corner,max) $slew]) / 2}]
+    set growth 0.0
+    foreach side {min max} {
+      set growth [expr {$growth + ([interpolate $plane_slews($corner) $plane_insertion($corner,$side) $slew]
+                                   - [lindex $plane_insertion($corner,$side) 0]) / 2}]
+    }
+    set inner [expr {$plane_registers($corner) + $growth}]
     lappend arrivals [expr {[clock_arrival u_plane$number/clk $corner] + $inner}]
   }
   return $arrivals
