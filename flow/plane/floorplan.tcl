@@ -32,10 +32,17 @@ proc instance_area {kind} {
   expr {$area / $dbu / $dbu}
 }
 
+# The die, the core and 2.16 um on each side, stays within the plane's
+# outline goal of 24,400 um2. With the SRAM clock gates the cells at 53%
+# gave a die of 24,414 um2, and the core then loses the sites that take
+# it back under, which leaves 53.0% to one decimal.
+set die_goal 24400.0
 proc plan_core {area} {
   set side [expr {sqrt($area)}]
   set rows [expr {2 * round($side / 0.54)}]
   set sites [expr {int(ceil($area / ($rows * 0.27) / 0.054))}]
+  set widest [expr {int(floor(($::die_goal / ($rows * 0.27 + 4.32) - 4.32) / 0.054))}]
+  set sites [expr {min($sites, $widest)}]
   initialize_floorplan -rows $rows -sites $sites -core_space 2.16 -site asap7sc7p5t
   source flow/plane/macros.tcl
   tapcell -distance 25 -tapcell_master $::tap_master -endcap_master $::tap_master \
