@@ -279,6 +279,9 @@ estimate_parasitics -placement
 source $flow/late_leaves.tcl
 puts "FLOW late buffers moved: [move_late_leaves 25.0]"
 estimate_parasitics -placement
+puts "FLOW early leaves delayed: [delay_early_leaves 25.0 BUFx2_ASAP7_75t_L]"
+detailed_placement
+estimate_parasitics -placement
 
 # PLANE TRUNK
 # From the clk pin east along the die edge to the logic lane, up the lane

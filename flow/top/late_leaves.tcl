@@ -166,3 +166,50 @@ proc move_late_leaves {threshold} {
   }
   return $moved
 }
+
+# EARLY LEAVES
+# A leaf whose registers take the clock more than the threshold before
+# the mean at SS, on average, and stand no later than the mean at FF,
+# gets a delay buffer in front of it. The top's tree builder left the
+# segmenter's held-cell registers beside the clock pin 35 ps ahead of the
+# mean at SS, and they set the skew across both levels at 102.3 ps in the
+# flat timing, against 100.
+proc delay_early_leaves {threshold master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set offsets [dict create]
+  dict for {corner arrivals} [::clock_arrival::sinks clk] {
+    set mean [::clock_arrival::mean $arrivals]
+    dict for {pin arrival} $arrivals {
+      set leaf [tree_buffer_of [[sta::sta_to_db_pin $pin] getNet]]
+      if {$leaf ne "NULL" && [movable $leaf]} {
+        dict lappend offsets [$leaf getName],$corner [expr {$arrival - $mean}]
+      }
+    }
+  }
+  set delayed 0
+  foreach key [dict keys $offsets *,SS] {
+    set name [lindex [split $key ,] 0]
+    set early [expr {-[mean_of [dict get $offsets $key]]}]
+    set fast_late [expr {[dict exists $offsets $name,FF] ? [mean_of [dict get $offsets $name,FF]] : 0.0}]
+    set leaf [$block findInst $name]
+    if {$early <= $threshold || $fast_late > 0.0 || ![regexp {^BUF} [[$leaf getMaster] getName]]} {
+      continue
+    }
+    set input [$leaf findITerm A]
+    set parent [$input getNet]
+    set delay [odb::dbInst_create $block $master ${name}_delay]
+    set net [odb::dbNet_create $block ${name}_delay_net]
+    $net setSigType CLOCK
+    $input disconnect
+    [$delay findITerm A] connect $parent
+    [$delay findITerm Y] connect $net
+    $input connect $net
+    $delay setLocation {*}[$leaf getLocation]
+    $delay setPlacementStatus PLACED
+    puts [format "FLOW early leaf %s: %d registers %.1f ps before the mean at SS, delayed" \
+      $name [llength [dict get $offsets $key]] $early]
+    incr delayed
+  }
+  return $delayed
+}
