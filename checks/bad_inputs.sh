@@ -139,16 +139,16 @@ expect_fail power_split_no_power "report_no_power.json: no figures.power_mw" \
   power_split $power_case/report_no_power.json $power_case/instances.tsv
 expect_fail power_split_no_column "instances_no_leakage.tsv: no column leakage_w" \
   power_split $power_case/report.json $power_case/instances_no_leakage.tsv
-expect_fail power_split_unclassified "spare_0 (DHLx1_ASAP7_75t_R) fits no kind
+expect_fail power_split_unclassified "stray_0 (DHLx1_ASAP7_75t_R) fits no kind
 clkbuf_9_clk (AND2x2_ASAP7_75t_R) fits no kind" \
   power_split $power_case/report.json $power_case/instances_unclassified.tsv
 expect_fail power_split_allowance "FAIL case_level power_mw less its table, 1 SRAM allowance: 4.000 mW against 3.000 mW" \
   power_split $power_case/report_allowance.json $power_case/instances.tsv
 
 # CELLS BY STAGE
-expect_fail stage_cells_spare "spare_0 (BUFx2_ASAP7_75t_R) fits no kind" \
+expect_fail stage_cells_unknown "stray_0 (BUFx2_ASAP7_75t_R) fits no kind" \
   python3 checks/stage_cells.py --level stage_case --synthesis tests/cases/stage_cells_synth.v \
-  --stage final=tests/cases/stage_cells_spare.def "${lef_options[@]}"
+  --stage final=tests/cases/stage_cells_unknown.def "${lef_options[@]}"
 expect_fail stage_cells_missing "no_such.def" \
   python3 checks/stage_cells.py --level stage_case --synthesis tests/cases/stage_cells_synth.v \
   --stage final="$out/no_such.def" "${lef_options[@]}"

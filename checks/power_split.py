@@ -25,6 +25,7 @@ KINDS = [
     ("port_buffer", "port buffers"),
     ("tie", "tie cells"),
     ("logic", "logic"),
+    ("spare", "spare cells"),
     ("physical", "fillers and taps"),
 ]
 BUFFER = re.compile(r"^(BUF|HB[1-4])")
@@ -52,6 +53,8 @@ def kind_of(name, cell, srams):
         return "port_buffer" if BUFFER.match(cell) else None
     if CLOCK_TREE_NAME.match(name):
         return "clock_buffer" if BUFFER.match(cell) or cell.startswith(("INV", "CKINV")) else None
+    if re.match(r"^spare_", name):
+        return "spare"
 
     if cell.startswith("ICG"):
         return "clock_gate"

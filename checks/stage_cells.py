@@ -4,7 +4,7 @@ import collections
 import re
 import sys
 
-from power_split import CLOCK_TREE_NAME, KINDS, InputError, kind_of, plural, read_table
+from power_split import CLOCK_TREE_NAME, KINDS, STANDARD_CELL, InputError, kind_of, plural, read_table
 
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 REPEATER = re.compile(r"^(BUF|HB[1-4]|INV|CKINVDC)")
@@ -260,6 +260,9 @@ def count_stage(path, synthesized, directions):
         if PHYSICAL.match(cell):
             others["fillers and taps"] += 1
             continue
+        if re.match(r"^spare_", name) and STANDARD_CELL.search(cell):
+            others["spare cells"] += 1
+            continue
         if cell in srams or cell == PARTITION:
             others["SRAMs" if cell in srams else "partitions"] += 1
             continue
@@ -333,7 +336,7 @@ def main():
                           if row.startswith("synthesis")}, key=lambda row: -results[stages[0]]["origins"][row])
     print_table(f"{args.level} standard cells by origin", origin_rows + ORIGINS, stages, results, "origins")
     print(f"  {'standard cells':46}" + "".join(f"{sum(results[s]['origins'].values()):>12,}" for s in stages))
-    print_table(f"{args.level} instances left out", ["SRAMs", "partitions", "fillers and taps"], stages, results,
+    print_table(f"{args.level} instances left out", ["SRAMs", "partitions", "spare cells", "fillers and taps"], stages, results,
                 "others")
     print_table(f"{args.level} standard cells by function", FUNCTIONS, stages, results, "functions")
     print_table(f"{args.level} plain buffers by the net they drive", NET_CLASSES, stages, results, "classes")
