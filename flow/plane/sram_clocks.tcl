@@ -7,7 +7,14 @@
 # clock at least sram_clock_lead before the registers' mean at SS. The
 # address, enable and data have over 250 ps to spare at SS, so an earlier
 # clock costs them nothing that matters.
+#
+# A move that leaves the macro more than sram_clock_lead_max ahead is taken
+# back. Three levels up, two cell banks took the clock 97 ps ahead, on
+# nets near the root whose wire to the gate slowed the registers below
+# them, and the flat timing across both levels read a skew of 149 ps and
+# an insertion of 608 ps at SS.
 set sram_clock_lead 30.0         ;# ps before the registers' mean, at SS
+set sram_clock_lead_max 60.0     ;# ps, the furthest ahead a move may go
 
 proc clock_mid_arrival {pin} {
   with_output_to_variable text [list report_arrival -scene SS -digits 6 $pin]
@@ -84,9 +91,15 @@ foreach macro $macros {
     set old [$clock_pin getNet]
     $clock_pin disconnect
     $clock_pin connect $net
+    estimate_parasitics -placement
+    if {[clock_mid_arrival $pin] < $register_mean - $sram_clock_lead_max} {
+      $clock_pin disconnect
+      $clock_pin connect $old
+      estimate_parasitics -placement
+      break
+    }
     remove_unloaded $old
     incr levels
-    estimate_parasitics -placement
   }
   puts [format "FLOW SRAM clock %s: %.1f ps to %.1f ps against the registers' mean %.1f ps, %d levels up" \
     [$macro getName] $before [clock_mid_arrival $pin] $register_mean $levels]
