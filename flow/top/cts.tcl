@@ -279,7 +279,7 @@ estimate_parasitics -placement
 source $flow/late_leaves.tcl
 puts "FLOW late buffers moved: [move_late_leaves 25.0]"
 estimate_parasitics -placement
-puts "FLOW early leaves delayed: [delay_early_leaves 25.0 BUFx2_ASAP7_75t_L]"
+puts "FLOW early leaves delayed: [llength [delay_early_leaves 25.0 BUFx2_ASAP7_75t_L]]"
 detailed_placement
 estimate_parasitics -placement
 

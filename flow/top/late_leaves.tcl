@@ -173,8 +173,13 @@ proc move_late_leaves {threshold} {
 # gets a delay buffer in front of it. The top's tree builder left the
 # segmenter's held-cell registers beside the clock pin 35 ps ahead of the
 # mean at SS, and they set the skew across both levels at 102.3 ps in the
-# flat timing, against 100.
-proc delay_early_leaves {threshold master_name} {
+# flat timing, against 100. The corridor leaves are built 60 to 80 ps
+# ahead for the wire that routing adds to them, and a leaf that routing
+# lengthens less stays early: on routed wires, south leaf 0 held the
+# earliest port register 44.2 ps before the mean at SS. A pattern names
+# leaves that the tree builder did not make, such as those. The new cell
+# stands on the leaf until it is legalized.
+proc delay_early_leaves {threshold master_name {pattern ""}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set offsets [dict create]
@@ -182,12 +187,15 @@ proc delay_early_leaves {threshold master_name} {
     set mean [::clock_arrival::mean $arrivals]
     dict for {pin arrival} $arrivals {
       set leaf [tree_buffer_of [[sta::sta_to_db_pin $pin] getNet]]
-      if {$leaf ne "NULL" && [movable $leaf]} {
+      if {$leaf eq "NULL"} {
+        continue
+      }
+      if {$pattern eq "" ? [movable $leaf] : [regexp $pattern [$leaf getName]]} {
         dict lappend offsets [$leaf getName],$corner [expr {$arrival - $mean}]
       }
     }
   }
-  set delayed 0
+  set delayed {}
   foreach key [dict keys $offsets *,SS] {
     set name [lindex [split $key ,] 0]
     set early [expr {-[mean_of [dict get $offsets $key]]}]
@@ -198,8 +206,12 @@ proc delay_early_leaves {threshold master_name} {
     }
     set input [$leaf findITerm A]
     set parent [$input getNet]
-    set delay [odb::dbInst_create $block $master ${name}_delay]
-    set net [odb::dbNet_create $block ${name}_delay_net]
+    set index 0
+    while {[$block findInst ${name}_early$index] ne "NULL"} {
+      incr index
+    }
+    set delay [odb::dbInst_create $block $master ${name}_early$index]
+    set net [odb::dbNet_create $block ${name}_early_net$index]
     $net setSigType CLOCK
     $input disconnect
     [$delay findITerm A] connect $parent
@@ -207,9 +219,26 @@ proc delay_early_leaves {threshold master_name} {
     $input connect $net
     $delay setLocation {*}[$leaf getLocation]
     $delay setPlacementStatus PLACED
-    puts [format "FLOW early leaf %s: %d registers %.1f ps before the mean at SS, delayed" \
-      $name [llength [dict get $offsets $key]] $early]
-    incr delayed
+    lappend ::late_leaf_nets $parent $net
+    puts [format "FLOW early leaf %s: %d registers %.1f ps before the mean at SS, %.1f ps at FF, delayed" \
+      $name [llength [dict get $offsets $key]] $early [expr {-$fast_late}]]
+    lappend delayed [$delay getName]
   }
   return $delayed
+}
+
+# Only the named cells move: every other placed cell is locked while the
+# detailed placer runs, so that routed wires stay where they are.
+proc legalize_only {names} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $names [$inst getName]] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 }
