@@ -14,14 +14,18 @@ proc layout_high_effort {} {
   set_effort high
 }
 
-proc layout_repair_routed {rules hold_margin {keep_buffers 0} {rounds 3}} {
+proc layout_repair_routed {rules hold_margin {keep_buffers 0} {rounds 3} {setup_margin 5}} {
   if {$keep_buffers} {
-    repair_routed_timing -all_gains -more_rounds -rounds $rounds -setup_margin 5 -hold_margin $hold_margin -repair_args {-skip_buffer_removal} \
+    repair_routed_timing -all_gains -more_rounds -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin -repair_args {-skip_buffer_removal} \
       -extract_args [list -ext_model_file $rules] -route_args {-droute_end_iter 64}
   } else {
-    repair_routed_timing -all_gains -more_rounds -rounds $rounds -setup_margin 5 -hold_margin $hold_margin \
+    repair_routed_timing -all_gains -more_rounds -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
       -extract_args [list -ext_model_file $rules] -route_args {-droute_end_iter 64}
   }
+}
+
+proc layout_close_reachable {} {
+  set_opt_config -close_reachable 1
 }
 
 proc layout_wide_late_nets {widths} {
