@@ -27,7 +27,14 @@ set slacks_before [eco_slacks]
 # capacitance, with the hold margin of the earlier stages, and rerouted
 # where it changed.
 set_routing_layers -signal M2-M6 -clock M4-M6
-layout_repair_routed $rules 3
+# The router reads the output budgets 20 to 30 ps tighter than sign-off
+# (run record Port timing), so its worst ends are outputs that sign-off
+# passes, and repair that goes by the worst end left the window's oldest-id
+# registers 0.6 ps short at SS. Every end within reach is closed, with
+# 10 ps kept in hand, since the flat timing across both levels reads the
+# plane's inner paths up to 1 ps worse than the plane alone.
+layout_close_reachable
+layout_repair_routed $rules 3 0 3 10
 extract_parasitics -ext_model_file $rules
 write_spef $results/5_eco.spef
 read_spef $results/5_eco.spef
