@@ -29,6 +29,18 @@ their references, since their repairs must stand on one reading of the
 SDC through the stage, but the figure that the flow reports for each stage
 now comes from sessions like sign-off's.
 
+A later probe on a routed plane of release 1.2's work (commit ``0f41d33``)
+ran the router's session with the constraints' reference register forced
+to the one that the open timer takes (``u_window.pick_header[24]``, an
+edited copy of the constraints outside the repository). The router still
+read ``st_free`` at -13.4 ps at SS, where the port report read +13.7 ps:
+its required time put the reference register's clock about 27 ps earlier
+than the open timer does. The choice of register is therefore only part
+of the difference, and the rest lies in how the router times a
+``-reference_pin``. The router's repairs still see the output budgets
+27 ps tighter than sign-off, and the plane's ECO now closes every setup
+end within reach (see The plane's worst setup path).
+
 ``flow/port_report.tcl`` times the ECO's and the final database in the open
 timer, one corner a session (SS, TT and FF), with the stage's extracted
 wires read before the SDC. ``make final-plane`` and ``make final-top`` run it

@@ -177,8 +177,9 @@ proc move_late_leaves {threshold} {
 # ahead for the wire that routing adds to them, and a leaf that routing
 # lengthens less stays early: on routed wires, south leaf 0 held the
 # earliest port register 44.2 ps before the mean at SS. A pattern names
-# leaves that the tree builder did not make, such as those. The new cell
-# stands on the leaf until it is legalized.
+# leaves that the tree builder did not make, such as those, which are kept
+# from repair, as their delay buffers are. The new cell stands on the leaf
+# until it is legalized.
 proc delay_early_leaves {threshold master_name {pattern ""}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
@@ -204,6 +205,8 @@ proc delay_early_leaves {threshold master_name {pattern ""}} {
     if {$early <= $threshold || $fast_late > 0.0 || ![regexp {^BUF} [[$leaf getMaster] getName]]} {
       continue
     }
+    set kept [$leaf isDoNotTouch]
+    $leaf setDoNotTouch 0
     set input [$leaf findITerm A]
     set parent [$input getNet]
     set index 0
@@ -217,6 +220,8 @@ proc delay_early_leaves {threshold master_name {pattern ""}} {
     [$delay findITerm A] connect $parent
     [$delay findITerm Y] connect $net
     $input connect $net
+    $leaf setDoNotTouch $kept
+    $delay setDoNotTouch $kept
     $delay setLocation {*}[$leaf getLocation]
     $delay setPlacementStatus PLACED
     lappend ::late_leaf_nets $parent $net
