@@ -27,3 +27,12 @@ proc layout_repair_routed {rules hold_margin {keep_buffers 0} {rounds 3}} {
 proc layout_wide_late_nets {widths} {
   set_opt_config -wide_late_nets $widths
 }
+
+proc layout_hold_to_margin {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+}
+
+proc layout_repair_routed_hold_to_margin {rules hold_margin} {
+  repair_routed_timing -all_gains -more_rounds -rounds 3 -setup_margin 5 -hold_margin $hold_margin -hold_args {-hold_missed_only} \
+    -extract_args [list -ext_model_file $rules] -route_args {-droute_end_iter 64}
+}
