@@ -22,12 +22,13 @@ set cells_before [eco_cells]
 set slacks_before [eco_slacks]
 
 # REPAIR
-# Fast-corner hold lost about 4 ps from global routes to extracted wires.
 # The routed plane is repaired on extracted wires for setup, hold, slew and
-# capacitance, with the hold margin of the earlier stages, and rerouted
-# where it changed.
+# capacitance, and rerouted where it changed. Extracted wires read hold up
+# to 8 ps worse than global routes at FF, so most hold cells after the
+# tree stage are added here. Hold is repaired up to 8.5 ps and no further,
+# which leaves sign-off's hold at FF about 1 ps lower.
 set_routing_layers -signal M2-M6 -clock M4-M6
-layout_repair_routed $rules 3
+layout_repair_routed_hold_to_margin $rules 8.5
 extract_parasitics -ext_model_file $rules
 write_spef $results/5_eco.spef
 read_spef $results/5_eco.spef
