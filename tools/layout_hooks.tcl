@@ -31,3 +31,12 @@ proc layout_close_reachable {} {
 proc layout_wide_late_nets {widths} {
   set_opt_config -wide_late_nets $widths
 }
+
+proc layout_hold_to_margin {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+}
+
+proc layout_repair_routed_hold_to_margin {rules hold_margin {setup_margin 5}} {
+  repair_routed_timing -all_gains -more_rounds -rounds 3 -setup_margin $setup_margin -hold_margin $hold_margin -hold_args {-hold_missed_only} \
+    -extract_args [list -ext_model_file $rules] -route_args {-droute_end_iter 64}
+}
