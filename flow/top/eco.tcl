@@ -39,10 +39,12 @@ set slacks_before [eco_slacks]
 # oldest-id registers beside the trunk's tap 80 ps after the mean, while
 # the estimate had both under 25 ps. On the extracted wires, each branch
 # whose registers stand more than 30 ps after the mean at SS or FF moves one
-# level up, and each corridor leaf more than 30 ps before it at SS, and not
-# after it at FF, gets a delay buffer, up to six times. The nets whose pins
-# changed are routed again each time, before the repair below mends the
-# hold and setup that the moves shift.
+# level up, up to eight times. Once no branch is late, each corridor leaf
+# more than 30 ps before the mean at SS, and not after it at FF, gets one
+# delay buffer. Delaying the corridor leaves in every round, beside the
+# moves, took some leaves three buffers and the ECO 8,947 cells, most of
+# them hold cells. The nets whose pins changed are routed again each time,
+# before the repair below mends the hold and setup that the moves shift.
 set_routing_layers -signal M2-M7 -clock M4-M7
 source $flow/late_leaves.tcl
 set branch_nets [dict create]
@@ -51,15 +53,19 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set branch_nets [$inst getName] [[[clock_input_of $inst] getNet] getName]
   }
 }
-for {set round 1} {$round <= 6} {incr round} {
+set early_done 0
+for {set round 1} {$round <= 8} {incr round} {
   set ::late_leaf_nets {}
   global_route -start_incremental
   set late_moved [move_late_leaves 30.0]
   puts "FLOW late buffers moved on routed wires, round $round: $late_moved"
-  set early_delayed [delay_early_leaves 30.0 BUFx4_ASAP7_75t_L {^clk_corridor_(north|south)_[0-9]+$}]
-  if {[llength $early_delayed]} {
-    legalize_only $early_delayed
-    set late_moved [expr {$late_moved + [llength $early_delayed]}]
+  if {!$late_moved && !$early_done} {
+    set early_delayed [delay_early_leaves 30.0 BUFx4_ASAP7_75t_L {^clk_corridor_(north|south)_[0-9]+$}]
+    set early_done 1
+    if {[llength $early_delayed]} {
+      legalize_only $early_delayed
+      set late_moved [llength $early_delayed]
+    }
   }
   foreach net [lsort -unique $::late_leaf_nets] {
     set wire [$net getWire]
