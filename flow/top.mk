@@ -15,6 +15,13 @@ TOP_FINISH_SCRIPTS := flow/top/finish.tcl flow/layout_checks.tcl $(TOP_BACK_COMM
 TOP_BACK_VIEWS := $(TOP_PLANE_VIEWS) $(PLANE_VIEWS)/mcw_plane_FF.lib \
                   $(PLANE_VIEWS)/mcw_plane_SS.clock $(PLANE_VIEWS)/mcw_plane_FF.clock
 TOP_LAYOUT_SETTINGS := TOP_NETLIST=$(TOP_NETLIST) PLANE_VIEWS=$(PLANE_VIEWS)
+
+# Planned repeaters on the corridor write buses: TOP_WRITE_BUS_REPEATERS=planned.
+# Unset, the stamps and the layout's settings stay as they were.
+TOP_WRITE_BUS_REPEATERS ?=
+TOP_REPEATER_SCRIPTS := $(if $(TOP_WRITE_BUS_REPEATERS),flow/top/write_bus_repeaters.tcl)
+TOP_REPEATER_SETTING := $(if $(TOP_WRITE_BUS_REPEATERS),"TOP_WRITE_BUS_REPEATERS=$(TOP_WRITE_BUS_REPEATERS)")
+TOP_LAYOUT_SETTINGS += $(if $(TOP_WRITE_BUS_REPEATERS),TOP_WRITE_BUS_REPEATERS=$(TOP_WRITE_BUS_REPEATERS))
 TOP_CHECK_LEFS := $(PLANE_VIEWS)/mcw_plane.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                   $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
 PYTHON ?= python3
@@ -31,7 +38,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/floorplan-top.stamp
 	$(call run_layout,mcw_top,$(TOP),flow/top/floorplan.tcl,$(TOP_SDC),2_floorplan,$(TOP_LAYOUT_SETTINGS))
 
 $(TOP)/place-top.stamp: $(TOP)/2_floorplan.odb FORCE
-	@flow/stamp.sh $@ $(TOP)/2_floorplan.odb $(TOP_PLANE_VIEWS) $(TOP_SDC) $(TOP_PLACE_SCRIPTS) -- "VT=$(SYNTH_VT)"
+	@flow/stamp.sh $@ $(TOP)/2_floorplan.odb $(TOP_PLANE_VIEWS) $(TOP_SDC) $(TOP_PLACE_SCRIPTS) $(TOP_REPEATER_SCRIPTS) -- "VT=$(SYNTH_VT)" $(TOP_REPEATER_SETTING)
 
 $(TOP)/3_place.odb: $(TOP)/place-top.stamp
 	$(call run_layout,mcw_top,$(TOP),flow/top/place.tcl,$(TOP_SDC),3_place,$(TOP_LAYOUT_SETTINGS))
@@ -45,13 +52,13 @@ eco-top: $(TOP)/5_eco.odb
 final-top: $(TOP)/6_final.odb $(TOP)/6_final.gds $(TOP)/ports.txt
 
 $(TOP)/cts-top.stamp: $(TOP)/3_place.odb $(TOP_BACK_VIEWS) FORCE
-	@flow/stamp.sh $@ $(TOP)/3_place.odb $(TOP_BACK_VIEWS) $(TOP_SDC) $(TOP_CTS_SCRIPTS) -- "VT=$(SYNTH_VT)" "THREADS=$(THREADS)"
+	@flow/stamp.sh $@ $(TOP)/3_place.odb $(TOP_BACK_VIEWS) $(TOP_SDC) $(TOP_CTS_SCRIPTS) $(TOP_REPEATER_SCRIPTS) -- "VT=$(SYNTH_VT)" "THREADS=$(THREADS)" $(TOP_REPEATER_SETTING)
 
 $(TOP)/4_cts.odb: $(TOP)/cts-top.stamp
 	$(call run_layout,mcw_top,$(TOP),flow/top/cts.tcl,$(TOP_SDC),4_cts,$(TOP_LAYOUT_SETTINGS))
 
 $(TOP)/route-top.stamp: $(TOP)/4_cts.odb FORCE
-	@flow/stamp.sh $@ $(TOP)/4_cts.odb $(TOP_BACK_VIEWS) $(TOP_SDC) $(TOP_ROUTE_SCRIPTS) -- "VT=$(SYNTH_VT)" "THREADS=$(THREADS)"
+	@flow/stamp.sh $@ $(TOP)/4_cts.odb $(TOP_BACK_VIEWS) $(TOP_SDC) $(TOP_ROUTE_SCRIPTS) -- "VT=$(SYNTH_VT)" "THREADS=$(THREADS)" $(TOP_REPEATER_SETTING)
 
 $(TOP)/5_route.odb: $(TOP)/route-top.stamp
 	$(call run_layout,mcw_top,$(TOP),flow/top/route.tcl,$(TOP_SDC),5_route,$(TOP_LAYOUT_SETTINGS))
@@ -59,13 +66,13 @@ $(TOP)/5_route.odb: $(TOP)/route-top.stamp
 # The ECO on the routed top: repairs on extracted wires and the routes
 # they change.
 $(TOP)/eco-top.stamp: $(TOP)/5_route.odb FORCE
-	@flow/stamp.sh $@ $(TOP)/5_route.odb $(TOP_BACK_VIEWS) $(TOP_SDC) $(TOP_ECO_SCRIPTS) -- "VT=$(SYNTH_VT)" "THREADS=$(THREADS)"
+	@flow/stamp.sh $@ $(TOP)/5_route.odb $(TOP_BACK_VIEWS) $(TOP_SDC) $(TOP_ECO_SCRIPTS) -- "VT=$(SYNTH_VT)" "THREADS=$(THREADS)" $(TOP_REPEATER_SETTING)
 
 $(TOP)/5_eco.odb: $(TOP)/eco-top.stamp
 	$(call run_layout,mcw_top,$(TOP),flow/top/eco.tcl,$(TOP_SDC),5_eco,$(TOP_LAYOUT_SETTINGS))
 
 $(TOP)/final-top.stamp: $(TOP)/5_eco.odb FORCE
-	@flow/stamp.sh $@ $(TOP)/5_eco.odb $(TOP_BACK_VIEWS) $(TOP_SDC) $(TOP_FINISH_SCRIPTS) -- "VT=$(SYNTH_VT)" "THREADS=$(THREADS)"
+	@flow/stamp.sh $@ $(TOP)/5_eco.odb $(TOP_BACK_VIEWS) $(TOP_SDC) $(TOP_FINISH_SCRIPTS) -- "VT=$(SYNTH_VT)" "THREADS=$(THREADS)" $(TOP_REPEATER_SETTING)
 
 $(TOP)/6_final.odb: $(TOP)/final-top.stamp
 	$(call run_layout,mcw_top,$(TOP),flow/top/finish.tcl,$(TOP_SDC),6_final,$(TOP_LAYOUT_SETTINGS))

@@ -44,6 +44,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# WRITE BUS REPEATERS
+# Planned at placement on request (TOP_WRITE_BUS_REPEATERS=planned).
+if {[info exists ::env(TOP_WRITE_BUS_REPEATERS)] && $::env(TOP_WRITE_BUS_REPEATERS) eq "planned"} {
+  set write_bus_step free
+  source $flow/write_bus_repeaters.tcl
+}
+
 # CHANNEL AND STRIP GAP BLOCKAGES
 # The row channel and the gap between the reassembly SRAM and the planes
 # were soft blockages up to here, and the placement's repair buffers
@@ -567,6 +574,13 @@ report_corners "after the tree"
 report_checks -path_delay max -group_path_count 20 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $results/cts_tree_setup.rpt
 report_checks -path_delay min -group_path_count 20 -format end
+
+# WRITE BUS REPEATERS
+# Planned at placement on request (TOP_WRITE_BUS_REPEATERS=planned).
+if {[info exists ::env(TOP_WRITE_BUS_REPEATERS)] && $::env(TOP_WRITE_BUS_REPEATERS) eq "planned"} {
+  set write_bus_step hold
+  source $flow/write_bus_repeaters.tcl
+}
 
 # REPAIR
 # Setup at SS, then hold at both corners. Hold repair adds no buffer on a

@@ -134,6 +134,16 @@ set spare_flop_keepouts [list \
 set spare_clock clk
 source $flow/../spare_cells.tcl
 
+# WRITE BUS REPEATERS
+# Planned only on request (TOP_WRITE_BUS_REPEATERS=planned).
+if {[info exists ::env(TOP_WRITE_BUS_REPEATERS)] && $::env(TOP_WRITE_BUS_REPEATERS) ne ""} {
+  if {$::env(TOP_WRITE_BUS_REPEATERS) ne "planned"} {
+    error "place: TOP_WRITE_BUS_REPEATERS is '$::env(TOP_WRITE_BUS_REPEATERS)', not planned"
+  }
+  set write_bus_step plan
+  source $flow/write_bus_repeaters.tcl
+}
+
 # LEGAL PLACEMENT
 estimate_parasitics -placement
 repair_design
