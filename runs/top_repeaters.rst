@@ -85,6 +85,10 @@ Each trial ran placement to ECO from the same synthesized netlist.
   M7 and the repeaters' nets on M2 to M5. The table below is this run. A
   rerun with the committed script gave the same placement and tree DEFs,
   so the later stages stood.
+* Run G: run F with the inverters' nets on M4 to M6, to keep them off M7
+  over the planes, where 2.8 mm of their wire ran in run F. Detailed
+  routing was still in the same slow phase after 300 s, and the run was
+  stopped.
 
 ::
 
@@ -220,8 +224,8 @@ Not checked
   own, and without the power table for run F.
 * Detailed routing at the route stage takes 210 s against 32 s. Its log
   spends the time in a phase that leads wires off the blocks, which shows
-  only when write-bus nets are held to M4 and up (runs A and F). Why was not
-  found.
+  only when write-bus nets are held to M4 and up (runs A, F and G). Why was
+  not found, and M7 over the planes is not the reason (run G).
 * Run E's late clock was not explained, and was not seen again in run F.
 * The GDS was not built, and no equivalence check was run on the top's
   netlist with the setting. The script keeps each plane pin on one inverter
