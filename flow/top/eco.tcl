@@ -39,7 +39,7 @@ set slacks_before [eco_slacks]
 # oldest-id registers beside the trunk's tap 80 ps after the mean, while
 # the estimate had both under 25 ps. On the extracted wires, each branch
 # whose registers stand more than 30 ps after the mean at SS or FF moves one
-# level up, up to eight times. Once no branch is late, each corridor leaf
+# level up, up to six times. Once no branch is late, each corridor leaf
 # more than 30 ps before the mean at SS, and not after it at FF, gets one
 # delay buffer. Delaying the corridor leaves in every round, beside the
 # moves, took some leaves three buffers and the ECO 8,947 cells, most of
@@ -54,7 +54,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set early_done 0
-for {set round 1} {$round <= 8} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
   set ::late_leaf_nets {}
   global_route -start_incremental
   set late_moved [move_late_leaves 30.0]

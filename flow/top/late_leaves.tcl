@@ -36,6 +36,10 @@ proc movable {inst} {
     [regexp {^ICG} [[$inst getMaster] getName]])}]
 }
 
+# A move never lands on the first four levels of the core clock's own tree:
+# hung on clknet_3_0__f_clk, the wire to six late registers raised the mean
+# of all the top's registers by 32 ps, and the moves that followed it onto
+# the root never settled.
 proc move_up {inst} {
   set input [clock_input_of $inst]
   set old [$input getNet]
@@ -44,6 +48,9 @@ proc move_up {inst} {
     return NULL
   }
   set net [[$parent findITerm A] getNet]
+  if {[regexp {^clknet_([0-9]+)_.*_clk$} [$net getName] -> level] && $level < 4} {
+    return NULL
+  }
   $input disconnect
   $input connect $net
   lappend ::late_leaf_nets $old $net
