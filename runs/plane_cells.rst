@@ -2,8 +2,8 @@ Plane cells
 ===========
 
 The writer places the plane (``mcw_plane``) four times, so every standard
-cell in the plane's layout counts four times in the block. The release
-1.2 build has 33,216 standard cells in a plane, not counting fillers,
+cell in the plane's layout counts four times in the block. The build of
+commit ``fb7f64b`` has 33,216 standard cells in a plane, not counting fillers,
 taps, spare cells and SRAMs. That is 1,558 more than release 1.1. We
 traced the added cells to the stage and the repair that adds them and
 tried the causes in turn. One change is kept: hold repair on global
@@ -13,9 +13,9 @@ sign-off's slack check the plane reads setup +6.3 ps at SS and hold
 +6.7 ps at FF, against +5.7 ps and +6.7 ps before. The goals are +1.1 ps
 and +5.5 ps.
 
-All trials start from the placement of the release 1.2 build and run on
+All trials start from the placement of that build and run on
 4 threads. Trial T0 reruns the unchanged flow from that placement. Its
-tree, routed and final DEFs are byte for byte those of the release 1.2
+tree, routed and final DEFs are byte for byte those of that
 build, so the sign-off of that build holds for T0. Cells are counted as
 ``make stage-cells`` counts them. The script of this commit stops at the
 spare cells, so a newer version that counts them apart was used. Port
@@ -27,7 +27,7 @@ Where the cells come from
 
 The table gives T0's cells by origin at each stage.
 
-.. list-table:: Plane standard cells by origin, T0 (release 1.2 build)
+.. list-table:: Plane standard cells by origin, T0 (build of ``fb7f64b``)
    :header-rows: 1
 
    * - origin
@@ -251,7 +251,7 @@ Results
      - +7.9
      - +7.8
    * - sign-off ``--only slack,electrical``, setup at SS
-     - +5.7 (release 1.2 sign-off)
+     - +5.7 (sign-off of the ``fb7f64b`` build)
      - +6.3
    * - sign-off, hold at FF
      - +6.7

@@ -122,15 +122,14 @@ set spare_keepouts [list \
 set spare_grid {13 13}
 
 # Spare flops hang on clk, as in the plane. Tied low instead, each clock
-# pin failed the layout check as an unclocked register. The corridors
-# east of the west planes' middle take no spare flops: their registers
-# hang on corridor leaves grouped by place, and 28 spare flops there made
-# 8 leaves of the 5 and widened the top's register spread at SS from 102.8
-# to 117.4 ps in a trial, with 600 to 1,100 more hold cells.
-set corridor_x [expr {([um [$north_west xMin]] + [um [$north_west xMax]]) / 2}]
-set spare_flop_keepouts [list \
-  [list $corridor_x [um [$north_west yMax]] [um [$core xMax]] $core_top] \
-  [list $corridor_x $core_bottom [um [$core xMax]] [um [[[$block findInst u_plane2] getBBox] yMin]]]]
+# pin failed the layout check as an unclocked register. They stand in the
+# west strip only, beside the top's own registers. In the corridors their
+# leaves widened the register spread (102.8 to 117.4 ps at SS in a trial,
+# with 600 to 1,100 more hold cells), and in the channels and along the
+# east edge, far from any register, their leaves came out 80 to 115 ps
+# after the mean on routed wires, and the ECO's late-branch moves for them
+# never settled.
+set spare_flop_keepouts [list [list $array_west $core_bottom [um [$core xMax]] $core_top]]
 set spare_clock clk
 source $flow/../spare_cells.tcl
 
