@@ -9,7 +9,8 @@ the same way. R19 to R23 come from a second reading of the plan against the
 requirements, with cases worked by hand. R24 to R31 come from a reading of
 the routed design of commit ``3653261``, and R32 from release 1.0's
 sign-off. R33 to R41 come from a reading of the SRAM clock gates of commit
-``dd9c7c6``, with the runs named in each row.
+``dd9c7c6``, with the runs named in each row, and R42 to R44 from the
+review of release 1.1's timing.
 
 The status column says whether the covering test or run has passed, as of
 the commit that last changed this table.
@@ -546,3 +547,45 @@ the commit that last changed this table.
        least +14.9 ps in the plane (+25.5 ps) and +20.4 ps at the top
        (+14.7 ps), and out of the macros at least +162.7 ps; the flat timing
        across both levels was not run
+   * - R42
+     - The flow's own final timing of the plane read setup -12.4 ps at SS
+       (TNS -490.9 ps) on ``out_tdata`` against the 756 ps output budget,
+       where sign-off read +18.6 ps on the same path of the same database.
+       The router referred the budget to ``u_window.enabled[53]/CLK`` and
+       sign-off to ``u_reader.stage_data[367]/CLK``, and a later probe found
+       that the router also times a ``-reference_pin`` from a clock arrival
+       about 27 ps earlier than the open timer does.
+     - moderate
+     - The flow's closure figure for every port comes from the open timer,
+       one corner a session, with the stage's wires and the sign-off
+       constraints (``ports.txt`` of ``final-plane`` and ``final-top``). The
+       plane's ECO closes every setup end within reach with 10 ps in hand,
+       so that outputs that the router reads short no longer stop the
+       repair of inner paths.
+     - ``ports.txt`` of the release build against each level's sign-off
+       slack check (run record Port timing).
+     - @@R42
+   * - R43
+     - The plane's worst setup path in release 1.1 was ``out_tready`` into
+       about 560 reader stage enables, at +1.1 ps.
+     - minor
+     - None in this release. The run record Port timing gives what bounds
+       the path (the 340 ps left of the input budget, the stage gate's
+       early branch and the fan-out) and what would lift it (useful skew
+       on the stage gate's branch, budget moved from the corridor to the
+       plane, or a registered ready with a skid buffer).
+     - The plane's sign-off slack check and ``ports.txt`` of the release
+       build.
+     - @@R43
+   * - R44
+     - The top's port skew at FF, 46.6 ps of 47 ps, was set by the core
+       reset's output registers (``u_core_reset.rst_n_out[2]`` 46.6 ps after
+       the port registers' mean at FF, ``rst_n_out[4]`` 39.8 ps before it at
+       SS).
+     - moderate
+     - Late clock branches are judged at SS and at FF, at the tree stage
+       and on routed wires (commit ``2438ae5``), never onto the first four
+       levels of the core tree, and corridor leaves that routing leaves
+       more than 30 ps early at SS get one delay buffer in the ECO.
+     - The top's sign-off, port skew at SS, TT and FF.
+     - @@R44
