@@ -10,7 +10,7 @@ TOP_PLACE_SCRIPTS := flow/top/place.tcl flow/top/read_plane.tcl flow/top/scan_st
 TOP_BACK_COMMON := flow/plane/corners.tcl flow/plane/report.tcl flow/top/layer_rc.tcl flow/top/levels.tcl tools/layout_hooks.tcl
 TOP_CTS_SCRIPTS := flow/top/cts.tcl flow/top/late_leaves.tcl flow/scan_reorder.tcl flow/layout_checks.tcl $(TOP_BACK_COMMON)
 TOP_ROUTE_SCRIPTS := flow/top/route.tcl flow/routed_checks.tcl $(TOP_BACK_COMMON)
-TOP_ECO_SCRIPTS := flow/top/eco.tcl flow/top/late_leaves.tcl flow/routed_checks.tcl flow/eco_record.tcl $(TOP_BACK_COMMON)
+TOP_ECO_SCRIPTS := flow/top/eco.tcl flow/top/late_leaves.tcl flow/top/eco_leaves.tcl flow/routed_checks.tcl flow/eco_record.tcl $(TOP_BACK_COMMON)
 TOP_FINISH_SCRIPTS := flow/top/finish.tcl flow/layout_checks.tcl $(TOP_BACK_COMMON)
 TOP_BACK_VIEWS := $(TOP_PLANE_VIEWS) $(PLANE_VIEWS)/mcw_plane_FF.lib \
                   $(PLANE_VIEWS)/mcw_plane_SS.clock $(PLANE_VIEWS)/mcw_plane_FF.clock

@@ -47,6 +47,7 @@ set slacks_before [eco_slacks]
 # before the repair below mends the hold and setup that the moves shift.
 set_routing_layers -signal M2-M7 -clock M4-M7
 source $flow/late_leaves.tcl
+source $flow/eco_leaves.tcl
 set branch_nets [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[movable $inst]} {
@@ -60,12 +61,14 @@ for {set round 1} {$round <= 6} {incr round} {
   set late_moved [move_late_leaves 30.0]
   puts "FLOW late buffers moved on routed wires, round $round: $late_moved"
   if {!$late_moved && !$early_done} {
-    set early_delayed [delay_early_leaves 30.0 BUFx4_ASAP7_75t_L {^clk_corridor_(north|south)_[0-9]+$}]
+    set corridor_leaf {^clk_corridor_(north|south)_[0-9]+$}
+    set hastened [hasten_late_leaves 10.0 25.0 $corridor_leaf]
+    set early_delayed [delay_early_leaves 30.0 BUFx4_ASAP7_75t_L $corridor_leaf]
     set early_done 1
     if {[llength $early_delayed]} {
       legalize_only $early_delayed
-      set late_moved [llength $early_delayed]
     }
+    set late_moved [expr {$hastened + [llength $early_delayed]}]
   }
   foreach net [lsort -unique $::late_leaf_nets] {
     set wire [$net getWire]
