@@ -441,9 +441,11 @@ the commit that last changed this table.
      - The four-state bench on both mutants (directed runs outside the
        repository); ``make sram-gates-final`` on the routed netlists of both
        levels.
-     - open for the mutant record: both mutants pass 12 of 12 runs, and the
-       SRAM-gate check passes 16 of 16 (49 SRAMs) on the routed build of
-       ``dd9c7c6``
+     - passed for release 1.2's draws: both mutants pass 12 of 12 runs,
+       the SRAM-gate check passes on the routed build of ``dd9c7c6`` and in
+       the own checks of release 1.2's build, and neither level's sign-off
+       draw landed on a gate connection (survivors 91 and 104 only, both in
+       the slot queue)
    * - R36
      - The gate's latch starts unknown in four states, and so does the
        macro clock until the enable's flops are reset. Every SRAM enable
@@ -508,8 +510,11 @@ the commit that last changed this table.
        not affected.
      - Cell counts of the routed netlists of ``dd9c7c6`` and of release 1.1;
        open-timer sessions at SS (see R40).
-     - open: from gate to macro clock pin the RVT gates take 69 to 79 ps at
-       SS, against 61 to 67 ps for the plane's LVT ``ICGx1`` gates
+     - passed in release 1.2 (commit ``6e2de05``): the routed netlists
+       hold 286 clock gates in a plane and 53 at the top, every one an LVT
+       cell (``ICG*_ASAP7_75t_L``); before the swap, the RVT gates took 69
+       to 79 ps at SS from gate to macro clock pin, against 61 to 67 ps for
+       the LVT ``ICGx1``
    * - R40
      - The enable now meets the gate's clock-gating check at the gate's
        clock pin, which the tree places well ahead of the macro's clock. At
@@ -526,8 +531,11 @@ the commit that last changed this table.
      - passed: worst enable setup +96.5 ps in the plane (bitmap bank, from
        ``rst_n`` through ``refill_read``, whose ``ce_in`` read +130.9 ps in
        release 1.1) and +148.4 ps at the top (group bank 3, from ``i3_drop``
-       through the lookup); enable hold at least +96.7 ps and +117.9 ps; not
-       yet read on a build of commit ``d170775``
+       through the lookup); enable hold at least +96.7 ps and +117.9 ps. On
+       release 1.2's build, with the SRAM clocks moved ahead: enable setup
+       at SS at least +95.8 ps in the plane (header bank, from ``rst_n``)
+       and +186.0 ps at the top, enable hold at FF at least +135.2 ps and
+       +110.2 ps (sessions outside the repository, as above)
    * - R41
      - The macro's clock now passes the gate and a buffer. The tree
        balances the gated branch, so each macro takes the clock about where
@@ -545,8 +553,14 @@ the commit that last changed this table.
        banks at least +597.0 ps) and +124.2 ps at the top (group bank 0
        into ``i3_drop``, +162.3 ps); hold at FF into the SRAM inputs at
        least +14.9 ps in the plane (+25.5 ps) and +20.4 ps at the top
-       (+14.7 ps), and out of the macros at least +162.7 ps; the flat timing
-       across both levels was not run
+       (+14.7 ps), and out of the macros at least +162.7 ps. On release
+       1.2's build: read data at SS +4.4 ps in the plane on the same path
+       in these sessions (sign-off's own session reads no plane path under
+       +5.9 ps) and
+       +156.4 ps at the top, hold at FF into the SRAM inputs at least
+       +17.3 ps in the plane and +18.7 ps at the top, and out of the macros
+       at least +137.1 ps; the flat timing across both levels passes
+       (setup +4.4 ps at SS, hold +6.5 ps at FF)
    * - R42
      - The flow's own final timing of the plane read setup -12.4 ps at SS
        (TNS -490.9 ps) on ``out_tdata`` against the 756 ps output budget,
@@ -564,7 +578,11 @@ the commit that last changed this table.
        repair of inner paths.
      - ``ports.txt`` of the release build against each level's sign-off
        slack check (run record Port timing).
-     - @@R42
+     - passed in release 1.2 (commit ``6e2de05``) for the plane's
+       setup: ``ports.txt`` +1.8 ps at SS against sign-off's +5.9 ps, hold
+       at FF +8.6 ps against +7.7 ps; the top +29.0 ps against +31.9 ps
+       and +8.7 ps against +8.4 ps. The router's own lines still read the
+       plane's outputs 27 ps short (run record Port timing)
    * - R43
      - The plane's worst setup path in release 1.1 was ``out_tready`` into
        about 560 reader stage enables, at +1.1 ps.
@@ -576,7 +594,8 @@ the commit that last changed this table.
        plane, or a registered ready with a skid buffer).
      - The plane's sign-off slack check and ``ports.txt`` of the release
        build.
-     - @@R43
+     - recorded: the path is still the plane's worst, at +5.9 ps at SS in
+       release 1.2's sign-off (+1.1 ps in release 1.1)
    * - R44
      - The top's port skew at FF, 46.6 ps of 47 ps, was set by the core
        reset's output registers (``u_core_reset.rst_n_out[2]`` 46.6 ps after
@@ -588,4 +607,8 @@ the commit that last changed this table.
        levels of the core tree, and corridor leaves that routing leaves
        more than 30 ps early at SS get one delay buffer in the ECO.
      - The top's sign-off, port skew at SS, TT and FF.
-     - @@R44
+     - open: the reset copies now stand within the limit at every corner
+       (27.3 ps before the mean at SS), but the credit decoder's
+       registers at the corridors' east ends stand 50.9 ps after the mean
+       at FF in release 1.2's top sign-off, against 47 ps (listed in
+       ``signoff/pending``)

@@ -9,9 +9,8 @@ the Interface note.
 
 Outlines, pins and scan chains are read from the routed build of commit
 ``3653261``, and the floorplan, pin and scan stitching scripts have not
-changed since. Clock, IR drop and power figures come from release 1.1's
-run, a clean ``make signoff`` of commit ``0cf1bd5``, because the top's
-clock tree has changed since commit ``3653261``.
+changed since. Clock, IR drop, power and spare-cell figures come from
+release 1.2's run, a clean ``make signoff`` of commit ``6e2de05``.
 
 Placement and edges
 -------------------
@@ -136,12 +135,14 @@ registers, clock gates and SRAMs hang on a tree of their own from the pin,
 which is matched at SS to the mean of the planes' registers with no lead
 (``flow/top/cts.tcl``).
 
-The flat timing of release 1.1's run gives the late arrival of ``clk`` at
+The flat timing of release 1.2's run gives the late arrival of ``clk`` at
 every register and SRAM clock pin of both levels, with the 5% derate. The
 writer holds insertion from the pin to at most 600 ps and skew to at most
-100 ps.
+100 ps. Each plane SRAM takes its clock 30 to 60 ps before the plane's
+registers at SS, through its own clock gate, and the plane SRAMs hold the
+earliest sink.
 
-.. list-table:: Insertion from the ``clk`` pin, flat timing of release 1.1
+.. list-table:: Insertion from the ``clk`` pin, flat timing of release 1.2
    :header-rows: 1
 
    * - corner
@@ -151,17 +152,17 @@ writer holds insertion from the pin to at most 600 ps and skew to at most
      - earliest (ps)
      - skew (ps)
    * - SS
-     - ``u_plane2/u_window.u_credits.g_counter[1].count[39]``
-     - 576.5
-     - ``u_credit_decoder.cr_count_b[4]``
-     - 495.9
-     - 80.6
+     - ``u_plane2/u_window.u_queue.g_entry[21].slot[5]``
+     - 591.7
+     - ``u_plane1/u_writer.g_cell_bank[7]`` SRAM
+     - 497.6
+     - 94.1
    * - FF
-     - ``u_segmenter.oldest_valid[0]``
-     - 361.9
-     - ``u_group_lookup.g_bank[1]`` SRAM
-     - 296.5
-     - 65.4
+     - ``u_plane2/u_writer.free_map[203]``
+     - 365.2
+     - ``u_group_lookup.g_bank[0]`` SRAM
+     - 291.9
+     - 73.3
 
 The port budgets count from the mean clock arrival of the top's port
 registers, and the chip balances the writer at that mean. The chip's clock
@@ -169,21 +170,21 @@ must reach the ``clk`` pin earlier, by the mean, than it reaches the
 neighbour registers that face the writer. Sign-off holds the port
 registers within 5% of the period (47 ps) of the mean at each corner.
 
-.. list-table:: Port registers, top's sign-off in release 1.1's run
+.. list-table:: Port registers, top's sign-off in release 1.2's run
    :header-rows: 1
 
    * - corner
      - mean arrival from the pin (ps)
      - farthest register from the mean (ps)
    * - SS
-     - 517.4
-     - 39.8 (a core reset copy, before the mean)
+     - 514.4
+     - 27.3 (a core reset copy, before the mean)
    * - TT
-     - 385.5
-     - 40.9 (a core reset copy, after the mean)
+     - 380.4
+     - 38.2 (the credit decoder, after the mean)
    * - FF
-     - 310.3
-     - 46.6 (a core reset copy, after the mean)
+     - 304.3
+     - 50.9 (the credit decoder, after the mean), over the 47 ps limit
 
 Register and shift clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -370,7 +371,7 @@ percentages are of its 0.7 V supply. The budgets leave the chip no share of
 the 3%. The package, the bumps and the chip's grid above the writer must
 fit in what the measured drop leaves (last row).
 
-.. list-table:: Static IR drop, sign-off runs of release 1.1
+.. list-table:: Static IR drop, sign-off runs of release 1.2
    :header-rows: 1
 
    * - level
@@ -379,34 +380,88 @@ fit in what the measured drop leaves (last row).
      - ``VSS``
    * - plane, from its M6 pins
      - 0.6%
-     - 0.23%
-     - 0.22%
+     - 0.19%
+     - 0.17%
    * - top, from the bumps
      - 2.4%
-     - 1.93%
-     - 2.04%
+     - 1.42%
+     - 1.48%
    * - left to the chip, 3% less both levels
      -
-     - 0.84%
-     - 0.74%
+     - 1.39%
+     - 1.35%
 
 Power is taken from the testbench's workload run, with traffic at the full
-ingress rate and ``clk`` at 940 ps, at the typical corner.
+ingress rate and ``clk`` at 940 ps, at the typical corner. The block's
+power is what its instances draw, each SRAM at its own Liberty power. The
+sign-off configuration adds 3 mW for each SRAM (``power.macro_mw``) to the
+figure that it states and to the currents of the IR check, so the IR
+figures above count each SRAM at its own power plus 3 mW.
 
-.. list-table:: Power, sign-off runs of release 1.1
+.. list-table:: Power, sign-off runs of release 1.2
    :header-rows: 1
 
    * - level
-     - power (mW)
+     - drawn (mW)
+     - as sign-off states it (mW)
    * - one plane, from the plane's sign-off
-     - 74.3
-   * - whole writer, from the top's sign-off, each plane at the figure
-       above
-     - 351.8
+     - 20.7
+     - 53.7 (11 SRAMs at 3 mW more)
+   * - the top's own instances
+     - 25.6
+     -
+   * - whole writer, each plane at the figure above
+     - 108.3
+     - 255.3 (49 SRAMs at 3 mW more)
 
-Each SRAM counts its Liberty power at the workload's activity (about 3 mW
-in the sign-off run of commit ``3653261``) and 3 mW more that the sign-off
-configuration adds. Both figures are therefore estimates.
+Each SRAM takes its clock through a clock gate enabled by its access, and
+the SRAM views charge their clock energy only on the edges that pass the
+gate. A real macro's clock energy already falls with its enable, so the
+gain that these views show from the gates is larger than the gain on
+silicon, and both figures are estimates until the memory's own views
+replace these.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only changes in the chip's ECO
+flow. A cluster holds two scan flops (``SDFHx1_ASAP7_75t_L``), two
+inverters (``INVx1_ASAP7_75t_R``), a NAND2, a NOR2, three AO22 as muxes
+(``AO22x1_ASAP7_75t_R``), a buffer (``BUFx2_ASAP7_75t_R``) and a tie-high
+and a tie-low cell. Every gate input is tied so that its stack is off, and
+outputs are left open. The flops' clock pins hang on ``clk``, balanced with
+the design's registers, and their data and scan inputs are tied low.
+Instances are named ``spare_<row>_<column>_<kind><n>``, and the gates,
+ties and tie nets are dont_touch.
+
+.. list-table:: Spare cells of release 1.2
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spare flops
+     - spare gates
+     - ties
+     - farthest flop from a spare flop, from a spare gate (um)
+   * - plane
+     - 35 on a 7 x 7 grid
+     - 70
+     - 280
+     - 70
+     - 21.1, 23.6
+   * - top
+     - 61 on a 13 x 13 grid
+     - 42 (west strip only)
+     - 488
+     - 122
+     - 369.6, 47.0
+
+A change in metal reconnects a spare's inputs from its ties to the new
+nets, and a spare flop's ``D`` (or ``SI`` for a scan-only change) the same
+way. The spare flops are on the scan chains only as loads of ``clk``, not
+as chain members, so a flop put to use must be added to a chain by the ECO
+or left off scan and listed. The top's spare flops stand in the west strip
+only, so the east ends of the corridors are about 370 um from one.
 
 Scan
 ----

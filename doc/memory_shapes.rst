@@ -237,6 +237,60 @@ clock energy, eight payload banks cost twice what four 256x128 macros
 would have in this model. The real memory views will set these figures
 again.
 
+SRAM clock gates
+----------------
+
+Since release 1.2 each SRAM wrapper passes the clock to its macro through
+a clock gate (``mcw_clock_gate``, an ICG cell) whose enable is the
+wrapper's ``ce`` and whose test enable is ``scan_en``. The macro still
+takes ``ce``. It sees a clock edge only in a cycle that reads or writes
+it, and between accesses its read data holds the last word read. Every
+consumer takes the data in the cycle after its own access, which
+``make sram-idle-read`` checks with macro models that give unknown data
+after every idle cycle (review rows R33 and R34). In shift mode the gates
+are open, and the macros are written at random rows (R38 and the
+Interface note, Scan).
+
+The plane's flow moves each gate nearer the root until the macro takes
+the clock 30 to 60 ps before the registers' mean at SS. That keeps the
+bitmap bank's read into the window's drop counters in time and spares the
+hold cells that the macros' 50 ps input hold took at their pins.
+
+The views charge a macro its clock energy on every edge that reaches its
+``clk`` pin, so the gate removes it in idle cycles. In the workload run of
+release 1.2's plane sign-off (commit ``6e2de05``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - banks
+     - count
+     - enable duty
+     - each, release 1.1 (mW)
+     - each, release 1.2 (mW)
+   * - payload and check
+     - 9
+     - 0.390
+     - 3.02 to 3.06
+     - 1.27 to 1.29
+   * - bitmaps and headers
+     - 2
+     - 0.212
+     - 3.01 to 3.06
+     - 0.745 to 0.748
+   * - plane
+     - 11
+     -
+     - 33.37 together
+     - 12.99 together
+
+A real macro's clock energy already falls with its enable, since an
+unselected macro does not run its internal clock. The gain that these
+views show is therefore larger than the gain on silicon, and the memory's
+own views will set these figures again. The 3 mW a macro that the
+sign-off configuration adds for the IR check does not change with the
+gate.
+
 Tests
 -----
 

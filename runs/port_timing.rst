@@ -127,3 +127,89 @@ In the build with the gated SRAM clocks, the SRAM read paths into the
 window's drop counters came out at +2.2 ps at SS in the plane's sign-off
 slack check before the SRAM clocks were moved ahead of the registers, and
 the ready path bound the plane again after it (+1.7 ps in the port report).
+
+Release 1.2
+-----------
+
+On release 1.2's build (commit ``6e2de05``) the port report and sign-off
+read:
+
+.. list-table:: Release 1.2's routed databases, SS setup and FF hold in ps
+   :header-rows: 1
+
+   * - level
+     - router's final report
+     - port report (open timer, one corner)
+     - sign-off (record run)
+   * - plane, design at SS
+     - -13.3 (``st_free``)
+     - +1.8 (``out_tready`` into ``u_reader.out_tdata[51]``)
+     - +5.9 (``out_tready`` into ``u_reader.stage_data[364]``)
+   * - plane, hold at FF
+     - +8.6
+     - +8.6
+     - +7.7
+   * - top, design at SS
+     - +3.8
+     - +29.0
+     - +31.9
+   * - top, hold at FF
+     - +8.7
+     - +8.7
+     - +8.4
+
+In the plane the port report and sign-off took different reference
+registers at SS (``u_reader.stage_data[327]`` and
+``u_reader.g_capture[0].bits[303]``), since sign-off extracts the wires
+afresh, and they differ by 4.1 ps. The router still reads ``st_free``
+27 ps short, and its ECO now closes the inner paths regardless (run
+record Clock across both levels in release 1.2, trials 1 and 2).
+
+The plane's worst setup path is again ``out_tready`` into the reader's
+stage registers, now at +5.9 ps in sign-off against +1.1 ps in release
+1.1. Nothing was aimed at it: the 4.8 ps more come from another tree and
+placement of the same flow, which was not traced further. The bounds and
+remedies above still stand.
+
+The top's port skew
+~~~~~~~~~~~~~~~~~~~
+
+In release 1.1 the core reset's output registers set the top's port skew
+at FF (46.6 ps after the mean) and at SS (39.8 ps before it). Release 1.2's
+flow judges late branches at SS and at FF on routed wires, moves none onto
+the first four levels of the core tree, and gives a corridor leaf that
+routing leaves over 30 ps early at SS one delay buffer. The reset copies
+moved inside the limit at every corner, but the credit decoder's
+registers took their place at FF:
+
+.. list-table:: The top's port skew in sign-off, ps
+   :header-rows: 1
+
+   * - build
+     - SS
+     - TT
+     - FF
+   * - release 1.1 (``0cf1bd5``)
+     - 39.8 (``rst_n_out[4]``, before)
+     - 40.9
+     - 46.6 (``rst_n_out[2]``, after)
+   * - first clean build of release 1.2's work (``fb7f64b``)
+     - 44.2 (``cell_sent[2]``, before)
+     - 21.6
+     - 35.5 (``u_credit_decoder.word[8]``, after)
+   * - release 1.2 (``6e2de05``)
+     - 27.3 (``rst_n_out[4]``, before)
+     - 38.2 (``word[38]``, after)
+     - **50.9** (``word[38]``, after; 17 of 1,169 over 47)
+
+``make port-groups`` on the same database reads the credit group 20.0 ps
+before the mean at SS and 18.8 ps after it at FF (worst +31.6 ps, at
+``word[38]``), where sign-off reads that register 51 ps after the mean at
+FF. The credit decoder sits at the corridors' east ends, on corridor leaves
+whose long legs are mostly wire at FF and mostly buffers at SS, so no
+number of delay buffers on the leaf serves both corners. The flow's
+extraction also reads those legs about 20 ps earlier than sign-off at FF,
+so the ECO's rule, which acts above 30 ps, never saw them. A repeater
+half-way along each long leg would cut the wire's share, and a leaf rule
+calibrated on sign-off's reading would act on them; neither was tried in
+this release.

@@ -435,3 +435,49 @@ What was not run
 * The tree stage's scan reordering counts each spare flop as a run of
   one flop in its log line, which at the top reads 165 runs of 6,313
   flops for 43 runs of 6,191. The runs themselves are not changed.
+
+Release 1.2
+-----------
+
+In the release build (commit ``6e2de05``) the top's spare flops stand in
+the west strip only, beside the top's own registers. Placed in the
+channels and along the east edge, far from any register, their clock
+leaves came out 80 to 115 ps after the mean on routed wires, and the
+ECO's late-branch moves for them never settled (run record Clock across
+both levels in release 1.2, trial 5). The other spare kinds keep every
+cluster. ``make spare-cells`` on the final DEFs of that build gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plane
+     - top
+   * - spare cells (flops, inverters, NAND, NOR, AO22, buffers)
+     - 350 (70, 70, 35, 35, 105, 35)
+     - 530 (42, 122, 61, 61, 183, 61)
+   * - spare ties
+     - 70
+     - 122
+   * - the design's standard cells
+     - 31,639
+     - 39,245
+   * - spares with ties, share of those
+     - 1.33%
+     - 1.66%
+   * - inputs not tied
+     - 0
+     - 0
+   * - farthest flop from a spare flop (um)
+     - 21.1
+     - 369.6 (``cell_sent[1]``)
+   * - from a spare inverter, NAND, NOR, AO22, buffer (um)
+     - 21.8, 21.8, 23.6, 21.9, 22.2
+     - 46.2, 46.8, 47.0, 46.1, 46.7
+
+The block holds 2,332 spare instances (four planes and the top), left out
+of its 165,801 standard cells. A metal-only change that needs a flop at
+the east end of a corridor must bring its wires about 370 um from the
+strip, which costs a few hundred picoseconds of wire on data pins that
+the corridor registers do not have to spare. Such a change is better made
+with gates only there, or in the strip.

@@ -265,3 +265,43 @@ area over the core.
      - 0
      - 0
      - 
+   * - plane of ``fb7f64b`` (first clean build of release 1.2's work)
+     - whole sign-off, 33,216 cells
+     - -9.0 (ports +4.6, sign-off +5.7)
+     - -21.7
+     - +7.3 (ports +7.9, sign-off +6.7)
+     - 0
+     - 0
+     - 
+   * - top of ``fb7f64b``
+     - whole sign-off, 38,351 cells
+     - +1.4 (sign-off +20.6, flat +6.4)
+     - 0
+     - +6.3 (sign-off +6.9, flat +6.8)
+     - 0
+     - 0
+     - 
+   * - clock_1_2, trials 1 to 5
+     - routed, see the run record
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - plane of ``6e2de05`` (release 1.2)
+     - whole sign-off, 31,639 cells
+     - -13.3 (ports +1.8, sign-off +5.9)
+     - -13.3
+     - +8.6 (ports +8.6, sign-off +7.7)
+     - 0
+     - 0
+     - 
+   * - top of ``6e2de05`` (release 1.2)
+     - whole sign-off, 39,245 cells
+     - +3.8 (ports +29.0, sign-off +31.9, flat +4.4)
+     - 
+     - 
+     - 0
+     - 0
+     - 

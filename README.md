@@ -21,6 +21,110 @@ south-west corner pin in `doc/images/mcw_top_clock.png` (trunk, tap,
 branches and corridor leaves in green, the tree builder's nets in orange
 and purple).
 
+## Release 1.2
+
+Release 1.2 recovers power at its main cause, adds spare cells for later
+metal-only changes, and keeps release 1.1's function. **The plane is
+signed off; the top is not.** The build began empty in a clean clone of
+commit `6e2de05` with `make signoff SIGNOFF_FLAGS="--record -j 8"`
+(1 h 28 min on 8 threads). The plane gives SIGNOFF PASS on 28 checks,
+`lock` among them, which compares the testbench with release 1.1's locked
+copy. The top gives SIGNOFF FAIL on one item of 29 checks: its port
+registers at FF stand up to 50.9 ps from their mean, against 47 ps
+(`u_credit_decoder.word[38]`, listed in `signoff/pending`). The own checks
+pass 8 of 8. The release runs (`signoff run --release`) were not made,
+since the top has an open item. The run is recorded in
+`runs/release_1_2.rst`, with excerpts in `signoff/excerpts/release_1_2/`.
+Release 1.1 (below) stays the signed-off release. The testbench is release
+1.1's, unchanged.
+
+What changed, by cause (`runs/recovery_1_2.rst`):
+
+* Each SRAM takes its clock through a clock gate enabled by its access
+  (`doc/memory_shapes.rst`, SRAM clock gates). The SRAM views charge
+  their clock energy on every edge, so this removes most of the block's
+  power: the writer draws 108.3 mW in the workload run, against 204.8 mW.
+  A real macro's clock energy already falls with its enable, so the gain
+  on silicon is smaller than the gain measured with these views.
+* The plane's hold repair stops at its margin, and its SRAM clocks lead the
+  registers by 30 to 60 ps, so the plane needs 1,669 hold cells against
+  1,982 (`runs/plane_cells.rst`).
+* Spare cells in every level's rows, with inputs tied off, placed by a
+  stage of the flow and counted apart (`runs/spare_cells.rst`).
+* The clock across both levels was rebalanced for the SRAM moves, the
+  corridor leaves and the spare flops (`runs/clock_1_2.rst`), and the
+  flow's port figures come from the open timer as sign-off's do
+  (`runs/port_timing.rst`).
+
+| target | limit | release 1.1 | release 1.2 | run |
+|---|---|---|---|---|
+| writer power, each SRAM at its own Liberty power | at most 164 mW | 204.8 mW | 108.3 mW | `6e2de05`, power split of the sign-off runs |
+| plane power, each SRAM at its own Liberty power | at most 33 mW | 41.3 mW | 20.7 mW | `6e2de05`, power split of the plane's run |
+| power as sign-off states it (3 mW allowance per SRAM) | | plane 74.3 mW, writer 351.8 mW | plane 53.7 mW, writer 255.3 mW | `6e2de05`, sign-off runs |
+| block standard cells (planes four times and the top; fillers, taps and spares out) | at most 150,000 | 165,929 (plane 31,658, top 39,297) | **165,801 (plane 31,639, top 39,245), open** | `6e2de05`, `make targets` |
+| sign-off | SIGNOFF PASS | plane PASS, top PASS | **plane PASS (28 checks); top FAIL on port skew at FF (open)** | `6e2de05`, sign-off runs |
+| plane setup at SS, hold at FF | at least +1.1 ps, +5.5 ps | +1.1 ps, +5.5 ps | +5.9 ps, +7.7 ps | `6e2de05`, plane sign-off |
+| top setup at SS, hold at FF | at least +10 ps, +6.6 ps | +34.9 ps, +6.6 ps | +31.9 ps, +8.4 ps | `6e2de05`, top sign-off |
+| setup at SS, hold at FF across both levels | at least +9.0 ps, +5.4 ps | +9.0 ps, +5.4 ps | **+4.4 ps (open)**, +6.5 ps | `6e2de05`, flat timing |
+| port skew at SS, TT, FF | at most 39.8, 40.9, 46.6 ps | 39.8, 40.9, 46.6 ps | 27.3 ps at SS, 38.2 ps at TT, **50.9 ps at FF (open)** | `6e2de05`, top sign-off |
+| insertion from the corner pin, every sink | at most 600 ps | 576.5 ps | 591.7 ps | `6e2de05`, flat timing |
+| skew across both levels, every sink | at most 100 ps | 80.6 ps SS, 65.4 ps FF | 94.1 ps SS, 73.3 ps FF | `6e2de05`, flat timing |
+| static IR drop | 0.6% plane, 2.4% top | plane 0.23% / 0.22%, top 1.93% / 2.04% (VDD / VSS) | plane 0.19% / 0.17%, top 1.42% / 1.48% | `6e2de05`, sign-off runs |
+| ingress rate, plane rate, pick to first beat, capacity | 100, 50, at most 7 cycles, 256 | 100, 50, 5, 256 | 100, 50, 5, 256 | `6e2de05`, bench of the sign-off runs |
+| testbench | release 1.1's, locked | | passes on the RTL and in the gate-level runs of both levels | `6e2de05`, sign-off bench, gatesim and `lock` |
+| withdrawn 256x128 macro, window depth | no instance, 4 | none, 4 | none, 4 | `6e2de05`, `make targets`, RTL |
+| spare cells | stated mix, counted apart | none | plane 420 (1.3%), top 652 (1.7%) | `6e2de05`, `make spare-cells` |
+| coverage of the RTL | 90% of lines and branches | plane 334/334, 103/104; top 760/760, 276/277 | plane 334/334, 103/104; top 760/760, 276/277 | `6e2de05`, sign-off coverage |
+| mutants caught | the sign-off bars | plane 30/30, 20/20; top 29/30, 18/20 | plane 30/30, 20/20; top 30/30, 18/20 (survivors 91 and 104, as before) | `6e2de05`, sign-off mutants |
+
+What is closed in release 1.2:
+
+* The plane signed off from a clean build, against the locked limits and
+  the bench of release 1.1; the top passes every other check of its
+  sign-off.
+* Power: the writer draws 108.3 mW and a plane 20.7 mW, both within their
+  targets. `make power-split` gives both figures from the sign-off runs
+  and fails if one is missing.
+* Insertion and skew across both levels, every sink counted, and the port
+  skew at SS and TT (27.3 ps and 38.2 ps, within release 1.1's figures).
+* Spare cells at both levels, with their own check (`make spare-cells`).
+* Review rows R42 and R43 from release 1.1's timing, and the review of
+  the SRAM clock gates (R33 to R41). R44 stays open (below).
+
+What is open in release 1.2, each with its best figure and what limits it:
+
+* Block standard cells: 165,801 against 150,000. Three attempts
+  (`runs/recovery_1_2.rst`, Cells): hold repair to its margin in the plane
+  (803 cells a plane, kept), the SRAM clocks ahead of the registers (the
+  plane's SRAM-input hold cells from 528 to none, kept), and planned
+  repeaters on the corridor write buses (the top from 39,055 to 35,052
+  cells, but 2.4 ps short of setup in the flow and not signed off, so left
+  as an option, `TOP_WRITE_BUS_REPEATERS=planned`, `runs/top_repeaters.rst`).
+  What limits it: the plane's repair at the tree stage rebuilds logic
+  (3,697 cells of it in a plane) against port budgets that the router
+  reads 27 ps tighter than sign-off,
+  and the top's hold cells (6,056) keep its hold at FF at release 1.1's
+  6.6 ps.
+* Setup at SS across both levels: +4.4 ps against release 1.1's +9.0 ps.
+  The worst paths are inside the planes (`st_oldest_id`, the bitmap bank's
+  read into `u_window.insert_drops`); the plane alone reads +5.9 ps.
+* The top's port skew at FF: 50.9 ps against sign-off's 47 ps and release
+  1.1's 46.6 ps (`u_credit_decoder.word[38]`, 17 of 1,169 port registers
+  over). At SS it is 27.3 ps and at TT 38.2 ps. The credit decoder's
+  registers at the corridors' east ends hang on leaves whose delay is
+  mostly wire at FF and mostly buffers at SS, so they stand before the
+  mean at SS and after it at FF. The flow's own extraction reads them
+  31.6 ps after the mean at FF (`make port-groups`), about 20 ps less than
+  sign-off, so the ECO's late-branch rule did not act on them. Three
+  changes were made at the top's clock in this release (late branches
+  judged at SS and FF, no move onto the first four levels of the tree,
+  early corridor leaves delayed once), and the first clean build of this
+  release's work (`fb7f64b`) read 35.5 ps at FF but 44.2 ps at SS. The
+  next step is a leaf rule on sign-off's extraction, or a repeater on the
+  long corridor clock legs, which would cut their wire share
+  (`runs/port_timing.rst`, The top's port skew).
+* R30 (bench time) as listed in release 1.1.
+
 ## Release 1.1
 
 Release 1.1 is cut from the routed databases of one build in a clean
@@ -118,7 +222,42 @@ What is open:
 
 ## Release notes
 
-Release 1.1 holds the figures of the table above. Its known weaknesses:
+Release 1.2 holds the figures of its table above. Its known weaknesses:
+
+* The power figures rest on the SRAM views, which charge a macro its clock
+  energy on every edge of its clock pin. With the clock gates the writer
+  draws 108.3 mW in place of 204.8 mW, but a real macro's clock energy
+  already falls with its enable, so the gain on silicon is smaller. The
+  sign-off figure and the IR check still count 3 mW more for each SRAM.
+* Thin clock margins across both levels: insertion 591.7 ps against
+  600 ps and skew 94.1 ps against 100 ps at SS. Both follow the plane's
+  tree and its SRAM clock moves, which a change to the plane's placement
+  can shift by tens of picoseconds (`runs/clock_1_2.rst`).
+* Setup across both levels is +4.4 ps at SS, under release 1.1's +9.0 ps,
+  on paths inside the planes. The plane alone reads +5.9 ps at SS on
+  `out_tready`.
+* The block places 165,801 standard cells against the target of 150,000.
+  The planned corridor repeaters (`TOP_WRITE_BUS_REPEATERS=planned`) cut
+  the top by about 4,000 cells in a trial, but missed setup in the flow by
+  2.4 ps and were not signed off.
+* The router times a port budget's `-reference_pin` from an earlier clock
+  arrival than sign-off, about 27 ps on the plane's outputs. The flow's
+  port figures therefore come from `ports.txt` (open timer), and the
+  plane's ECO closes every setup end within reach. The router's own stage
+  lines still show the outputs short.
+* The top's spare flops stand in the west strip only, about 370 um from
+  the east ends of the corridors.
+* `make power-split` prints an estimate of the saving from gating the SRAM
+  clocks. On a build whose clocks are already gated, that line applies the
+  enable duty a second time and has no meaning.
+* Mutants: the top's draw leaves survivors 91 and 104, the two slot-queue
+  gate-enable terms that `make mutant-proofs` proves equal (release 1.1's
+  record, unchanged RTL there). No mutant of either draw landed on the
+  SRAM clock gates' connections, whose faults change only power and which
+  `make sram-gates-final` checks in the netlists (review row R35).
+* The bench time (R30) stays as in release 1.1.
+
+Release 1.1 holds the figures of its table above. Its known weaknesses:
 
 * Thin margins: the top's port skew at FF is 46.6 ps against 47 ps, and
   the plane's setup at SS +1.1 ps. Both depend on routing: the corridor
@@ -174,11 +313,18 @@ Release 1.1 holds the figures of the table above. Its known weaknesses:
   views (`make views`), runs the sign-off command on the plane and then on
   the top, and runs the project's own checks (`make own-checks`: flat
   timing, scan shift through every chain of both levels, the four-state
-  check after reset, the reset paths and the targets). Every part runs
-  even after an earlier one fails. `SIGNOFF_FLAGS="--record -j 8"` renews
-  `runs/signoff.csv`. From an empty build it took 2 h 16 min to the end
-  of the top's sign-off, and about 20 minutes more for the own checks,
-  for release 1.1.
+  check after reset, the reset paths, the targets, the SRAM clock gates of
+  the routed netlists and the SRAM read data after idle cycles). Every
+  part runs even after an earlier one fails. `SIGNOFF_FLAGS="--record -j 8"`
+  renews `runs/signoff.csv`. From an empty build it took 1 h 28 min for
+  release 1.2 (2 h 16 min and about 20 minutes more for release 1.1, on
+  an older machine).
+* `make final-top` adds the top's port report (`build/mcw_top/ports.txt`),
+  which `make signoff` does not build. `make power-split`, `make
+  stage-cells` and `make spare-cells` give the power by kind, the cells by
+  stage and the spare cells of a build and its sign-off runs.
+  `TOP_WRITE_BUS_REPEATERS=planned` builds the top with planned repeaters
+  on the corridor write buses, which release 1.2 does not use.
 * `make views` writes each level's GDS, LEF, Liberty at SS, TT and FF, SPEF
   for each corner, routed netlist and SDC for each mode into
   `build/handoff/` and checks every file (`doc/integration.rst`, Hand-off
