@@ -605,10 +605,11 @@ the commit that last changed this table.
      - Late clock branches are judged at SS and at FF, at the tree stage
        and on routed wires (commit ``2438ae5``), never onto the first four
        levels of the core tree, and corridor leaves that routing leaves
-       more than 30 ps early at SS get one delay buffer in the ECO.
+       more than 30 ps early at SS get one delay buffer in the ECO, and
+       those late at FF and not early at SS lose one.
      - The top's sign-off, port skew at SS, TT and FF.
-     - open: the reset copies now stand within the limit at every corner
-       (27.3 ps before the mean at SS), but the credit decoder's
-       registers at the corridors' east ends stand 50.9 ps after the mean
-       at FF in release 1.2's top sign-off, against 47 ps (listed in
-       ``signoff/pending``)
+     - passed in release 1.2's top sign-off (commit ``9beffc0``): port
+       skew 27.0 ps at SS (a core reset copy), 19.6 ps at TT and 36.3 ps at
+       FF (the credit decoder); the candidate build of ``6e2de05`` had read
+       50.9 ps at FF before the late corridor leaves lost a delay buffer
+       (run record Port timing)

@@ -10,7 +10,8 @@ the Interface note.
 Outlines, pins and scan chains are read from the routed build of commit
 ``3653261``, and the floorplan, pin and scan stitching scripts have not
 changed since. Clock, IR drop, power and spare-cell figures come from
-release 1.2's run, a clean ``make signoff`` of commit ``6e2de05``.
+release 1.2's runs: a clean ``make signoff`` of commit ``6e2de05``, with the
+top's ECO and later stages and its sign-off redone at commit ``4871d2c``.
 
 Placement and edges
 -------------------
@@ -139,8 +140,8 @@ The flat timing of release 1.2's run gives the late arrival of ``clk`` at
 every register and SRAM clock pin of both levels, with the 5% derate. The
 writer holds insertion from the pin to at most 600 ps and skew to at most
 100 ps. Each plane SRAM takes its clock 30 to 60 ps before the plane's
-registers at SS, through its own clock gate, and the plane SRAMs hold the
-earliest sink.
+registers at SS, through its own clock gate. The credit decoder at the
+corridors' east ends holds the earliest sink at SS and an SRAM at FF.
 
 .. list-table:: Insertion from the ``clk`` pin, flat timing of release 1.2
    :header-rows: 1
@@ -154,9 +155,9 @@ earliest sink.
    * - SS
      - ``u_plane2/u_window.u_queue.g_entry[21].slot[5]``
      - 591.7
-     - ``u_plane1/u_writer.g_cell_bank[7]`` SRAM
-     - 497.6
-     - 94.1
+     - ``u_credit_decoder.word[56]``
+     - 494.7
+     - 97.0
    * - FF
      - ``u_plane2/u_writer.free_map[203]``
      - 365.2
@@ -177,14 +178,14 @@ registers within 5% of the period (47 ps) of the mean at each corner.
      - mean arrival from the pin (ps)
      - farthest register from the mean (ps)
    * - SS
-     - 514.4
-     - 27.3 (a core reset copy, before the mean)
+     - 514.2
+     - 27.0 (a core reset copy, before the mean)
    * - TT
-     - 380.4
-     - 38.2 (the credit decoder, after the mean)
+     - 380.3
+     - 19.6 (the credit decoder, after the mean)
    * - FF
-     - 304.3
-     - 50.9 (the credit decoder, after the mean), over the 47 ps limit
+     - 304.2
+     - 36.3 (the credit decoder, after the mean)
 
 Register and shift clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -711,8 +711,8 @@ pipeline registered seven times on its way to the two corridor buses, the
 cells on the ingress, whose 0 ps minimum delay is the chip's budget. No
 function was cut.
 
-Release 1.2 holds 31,639 cells in a plane (1,669 hold cells) and 39,245 at
-the top (6,056), 165,801 in all, with 420 spare cells in each plane and 652
+Release 1.2 holds 31,639 cells in a plane (1,669 hold cells) and 39,182 at
+the top (5,995), 165,738 in all, with 420 spare cells in each plane and 652
 at the top counted apart. The plane's hold repair now stops at its margin
 and its SRAM clocks lead the registers, while the top pads hold 6 ps past
 zero on routed wires to keep release 1.1's hold margin at FF. The target

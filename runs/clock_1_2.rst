@@ -73,11 +73,20 @@ databases.
        at SS. The late leaves were those of spare flops in the channels and
        along the east edge, 80 to 115 ps after the mean.
    * - 6
-     - The top's spare flops stand in the west strip only (release commit
-       ``6e2de05``).
+     - The top's spare flops stand in the west strip only (commit
+       ``6e2de05``, built clean as release 1.2's candidate).
      - Settled in two rounds. Corridor leaves north 0 (41.7 ps early) and
        south 0 (54.5 ps) took one delay buffer each. ECO 2,899 cells,
-       top registers 468.5 to 539.5 ps at SS after it.
+       top registers 468.5 to 539.5 ps at SS after it. Sign-off failed the
+       top's port skew at FF: 50.9 ps at ``u_credit_decoder.word[38]``,
+       against 47 ps.
+   * - 7
+     - Corridor leaves more than 10 ps after the mean at FF on the flow's
+       extraction, and no more than 25 ps before it at SS, lose the last
+       buffer of their delay chain (``9beffc0``, release 1.2).
+     - South leaves 2 and 3 (27.7 and 21.9 ps late at FF, 13.6 and 23.5 ps
+       early at SS) lost one buffer each. Port skew in sign-off 27.0 ps at
+       SS, 19.6 ps at TT and 36.3 ps at FF.
 
 .. list-table:: Flat timing across both levels, SS and FF, in ps
    :header-rows: 1
@@ -85,30 +94,37 @@ databases.
    * - figure
      - release 1.1
      - build of ``fb7f64b``
-     - trial 6 (release 1.2)
+     - trial 6
+     - trial 7 (release 1.2)
    * - insertion, latest sink at SS
      - 576.5
      - 608.3
+     - 591.7
      - 591.7
    * - earliest sink at SS
      - 495.9
      - 459.1
      - 497.6
+     - 494.7
    * - skew at SS, FF
      - 80.6, 65.4
      - 149.2, 90.5
      - 94.1, 73.3
+     - 97.0, 73.3
    * - setup at SS
      - +9.0
      - +6.4
+     - +4.4
      - +4.4
    * - hold at FF
      - +5.4
      - +6.8
      - +6.5
+     - +6.5
 
-Trial 6 is the release build: the clean build of commit ``6e2de05`` gave
-the same figures (run record Release 1.2).
+Trial 6 is the clean build of commit ``6e2de05``, which gave the same
+databases byte for byte, and trial 7 the same build with the top's ECO and
+later stages redone at commit ``9beffc0`` (run record Release 1.2).
 
 What is left
 ------------
@@ -118,7 +134,7 @@ What is left
   into ``u_window.insert_drops``), which the plane's ECO repairs with 10 ps
   in hand but does not reach. The target stays open.
 * The latest plane flop stands 8.3 ps inside the 600 ps limit, and the
-  skew 5.9 ps inside its 100 ps. Both depend on
+  skew 3.0 ps inside its 100 ps, now from the credit decoder at SS. Both depend on
   the plane's tree and the SRAM moves, and a change to the plane's
   placement can move them by tens of picoseconds, as the die cap did.
 * The top's spare flops are all in the west strip, so the furthest

@@ -131,8 +131,8 @@ the ready path bound the plane again after it (+1.7 ps in the port report).
 Release 1.2
 -----------
 
-On release 1.2's build (commit ``6e2de05``) the port report and sign-off
-read:
+On release 1.2's build (plane of commit ``6e2de05``, top of ``4871d2c``)
+the port report and sign-off read:
 
 .. list-table:: Release 1.2's routed databases, SS setup and FF hold in ps
    :header-rows: 1
@@ -150,9 +150,9 @@ read:
      - +8.6
      - +7.7
    * - top, design at SS
-     - +3.8
-     - +29.0
-     - +31.9
+     - +3.6
+     - +29.2
+     - +32.0
    * - top, hold at FF
      - +8.7
      - +8.7
@@ -197,10 +197,14 @@ registers took their place at FF:
      - 44.2 (``cell_sent[2]``, before)
      - 21.6
      - 35.5 (``u_credit_decoder.word[8]``, after)
-   * - release 1.2 (``6e2de05``)
+   * - release 1.2's candidate (``6e2de05``)
      - 27.3 (``rst_n_out[4]``, before)
      - 38.2 (``word[38]``, after)
      - **50.9** (``word[38]``, after; 17 of 1,169 over 47)
+   * - release 1.2 (``9beffc0``)
+     - 27.0 (``rst_n_out[4]``, before)
+     - 19.6 (``word[38]``, after)
+     - 36.3 (``word[38]``, after)
 
 ``make port-groups`` on the same database reads the credit group 20.0 ps
 before the mean at SS and 18.8 ps after it at FF (worst +31.6 ps, at
@@ -209,7 +213,14 @@ FF. The credit decoder sits at the corridors' east ends, on corridor leaves
 whose long legs are mostly wire at FF and mostly buffers at SS, so no
 number of delay buffers on the leaf serves both corners. The flow's
 extraction also reads those legs about 20 ps earlier than sign-off at FF,
-so the ECO's rule, which acts above 30 ps, never saw them. A repeater
-half-way along each long leg would cut the wire's share, and a leaf rule
-calibrated on sign-off's reading would act on them; neither was tried in
-this release.
+so the ECO's rule, which acts above 30 ps, never saw them. Sign-off's
+own sink arrivals of that run put south leaves 2 and 3 at 48.2 and 43.2 ps
+after the mean at FF on average and 9.4 and 0.9 ps after it at SS, so a
+delay buffer less (about 18 ps at FF, 30 ps at SS) fits both corners.
+Commit ``9beffc0`` takes the last buffer off a corridor leaf that the
+flow's extraction reads more than 10 ps after the mean at FF and no more
+than 25 ps before it at SS. The flow read south leaves 2 and 3 at 27.7
+and 21.9 ps after the mean at FF, and each lost one buffer. Sign-off then
+read 36.3 ps at FF. A repeater half-way along each long leg would cut the
+wire's share and make the leaves less sensitive to the corner, and was not
+tried.

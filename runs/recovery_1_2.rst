@@ -1,15 +1,16 @@
 Power and cells of release 1.2
 ==============================
 
-Release 1.2 (commit ``6e2de05``) draws 108.3 mW in the workload run at TT
+Release 1.2 (commit ``4871d2c``) draws 108.3 mW in the workload run at TT
 with each SRAM at its own Liberty power, against release 1.1's 204.8 mW,
-and places 165,801 standard cells, against 165,929. The power came from
+and places 165,738 standard cells, against 165,929. The power came from
 the SRAM clock gates, almost all of it as SRAM clock energy. The cells
 moved between kinds but their total did not fall, and the target of
 150,000 stays open.
 
-Every release 1.2 figure comes from the clean build of commit ``6e2de05``
-and its sign-off runs (run record Release 1.2), through the same targets
+Every release 1.2 figure comes from the release build (the clean build of
+commit ``6e2de05`` with the top's ECO and later stages redone at
+``4871d2c``) and its sign-off runs (run record Release 1.2), through the same targets
 as release 1.1's record (run record Power and cells of release 1.1):
 ``make power-split`` on the two sign-off runs and ``make stage-cells`` on
 the build. Both scripts now count spare cells apart from the design's
@@ -18,12 +19,12 @@ cells, and both still fail on their bad cases (``checks/bad_inputs.sh``).
 Power
 -----
 
-Sign-off states the plane at 53.66 mW and the writer at 255.31 mW, each
+Sign-off states the plane at 53.66 mW and the writer at 255.28 mW, each
 with 3 mW for every SRAM from the locked limits (33 mW in a plane, 147 mW
 in the writer). As the instances draw it, the plane takes 20.66 mW, the
-top's own instances 25.65 mW and the writer 108.31 mW::
+top's own instances 25.63 mW and the writer 108.28 mW::
 
-    power_split: mcw_top with 4 x mcw_plane: as sign-off states it 255.306 mW, as the block draws it 108.306 mW, allowance 147.000 mW for 49 SRAMs
+    power_split: mcw_top with 4 x mcw_plane: as sign-off states it 255.283 mW, as the block draws it 108.283 mW, allowance 147.000 mW for 49 SRAMs
     power_split: PASS mcw_top power_mw less the block's tables, 49 SRAM allowances: 147.000 mW against 147.000 mW
 
 .. list-table:: Power by kind in mW, release 1.1 and release 1.2 sign-off runs
@@ -68,9 +69,9 @@ top's own instances 25.65 mW and the writer 108.31 mW::
      - 2.183
      - 1.949
      - 3.265
-     - 3.328
+     - 3.323
      - 11.998
-     - 11.123
+     - 11.118
    * - clock gates
      - 0.181
      - 0.214
@@ -89,9 +90,9 @@ top's own instances 25.65 mW and the writer 108.31 mW::
      - 0.117
      - 0.098
      - 1.056
-     - 1.350
+     - 1.333
      - 1.525
-     - 1.740
+     - 1.723
    * - port buffers
      - 0.150
      - 0.163
@@ -103,7 +104,7 @@ top's own instances 25.65 mW and the writer 108.31 mW::
      - 1.839
      - 1.937
      - 2.475
-     - 2.557
+     - 2.556
      - 9.829
      - 10.306
    * - spare cells
@@ -117,9 +118,9 @@ top's own instances 25.65 mW and the writer 108.31 mW::
      - 41.345
      - 20.664
      - 39.448
-     - 25.649
+     - 25.627
      - 204.828
-     - 108.306
+     - 108.283
 
 The writer draws 96.5 mW less, and 94.7 mW of that is SRAM clock energy.
 Each plane bank now sees a clock edge only in cycles with ``ce_in``
@@ -179,12 +180,12 @@ Cells
      - 395
      - 335
      - 539
-     - 555
+     - 553
    * - hold cells
      - 1,982
      - 1,669
      - 4,812
-     - 6,056
+     - 5,995
    * - tie cells of the flow
      -
      -
@@ -194,10 +195,10 @@ Cells
      - 31,658
      - 31,639
      - 39,297
-     - 39,245
+     - 39,182
 
 Spare cells (420 in a plane, 652 at the top), fillers, taps, SRAMs and
-planes are left out. The block's count is 4 x 31,639 + 39,245 = 165,801.
+planes are left out. The block's count is 4 x 31,639 + 39,182 = 165,738.
 
 Where the cells went:
 
@@ -211,7 +212,7 @@ Where the cells went:
   repair inverters). That stage starts from setup -109 ps at SS against
   port budgets that the router reads about 27 ps tighter than sign-off
   (run record Port timing), so it rebuilds cones that sign-off would pass.
-* The top's hold cells rose by 1,244 (4,812 to 6,056). The ECO pads hold
+* The top's hold cells rose by 1,183 (4,812 to 5,995). The ECO pads hold
   6 ps past zero on extracted wires, against 3 ps before, to keep the top's
   hold at FF at release 1.1's 6.6 ps once the SRAM gates and the corridor
   leaves' delays had moved the clock.
@@ -245,8 +246,8 @@ Three attempts were made at the causes, each judged on a full layout:
        output stream, and no sign-off run was made. It stays as an option,
        ``TOP_WRITE_BUS_REPEATERS=planned``.
 
-The best signed-off figure is release 1.2's 165,801. With the repeaters
-the block would place about 161,800, still 11,800 over. What limits it:
+The best signed-off figure is release 1.2's 165,738. With the repeaters
+the block would place about 161,700, still 11,700 over. What limits it:
 
 * The plane's repair at the tree stage rebuilds logic against port
   budgets that the router misreads. Reading the constraints again after

@@ -439,7 +439,8 @@ What was not run
 Release 1.2
 -----------
 
-In the release build (commit ``6e2de05``) the top's spare flops stand in
+In the release build (commit ``6e2de05``, whose top's ECO was redone at
+``4871d2c`` without touching a spare cell) the top's spare flops stand in
 the west strip only, beside the top's own registers. Placed in the
 channels and along the east edge, far from any register, their clock
 leaves came out 80 to 115 ps after the mean on routed wires, and the
@@ -461,7 +462,7 @@ cluster. ``make spare-cells`` on the final DEFs of that build gives:
      - 122
    * - the design's standard cells
      - 31,639
-     - 39,245
+     - 39,182
    * - spares with ties, share of those
      - 1.33%
      - 1.66%
@@ -476,7 +477,7 @@ cluster. ``make spare-cells`` on the final DEFs of that build gives:
      - 46.2, 46.8, 47.0, 46.1, 46.7
 
 The block holds 2,332 spare instances (four planes and the top), left out
-of its 165,801 standard cells. A metal-only change that needs a flop at
+of its 165,738 standard cells. A metal-only change that needs a flop at
 the east end of a corridor must bring its wires about 370 um from the
 strip, which costs a few hundred picoseconds of wire on data pins that
 the corridor registers do not have to spare. Such a change is better made

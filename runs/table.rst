@@ -297,11 +297,19 @@ area over the core.
      - 0
      - 0
      - 
-   * - top of ``6e2de05`` (release 1.2)
-     - whole sign-off, 39,245 cells
+   * - top of ``6e2de05`` (release 1.2's candidate)
+     - whole sign-off, 39,245 cells, port skew 50.9 ps at FF
      - +3.8 (ports +29.0, sign-off +31.9, flat +4.4)
      - 
      - 
+     - 0
+     - 0
+     - 
+   * - top of ``4871d2c`` (release 1.2)
+     - ECO redone, whole sign-off, 39,182 cells
+     - +3.6 (ports +29.2, sign-off +32.0, flat +4.4)
+     - 0
+     - +8.7 (ports +8.7, sign-off +8.4, flat +6.5)
      - 0
      - 0
      - 

@@ -24,19 +24,24 @@ and purple).
 ## Release 1.2
 
 Release 1.2 recovers power at its main cause, adds spare cells for later
-metal-only changes, and keeps release 1.1's function. **The plane is
-signed off; the top is not.** The build began empty in a clean clone of
-commit `6e2de05` with `make signoff SIGNOFF_FLAGS="--record -j 8"`
-(1 h 28 min on 8 threads). The plane gives SIGNOFF PASS on 28 checks,
-`lock` among them, which compares the testbench with release 1.1's locked
-copy. The top gives SIGNOFF FAIL on one item of 29 checks: its port
-registers at FF stand up to 50.9 ps from their mean, against 47 ps
-(`u_credit_decoder.word[38]`, listed in `signoff/pending`). The own checks
-pass 8 of 8. The release runs (`signoff run --release`) were not made,
-since the top has an open item. The run is recorded in
-`runs/release_1_2.rst`, with excerpts in `signoff/excerpts/release_1_2/`.
-Release 1.1 (below) stays the signed-off release. The testbench is release
-1.1's, unchanged.
+metal-only changes, and keeps release 1.1's function and its slack and
+clock margins, but for the setup across both levels. **Both levels are
+signed off** in record runs; the release runs (`--release`) were not made.
+The build began empty in a clean clone of commit `6e2de05` with
+`make signoff SIGNOFF_FLAGS="--record -j 8"` (1 h 28 min on 8 threads).
+The plane gave SIGNOFF PASS on 28 checks, `lock` among them, which
+compares the testbench with release 1.1's locked copy, and the own checks
+passed 8 of 8. The top failed one item there, its port skew at FF
+(50.9 ps against 47 ps). Commit `9beffc0` changed the top's ECO. In the
+same clone, brought to commit `4871d2c` (that change, and documents),
+`make gds-top views` redid the top's ECO and later stages, since no other
+stage's inputs had changed, and `signoff run signoff/mcw_top.toml --record
+-j 8` gave SIGNOFF PASS on 29 checks, `lock` and `levels` among them.
+`make own-checks` then passed 8 of 8 on that build. Release 1.2 is that
+build: the plane of `6e2de05`, the same at `4871d2c`, and the top of
+`4871d2c` (`runs/release_1_2.rst`, excerpts in
+`signoff/excerpts/release_1_2/`). Later commits change only documents,
+records and `runs/signoff.csv`. The testbench is release 1.1's, unchanged.
 
 What changed, by cause (`runs/recovery_1_2.rst`):
 
@@ -58,42 +63,45 @@ What changed, by cause (`runs/recovery_1_2.rst`):
 
 | target | limit | release 1.1 | release 1.2 | run |
 |---|---|---|---|---|
-| writer power, each SRAM at its own Liberty power | at most 164 mW | 204.8 mW | 108.3 mW | `6e2de05`, power split of the sign-off runs |
+| writer power, each SRAM at its own Liberty power | at most 164 mW | 204.8 mW | 108.3 mW | `4871d2c`, power split of the sign-off runs |
 | plane power, each SRAM at its own Liberty power | at most 33 mW | 41.3 mW | 20.7 mW | `6e2de05`, power split of the plane's run |
-| power as sign-off states it (3 mW allowance per SRAM) | | plane 74.3 mW, writer 351.8 mW | plane 53.7 mW, writer 255.3 mW | `6e2de05`, sign-off runs |
-| block standard cells (planes four times and the top; fillers, taps and spares out) | at most 150,000 | 165,929 (plane 31,658, top 39,297) | **165,801 (plane 31,639, top 39,245), open** | `6e2de05`, `make targets` |
-| sign-off | SIGNOFF PASS | plane PASS, top PASS | **plane PASS (28 checks); top FAIL on port skew at FF (open)** | `6e2de05`, sign-off runs |
+| power as sign-off states it (3 mW allowance per SRAM) | | plane 74.3 mW, writer 351.8 mW | plane 53.7 mW, writer 255.3 mW | `6e2de05` plane, `4871d2c` top |
+| block standard cells (planes four times and the top; fillers, taps and spares out) | at most 150,000 | 165,929 (plane 31,658, top 39,297) | **165,738 (plane 31,639, top 39,182), open** | `4871d2c`, `make targets` |
+| sign-off | SIGNOFF PASS | plane PASS, top PASS | plane PASS (28 checks), top PASS (29 checks) | `6e2de05` plane, `4871d2c` top, record runs |
 | plane setup at SS, hold at FF | at least +1.1 ps, +5.5 ps | +1.1 ps, +5.5 ps | +5.9 ps, +7.7 ps | `6e2de05`, plane sign-off |
-| top setup at SS, hold at FF | at least +10 ps, +6.6 ps | +34.9 ps, +6.6 ps | +31.9 ps, +8.4 ps | `6e2de05`, top sign-off |
-| setup at SS, hold at FF across both levels | at least +9.0 ps, +5.4 ps | +9.0 ps, +5.4 ps | **+4.4 ps (open)**, +6.5 ps | `6e2de05`, flat timing |
-| port skew at SS, TT, FF | at most 39.8, 40.9, 46.6 ps | 39.8, 40.9, 46.6 ps | 27.3 ps at SS, 38.2 ps at TT, **50.9 ps at FF (open)** | `6e2de05`, top sign-off |
-| insertion from the corner pin, every sink | at most 600 ps | 576.5 ps | 591.7 ps | `6e2de05`, flat timing |
-| skew across both levels, every sink | at most 100 ps | 80.6 ps SS, 65.4 ps FF | 94.1 ps SS, 73.3 ps FF | `6e2de05`, flat timing |
-| static IR drop | 0.6% plane, 2.4% top | plane 0.23% / 0.22%, top 1.93% / 2.04% (VDD / VSS) | plane 0.19% / 0.17%, top 1.42% / 1.48% | `6e2de05`, sign-off runs |
+| top setup at SS, hold at FF | at least +10 ps, +6.6 ps | +34.9 ps, +6.6 ps | +32.0 ps, +8.4 ps | `4871d2c`, top sign-off |
+| setup at SS, hold at FF across both levels | at least +9.0 ps, +5.4 ps | +9.0 ps, +5.4 ps | **+4.4 ps (open)**, +6.5 ps | `4871d2c`, flat timing |
+| port skew at SS, TT, FF | at most 39.8, 40.9, 46.6 ps | 39.8, 40.9, 46.6 ps | 27.0, 19.6, 36.3 ps | `4871d2c`, top sign-off |
+| insertion from the corner pin, every sink | at most 600 ps | 576.5 ps | 591.7 ps | `4871d2c`, flat timing |
+| skew across both levels, every sink | at most 100 ps | 80.6 ps SS, 65.4 ps FF | 97.0 ps SS, 73.3 ps FF | `4871d2c`, flat timing |
+| static IR drop | 0.6% plane, 2.4% top | plane 0.23% / 0.22%, top 1.93% / 2.04% (VDD / VSS) | plane 0.19% / 0.17%, top 1.42% / 1.48% | `6e2de05` plane, `4871d2c` top |
 | ingress rate, plane rate, pick to first beat, capacity | 100, 50, at most 7 cycles, 256 | 100, 50, 5, 256 | 100, 50, 5, 256 | `6e2de05`, bench of the sign-off runs |
 | testbench | release 1.1's, locked | | passes on the RTL and in the gate-level runs of both levels | `6e2de05`, sign-off bench, gatesim and `lock` |
 | withdrawn 256x128 macro, window depth | no instance, 4 | none, 4 | none, 4 | `6e2de05`, `make targets`, RTL |
-| spare cells | stated mix, counted apart | none | plane 420 (1.3%), top 652 (1.7%) | `6e2de05`, `make spare-cells` |
+| spare cells | stated mix, counted apart | none | plane 420 (1.3%), top 652 (1.7%) | `4871d2c`, `make spare-cells` |
 | coverage of the RTL | 90% of lines and branches | plane 334/334, 103/104; top 760/760, 276/277 | plane 334/334, 103/104; top 760/760, 276/277 | `6e2de05`, sign-off coverage |
 | mutants caught | the sign-off bars | plane 30/30, 20/20; top 29/30, 18/20 | plane 30/30, 20/20; top 30/30, 18/20 (survivors 91 and 104, as before) | `6e2de05`, sign-off mutants |
 
 What is closed in release 1.2:
 
-* The plane signed off from a clean build, against the locked limits and
-  the bench of release 1.1; the top passes every other check of its
-  sign-off.
+* Both levels signed off in record runs against the locked limits and the
+  bench of release 1.1, the plane from a clean build and the top with its
+  ECO and later stages redone in that build.
 * Power: the writer draws 108.3 mW and a plane 20.7 mW, both within their
   targets. `make power-split` gives both figures from the sign-off runs
   and fails if one is missing.
 * Insertion and skew across both levels, every sink counted, and the port
-  skew at SS and TT (27.3 ps and 38.2 ps, within release 1.1's figures).
+  skew at every corner (27.0, 19.6 and 36.3 ps at SS, TT and FF, within
+  release 1.1's figures).
 * Spare cells at both levels, with their own check (`make spare-cells`).
-* Review rows R42 and R43 from release 1.1's timing, and the review of
-  the SRAM clock gates (R33 to R41). R44 stays open (below).
+* Review rows R42 to R44 from release 1.1's timing, and the review of the
+  SRAM clock gates (R33 to R41).
+* CI: a clean clone of `4871d2c` with an empty HOME passed 10 of 10 in 13
+  minutes.
 
 What is open in release 1.2, each with its best figure and what limits it:
 
-* Block standard cells: 165,801 against 150,000. Three attempts
+* Block standard cells: 165,738 against 150,000. Three attempts
   (`runs/recovery_1_2.rst`, Cells): hold repair to its margin in the plane
   (803 cells a plane, kept), the SRAM clocks ahead of the registers (the
   plane's SRAM-input hold cells from 528 to none, kept), and planned
@@ -102,27 +110,14 @@ What is open in release 1.2, each with its best figure and what limits it:
   as an option, `TOP_WRITE_BUS_REPEATERS=planned`, `runs/top_repeaters.rst`).
   What limits it: the plane's repair at the tree stage rebuilds logic
   (3,697 cells of it in a plane) against port budgets that the router
-  reads 27 ps tighter than sign-off,
-  and the top's hold cells (6,056) keep its hold at FF at release 1.1's
-  6.6 ps.
+  reads 27 ps tighter than sign-off, and the top's hold cells (5,995)
+  keep its hold at FF at release 1.1's 6.6 ps.
 * Setup at SS across both levels: +4.4 ps against release 1.1's +9.0 ps.
   The worst paths are inside the planes (`st_oldest_id`, the bitmap bank's
   read into `u_window.insert_drops`); the plane alone reads +5.9 ps.
-* The top's port skew at FF: 50.9 ps against sign-off's 47 ps and release
-  1.1's 46.6 ps (`u_credit_decoder.word[38]`, 17 of 1,169 port registers
-  over). At SS it is 27.3 ps and at TT 38.2 ps. The credit decoder's
-  registers at the corridors' east ends hang on leaves whose delay is
-  mostly wire at FF and mostly buffers at SS, so they stand before the
-  mean at SS and after it at FF. The flow's own extraction reads them
-  31.6 ps after the mean at FF (`make port-groups`), about 20 ps less than
-  sign-off, so the ECO's late-branch rule did not act on them. Three
-  changes were made at the top's clock in this release (late branches
-  judged at SS and FF, no move onto the first four levels of the tree,
-  early corridor leaves delayed once), and the first clean build of this
-  release's work (`fb7f64b`) read 35.5 ps at FF but 44.2 ps at SS. The
-  next step is a leaf rule on sign-off's extraction, or a repeater on the
-  long corridor clock legs, which would cut their wire share
-  (`runs/port_timing.rst`, The top's port skew).
+* The release runs (`signoff run --release`) were not made. The record
+  runs above are this release's sign-off, and the release runs against
+  the locked limits remain to be made on its build.
 * R30 (bench time) as listed in release 1.1.
 
 ## Release 1.1
@@ -230,13 +225,13 @@ Release 1.2 holds the figures of its table above. Its known weaknesses:
   already falls with its enable, so the gain on silicon is smaller. The
   sign-off figure and the IR check still count 3 mW more for each SRAM.
 * Thin clock margins across both levels: insertion 591.7 ps against
-  600 ps and skew 94.1 ps against 100 ps at SS. Both follow the plane's
+  600 ps and skew 97.0 ps against 100 ps at SS. Both follow the plane's
   tree and its SRAM clock moves, which a change to the plane's placement
   can shift by tens of picoseconds (`runs/clock_1_2.rst`).
 * Setup across both levels is +4.4 ps at SS, under release 1.1's +9.0 ps,
   on paths inside the planes. The plane alone reads +5.9 ps at SS on
   `out_tready`.
-* The block places 165,801 standard cells against the target of 150,000.
+* The block places 165,738 standard cells against the target of 150,000.
   The planned corridor repeaters (`TOP_WRITE_BUS_REPEATERS=planned`) cut
   the top by about 4,000 cells in a trial, but missed setup in the flow by
   2.4 ps and were not signed off.
@@ -335,8 +330,8 @@ Release 1.1 holds the figures of its table above. Its known weaknesses:
   the RTL, the floorplan and scan target check, the check for the withdrawn
   macro, the reset paths of the top's synthesized netlist, and the early
   sign-off of both levels. It ends with a `N passed, M failed` line.
-  A clean clone of `f582255` with an empty HOME passed 10 of 10 in
-  about 19 minutes.
+  A clean clone of `4871d2c` with an empty HOME passed 10 of 10 in 13
+  minutes (release 1.2).
 * `make bench` and `make bench-four-state` run the testbench on the RTL,
   `make model` the two protocol models (outside CI), `make mutant-proofs`
   the proofs of the mutant survivors, `make port-groups` the clock arrival
