@@ -96,9 +96,20 @@ each call.
 Release runs
 ------------
 
-The release runs (``signoff run --release``) were not made. They take
-about an hour on this build, and the record runs above are this
-release's sign-off until they are made.
+The plane's release run was made on the same build, from the clone
+brought to commit ``3ec1b97`` (documents and records only since
+``4871d2c``), beside the locked limits:
+``signoff run signoff/mcw_plane.toml --release -j 8`` gave SIGNOFF PASS on
+29 checks, ``lock`` and ``record`` among them (18 figures within their
+bounds of ``runs/signoff.csv``,
+``signoff/excerpts/release_1_2/mcw_plane_release.txt``)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS mcw_plane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release run was not made. It takes about 50 minutes on this
+build, and the top's record run above is its sign-off until it is made.
 
 What failed or went unchecked
 -----------------------------

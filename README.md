@@ -26,7 +26,8 @@ and purple).
 Release 1.2 recovers power at its main cause, adds spare cells for later
 metal-only changes, and keeps release 1.1's function and its slack and
 clock margins, but for the setup across both levels. **Both levels are
-signed off** in record runs; the release runs (`--release`) were not made.
+signed off** in record runs, and the plane's release run (`--release`)
+passes; the top's release run was not made.
 The build began empty in a clean clone of commit `6e2de05` with
 `make signoff SIGNOFF_FLAGS="--record -j 8"` (1 h 28 min on 8 threads).
 The plane gave SIGNOFF PASS on 28 checks, `lock` among them, which
@@ -115,9 +116,10 @@ What is open in release 1.2, each with its best figure and what limits it:
 * Setup at SS across both levels: +4.4 ps against release 1.1's +9.0 ps.
   The worst paths are inside the planes (`st_oldest_id`, the bitmap bank's
   read into `u_window.insert_drops`); the plane alone reads +5.9 ps.
-* The release runs (`signoff run --release`) were not made. The record
-  runs above are this release's sign-off, and the release runs against
-  the locked limits remain to be made on its build.
+* The top's release run (`signoff run signoff/mcw_top.toml --release`)
+  was not made. The plane's passes on 29 checks, `lock` and `record` among
+  them, from a clone of `3ec1b97` on the release build. The top's record
+  run is its sign-off until its release run is made.
 * R30 (bench time) as listed in release 1.1.
 
 ## Release 1.1
