@@ -233,6 +233,11 @@ module mcw_tb;
     return next_edge - fall < 0.1 || fall - (next_edge - period) < 0.1;
   endfunction
 
+  // time since the last rising edge of clk, whose first edge is at half a period
+  function automatic real clk_phase(realtime moment);
+    return moment - clk_period * ($floor(moment / clk_period - 0.5) + 0.5);
+  endfunction
+
   initial begin
     core_low_edges = 0;
     core_high_edges = 0;
@@ -2653,6 +2658,118 @@ module mcw_tb;
     board.check_complete("after the picked cells");
   endtask
 
+  // Three cells a plane are picked on credit that a CREDIT_INIT then clears,
+  // and they wait at the stopped outputs until a core reset cuts them. The
+  // refund may give back only credit spent since the command, so after the
+  // reset nothing goes to the destination until the fabric returns credit.
+  task automatic refund_after_credit_init();
+    localparam int DEST = 14;
+    localparam int GROUP = 1;
+    longint start;
+    logic [31:0] status;
+    int held;
+    stop_ingress();
+    all_ready(READY_ON);
+    wait_quiet(40, 4000, "before the cells picked ahead of CREDIT_INIT");
+    start = cycle;
+    reg_write(REG_CREDIT_INIT, 32'hF);
+    write_group(GROUP, 64'(1) << DEST);
+    for (int plane = 0; plane < PLANES; plane++) begin
+      credits.return_enable[plane][DEST] = 1'b0;
+      credits.hold[plane] = 1'b1;
+    end
+
+    // picks waiting in the readers
+    all_ready(READY_OFF);
+    profile_groups = '{GROUP};
+    set_profile(1, 1, 0, 0);
+    send_packets(32, 400);
+    wait_cycles(20);
+    credit_all(credit_word(DEST, 3, DEST, 0));
+    wait_cycles(20);
+    held = 0;
+    for (int plane = 0; plane < PLANES; plane++) begin
+      reg_read(plane_register(plane, REG_PLANE_STATUS), status);
+      held += status[8:0];
+    end
+    if (held != 32 - 3 * PLANES) begin
+      mcw_log::error($sformatf("bench: the planes hold %0d cells after three picks each, expected %0d", held,
+                               32 - 3 * PLANES));
+    end
+
+    // command, then a core reset alone
+    reg_write(REG_CREDIT_INIT, 32'hF);
+    core_reset_pulse(3);
+    all_ready(READY_ON);
+    wait_reset_end();
+    send_packets(32, 400);
+    wait_quiet(40, 2000, "no credit after CREDIT_INIT");
+    for (int plane = 0; plane < PLANES; plane++) begin
+      if (delivered_to(plane, DEST) != 0) begin
+        mcw_log::error($sformatf("plane %0d sent %0d cells to destination %0d on credit cleared before a core reset",
+                                 plane, delivered_to(plane, DEST), DEST));
+      end
+    end
+
+    // credit from the fabric, then drain
+    for (int plane = 0; plane < PLANES; plane++) begin
+      credits.return_enable[plane][DEST] = 1'b1;
+      credits.hold[plane] = 1'b0;
+    end
+    grant_all(DEST, DEST, 16);
+    wait_quiet(40, 2000, "cells of the cleared credit drain");
+    board.check_complete("after the reset that followed CREDIT_INIT");
+    $display("core_reset: refund after CREDIT_INIT took %0d cycles", cycle - start);
+  endtask
+
+  // A GROUP_LO read with rst_n falling at steps from 10 to 34 ns after the
+  // request rises. rst_n rises 0.2 ns after the last clk edge within 20 ns
+  // of the fall. The read is held or completed, and the group table is kept
+  // through the reset, so every acknowledged read returns the entry.
+  task automatic read_across_reset();
+    localparam int GROUP = 77;
+    localparam logic [63:0] ENTRY = 64'hB18B_A9CD_93ED_7F4D;
+    localparam int STEPS = 16;
+    longint start;
+    int acknowledged;
+    start = cycle;
+    write_group(GROUP, ENTRY);
+    reg_expect(group_register(GROUP, 1'b0), ENTRY[31:0], '1, "GROUP_LO of group 77");
+    reg_expect(group_register(GROUP, 1'b1), ENTRY[63:32], '1, "GROUP_HI of group 77");
+    acknowledged = 0;
+    for (int step = 0; step < STEPS; step++) begin
+      real delay;
+      logic [31:0] value;
+      int acks_before;
+      delay = 10.0 + 24.0 * step / (STEPS - 1);
+      acks_before = reg_acks;
+      fork
+        reg_read(group_register(GROUP, 1'b0), value);
+        begin
+          wait (reg_req === 1'b1);
+          #(delay);
+          // A fall at the very time of an edge would race the edge.
+          if (clk_phase($realtime) < 0.005 || clk_period - clk_phase($realtime) < 0.005) begin
+            #0.01;
+          end
+          rst_n = 1'b0;
+          #(20.0 - clk_phase($realtime + 19.8));
+          rst_n = 1'b1;
+        end
+      join
+      wait_reset_end();
+      if (reg_acks != acks_before && !reg_aborted) begin
+        acknowledged++;
+        if (value !== ENTRY[31:0]) begin
+          mcw_log::error($sformatf("GROUP_LO read %08h with rst_n falling %0.1f ns after the request, expected %08h",
+                                   value, delay, ENTRY[31:0]));
+        end
+      end
+    end
+    $display("core_reset: %0d of %0d reads across a core reset acknowledged, %0d cycles", acknowledged, STEPS,
+             cycle - start);
+  endtask
+
   // CORE RESET
   task automatic test_core_reset();
     logic [31:0] value;
@@ -2735,6 +2852,7 @@ module mcw_tb;
     board.check_complete("after the core resets");
     mid_cycle_resets();
     cut_packet();
+    read_across_reset();
 
     // credits given before and during the first reset
     profile_groups = '{100};
@@ -2781,6 +2899,7 @@ module mcw_tb;
       wait_quiet(40, 2000, "one credit through a reset");
       board.check_complete($sformatf("reset %0d cycles after a cell", offset));
     end
+    refund_after_credit_init();
     picked_cell_refund();
     $display("core_reset: %0d cells cut after their first beat", cut_cells);
     drain_and_check(20000);
@@ -2894,6 +3013,73 @@ module mcw_tb;
     $display("reg_reset: five group writes cut by both resets");
   endtask
 
+  // A DEST_ENABLE_HI write that the core reset holds, and whose request the
+  // register-port reset then drops. As its reset falls, the host drives a
+  // write of DEST_ENABLE_LO onto the idle port. The reset falls 1.1 ns after a
+  // reg_clk edge chosen so that the request falls at the third edge after it,
+  // 0.38 to 0.46 ns after the third clk edge after rst_n rises. The core then
+  // starts the held access, so DEST_ENABLE_HI takes its value without reg_ack
+  // and DEST_ENABLE_LO keeps the reset value.
+  task automatic held_write_after_host_reset();
+    localparam logic [31:0] HELD = 32'h5EE7_AF15;
+    localparam logic [31:0] STRAY = 32'h1FCA_0242;
+    longint start;
+    int cut_before;
+    int acks_before;
+    real offset;
+    stop_ingress();
+    start = cycle;
+    cut_before = cut_writes;
+    @(posedge clk);
+    #0.2;
+    rst_n = 1'b0;
+    wait_cycles(6);
+    acks_before = reg_acks;
+    fork
+      reg_write(REG_DEST_ENABLE_HI, HELD);
+      begin
+        realtime drop;
+        wait (reg_req === 1'b1);
+        @(posedge reg_clk);
+        do begin
+          @(posedge reg_clk);
+          drop = $realtime + 3 * reg_clk_period;
+          offset = clk_phase(drop);
+        end while (offset < 0.38 || offset > 0.46);
+        fork
+          reg_reset_fall(1.1, 3);
+          begin
+            #1.1;
+            reg_we = 1'b1;
+            reg_addr = REG_DEST_ENABLE_LO;
+            reg_wdata = STRAY;
+          end
+          begin
+            #(drop - offset - 3 * clk_period + 0.2 - $realtime);
+            rst_n = 1'b1;
+          end
+        join
+      end
+    join
+    wait_reset_end();
+    while (reg_in_reset) begin
+      @(posedge clk);
+    end
+    if (cut_writes != cut_before + 1 || cut_fate != CUT_DONE || reg_acks != acks_before) begin
+      mcw_log::error($sformatf("bench: held DEST_ENABLE_HI write settled as %s with %0d acknowledges",
+                               cut_fate.name(), reg_acks - acks_before));
+    end
+    reg_expect(REG_DEST_ENABLE_LO, 32'hFFFF_FFFF, '1, "DEST_ENABLE_LO after a held write to DEST_ENABLE_HI");
+    reg_expect(REG_DEST_ENABLE_HI, HELD, '1, "DEST_ENABLE_HI after its held write");
+
+    // full mask again
+    reg_write(REG_DEST_ENABLE_LO, 32'hFFFF_FFFF);
+    reg_write(REG_DEST_ENABLE_HI, 32'hFFFF_FFFF);
+    ingress_on = 1'b1;
+    $display("reg_reset: request fell %0.2f ns after the third clk edge after rst_n rose, %0d cycles", offset,
+             cycle - start);
+  endtask
+
   task automatic test_reg_reset();
     logic [31:0] value;
     longint refused_before;
@@ -2983,6 +3169,7 @@ module mcw_tb;
     end
 
     cut_write_orders();
+    held_write_after_host_reset();
 
     // Resets that fall early, halfway and late in a reg_clk cycle while
     // reg_ack is high. reg_ack falls at an edge of reg_clk all the same.
