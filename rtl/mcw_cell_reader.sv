@@ -11,6 +11,8 @@ module mcw_cell_reader
   input  logic         issue_read,
   input  logic [31:0]  issue_header,
   input  logic [63:0]  issue_subset,
+  input  logic         issue_refundable,
+  input  logic         credit_cleared,
   input  logic [575:0] cell_rdata,
   output logic         room,
 
@@ -259,13 +261,35 @@ module mcw_cell_reader
   assign capture_live[0] = held == 2'd2 || (held == 2'd1 && !read_pointer);
   assign capture_live[1] = held == 2'd2 || (held == 2'd1 && read_pointer);
 
+  // A cr_init clears the counters that a cell's credit was taken from, so a
+  // cell in flight then is no longer refunded. Each flag follows its cell.
+  logic       landing_refundable;
+  logic [1:0] captured_refundable;
+  logic       stage_refundable;
+
+  always_ff @(posedge clk) begin
+    landing_refundable <= issue_refundable && !credit_cleared;
+    for (int entry = 0; entry < 2; entry++) begin
+      if (landing && write_pointer == 1'(entry)) begin
+        captured_refundable[entry] <= landing_refundable && !credit_cleared;
+      end else begin
+        captured_refundable[entry] <= captured_refundable[entry] && !credit_cleared;
+      end
+    end
+    if (advance) begin
+      stage_refundable <= captured_refundable[read_pointer] && !credit_cleared;
+    end else begin
+      stage_refundable <= stage_refundable && !credit_cleared;
+    end
+  end
+
   always_comb begin
     for (int dest = 0; dest < 64; dest++) begin
-      refund[dest] = 2'(read_pending && issue_subset[dest])
-                   + 2'(landing && landing_info[32 + dest])
-                   + 2'(capture_live[0] && captured_info[0][32 + dest])
-                   + 2'(capture_live[1] && captured_info[1][32 + dest])
-                   + 2'(stage_valid && stage_info[32 + dest]);
+      refund[dest] = 2'(read_pending && issue_refundable && issue_subset[dest])
+                   + 2'(landing && landing_refundable && landing_info[32 + dest])
+                   + 2'(capture_live[0] && captured_refundable[0] && captured_info[0][32 + dest])
+                   + 2'(capture_live[1] && captured_refundable[1] && captured_info[1][32 + dest])
+                   + 2'(stage_valid && stage_refundable && stage_info[32 + dest]);
     end
   end
 

@@ -11,6 +11,7 @@ module mcw_credit_bank (
   input  logic [63:0]      sent,
   input  logic [63:0][1:0] refund,     // cells picked and not yet begun
   output logic [63:0]      flags,
+  output logic             cleared,    // the counters are cleared at this edge
   output logic [1:0]       overflow,
   output logic             overdraw    // a send from an empty counter
 );
@@ -45,9 +46,9 @@ module mcw_credit_bank (
 
   // Returns and refunds add first and saturate at 255, then a send takes one away.
   // Both flag values are ready before the pick, which only selects one.
-  // A core reset refunds the cells cut before their beat 0. The same edge
-  // clears the pipeline that they are counted from, so only the first reset
-  // cycle adds any.
+  // A core reset refunds the cells cut before their beat 0 whose credit was
+  // spent since the last cr_init. The same edge clears the pipeline that they
+  // are counted from, so only the first reset cycle adds any.
   always_comb begin
     for (int dest = 0; dest < 64; dest++) begin
       returned[dest]     = (count_a != 3'd0 && dest_a == 6'(dest) ? count_a : 3'd0) | (count_b != 2'd0 && dest_b == 6'(dest) ? {1'b0, count_b} : 3'd0);
@@ -64,6 +65,8 @@ module mcw_credit_bank (
   always_ff @(posedge clk) begin
     flags <= flags_next;
   end
+
+  assign cleared = init;
 
   // COUNTERS
   for (genvar group = 0; group < 8; group++) begin : g_counter

@@ -103,6 +103,8 @@ module mcw_plane #(
   logic             read_pending;
   logic             pick_any;
   logic [63:0][1:0] refund;
+  logic             issue_refundable;
+  logic             credit_cleared;
   logic             overdraw;
   logic             stored;
   logic             window_oldest_valid;
@@ -136,6 +138,8 @@ module mcw_plane #(
     .issue_slot         (issue_slot),
     .issue_header       (issue_header),
     .issue_subset       (issue_subset),
+    .issue_refundable   (issue_refundable),
+    .credit_cleared     (credit_cleared),
     .pick_send          (pick_send),
     .pick_any           (pick_any),
     .free_valid         (free_valid),
@@ -165,6 +169,8 @@ module mcw_plane #(
     .issue_read           (issue_read),
     .issue_header         (issue_header),
     .issue_subset         (issue_subset),
+    .issue_refundable     (issue_refundable),
+    .credit_cleared       (credit_cleared),
     .cell_rdata           (cell_rdata),
     .room                 (reader_room),
     .out_tdata            (out_tdata),

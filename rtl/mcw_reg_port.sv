@@ -113,7 +113,7 @@ module mcw_reg_port (
     end
   end
 
-  assign capture_enable = launch | ~reg_rst_n;
+  assign capture_enable = launch;
   assign rdata_enable = finish | ~reg_rst_n;
 
   mcw_clock_gate u_capture_gate (
@@ -271,7 +271,7 @@ module mcw_reg_port (
     end
   end
 
-  assign core_rdata_enable = done | ~rst_n;
+  assign core_rdata_enable = done;
 
   mcw_clock_gate u_core_rdata_gate (
     .clk     (clk),

@@ -34,6 +34,8 @@ module mcw_release_window #(
   output logic [7:0]  issue_slot,
   output logic [31:0] issue_header,
   output logic [63:0] issue_subset,
+  output logic        issue_refundable,  // its credit was spent since the last cr_init
+  output logic        credit_cleared,
   output logic        pick_send,
   output logic        pick_any,
 
@@ -89,6 +91,7 @@ module mcw_release_window #(
     .sent       (sent),
     .refund     (refund),
     .flags      (flags),
+    .cleared    (credit_cleared),
     .overflow   (st_credit_overflow),
     .overdraw   (overdraw)
   );
@@ -169,6 +172,13 @@ module mcw_release_window #(
     end
   end
 
+  // A send in the cycle of a cr_init is not taken from the cleared counter
+  logic pick_refundable;
+
+  always_ff @(posedge clk) begin
+    pick_refundable <= !credit_cleared;
+  end
+
   logic pick_clk;
 
   mcw_clock_gate u_pick_gate (
@@ -190,6 +200,7 @@ module mcw_release_window #(
   assign issue_slot   = pick_slot;
   assign issue_header = pick_header;
   assign issue_subset = pick_subset;
+  assign issue_refundable = pick_refundable;
 
   // SLOT RETURN
   // The slot of a final send returns only after its bank read has been issued.
