@@ -579,6 +579,9 @@ destination until it has received credit for it.
 
 If a fabric link restarts while the chip keeps running, software issues the
 command again once the fabric has cleared its own count for that link.
+Cells that a plane picked before the command still leave after it. The
+fabric takes them outside its new count and returns no credit for them, and
+a core reset before they leave gives none back for them.
 
 Cells cut by a reset
 --------------------
@@ -630,6 +633,11 @@ removed bit counts in the plane's ``DROPS``, and the other destinations
 keep their rate. Setting the bit again takes effect for packets looked up
 afterwards. A core reset returns ``DEST_ENABLE`` to all ones, so software
 writes it again after a core reset, before traffic resumes.
+
+A plane whose output stays stalled stops the ingress within 2,047 packets,
+and only a core reset clears it, because ``DEST_ENABLE`` frees no picked
+cell. ``ID_STALL_CYCLES`` then rises, and ``OLDEST_BITMAP`` reads 0 while
+the plane's oldest held cell is on its way out.
 
 Group and reassembly tables
 ---------------------------

@@ -216,13 +216,13 @@ A cell is sent as two beats with the same ``tuser``. Beat 0 carries cell bits
 pattern of ready.
 
 Latency. From the cycle of a pick to the cycle in which the first beat is on
-the plane's port is exactly 5 cycles, counting only cycles in which
-``plane<p>_tready`` is high. The bound is 7. Picks are internal, so they are
-measured from the credit ports: a credit word that gives a destination its
-first credit, presented in cycle ``c``, lets the plane pick in cycle ``c + 4``
-at the earliest (the credit-to-pick latency is 4). The first beat then
-appears in cycle ``c + 9`` when the plane has nothing else to send and the
-output is ready.
+the plane's port is 5 cycles while the output holds no earlier beat, and at
+most 7 counting only cycles in which ``plane<p>_tready`` is high. Picks are
+internal, so they are measured from the credit ports: a credit word that
+gives a destination its first credit, presented in cycle ``c``, lets the
+plane pick in cycle ``c + 4`` at the earliest (the credit-to-pick latency
+is 4). The first beat then appears in cycle ``c + 9`` when the plane has
+nothing else to send and the output is ready.
 
 Uncorrectable. The cell's eight 64-bit words are protected by SEC-DED (72,64)
 codes. A single-bit error in a word is corrected on every read and counted in
@@ -263,7 +263,8 @@ then cleared from every cell in the planes' windows within 4 cycles and from
 every cell as it enters a window, and each bit so cleared counts once in the
 plane's ``DROPS``. A cell whose bitmap becomes empty this way is freed without
 being sent. New packets are looked up with the new mask. Setting the bit
-again affects only packets looked up afterwards.
+again affects only packets looked up afterwards. A cell that enters a window
+after the bit is set again keeps the destination.
 
 Register port
 -------------
@@ -271,7 +272,8 @@ Register port
 The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
 stable. The block raises ``reg_ack``, with ``reg_rdata`` valid for a read
 while ``reg_ack`` is high. The host then lowers ``reg_req``, and the block
-lowers ``reg_ack``. The host keeps its inputs stable until ``reg_ack`` rises
+lowers ``reg_ack`` at the first rising edge of ``reg_clk`` at which
+``reg_req`` is low. The host keeps its inputs stable until ``reg_ack`` rises
 and raises no new request until ``reg_ack`` has fallen. Every access is
 acknowledged, within 40 ``reg_clk`` cycles when no table access waits, and
 within 48 in any case. Accesses to unmapped addresses read 0 and ignore the
@@ -307,18 +309,19 @@ access needs the core. A write has taken effect when ``reg_ack`` rises.
      - ``CREDIT_INIT``
      - WO
      -
-     - [3:0] one bit a plane: writing 1 clears that plane's credit counters
+     - [3:0] one bit a plane: writing 1 clears that plane's credit counters,
+       reads 0
    * - ``0x0014``
      - ``ERROR_INJECT``
      - RW
      - 0
      - [9:0] bit A, [19:10] bit B, [20] flip bit B too, [23:22] plane,
-       [31] armed
+       [31] armed, other bits read 0
    * - ``0x0018``
      - ``INGRESS_INIT``
      - WO
      -
-     - [0] writing 1 sets the ingress to between packets
+     - [0] writing 1 sets the ingress to between packets, reads 0
    * - ``0x0100``
      - ``INGRESS_CELLS``
      - RO
@@ -449,7 +452,8 @@ and bit B too when bit 20 is set, and bit 31 then clears. A codeword bit
 index below 512 is the cell's data bit, and an index from 512 to 575 is check
 bit ``i - 512``, of the check field of word ``(i - 512) / 8``. Indexes above
 575 flip nothing. Two flipped bits in one 64-bit word (with its check field)
-make an uncorrectable word, and in different words two corrected ones.
+make an uncorrectable word, and in different words two corrected ones. If
+B equals A, the bit is flipped once.
 
 Collisions
 ----------
@@ -523,9 +527,10 @@ A cell whose beat 0 was sent before the reset loses its beat 1. The fabric
 discards a beat 0 that is not followed by its beat 1 (see Integration).
 Cells held in the planes are lost, and the top's cell counts restart at zero.
 The reset gives back to the credit counters one credit per destination for
-every cell that was picked and had not yet transferred its beat 0, in the
-same cycle as any credit word. A cell whose beat 0 was transferred keeps its
-spent credit, and the fabric returns it when it discards the cut cell.
+every cell that was picked after the plane's last ``CREDIT_INIT`` and had
+not yet transferred its beat 0, in the same cycle as any credit word. A cell
+whose beat 0 was transferred keeps its spent credit, and the fabric returns
+it when it discards the cut cell.
 
 A register-port reset alone returns the handshake to idle and drives
 ``reg_ack`` low from the moment it takes effect. An access whose request had

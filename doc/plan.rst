@@ -64,6 +64,131 @@ Every SRAM, clock gate and synchronizer sits behind a wrapper:
 ``mcw_clock_gate`` (on ``ICGx1_ASAP7_75t_R``), ``mcw_sync`` and
 ``mcw_reset_sync``.
 
+Plane ports
+~~~~~~~~~~~
+
+``mcw_plane`` is handed off and built on its own. Its ports and the rules
+that the top keeps at them are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low and synchronous. The credit counters and flags
+       have no reset. ``out_tvalid`` is not forced low and falls only at the
+       first edge of ``clk`` with ``rst_n`` low, so the top gates
+       ``plane<p>_tvalid`` with its own copy of the reset
+   * - ``wr_valid``
+     - in
+     - 1
+     - write of one cell, high for one cycle and never in two consecutive
+       cycles. The top counts the plane's cells (one up per write, one down
+       per ``st_free``) and writes only while its count is below 256
+   * - ``wr_data``, ``wr_bitmap``, ``wr_header``
+     - in
+     - 512, 64, 32
+     - cell, destination bitmap and cell header (Interface, Cell header),
+       taken in the cycle of ``wr_valid``
+   * - ``wr_inject_valid``
+     - in
+     - 2
+     - [0] flips codeword bit ``wr_inject_bit_a`` and [1] bit
+       ``wr_inject_bit_b`` of the written cell, taken with ``wr_valid``
+   * - ``wr_inject_bit_a``, ``wr_inject_bit_b``
+     - in
+     - 10, 10
+     - codeword bit index as in ``ERROR_INJECT`` (Interface, Register port)
+   * - ``cr_dest_a``, ``cr_count_a``
+     - in
+     - 6, 3
+     - credit return, 0 to 6 credits. The top adds the two halves of a
+       word that name one destination into this half
+   * - ``cr_dest_b``, ``cr_count_b``
+     - in
+     - 6, 2
+     - credit return, 0 to 3 credits. When both counts are nonzero,
+       ``cr_dest_b`` differs from ``cr_dest_a``
+   * - ``cr_init``
+     - in
+     - 1
+     - one-cycle pulse that clears every credit counter and flag. A return
+       on ``cr_*`` in the same cycle is lost
+   * - ``dest_enable``
+     - in
+     - 64
+     - destination enable mask, registered in the plane
+   * - ``st_free``
+     - out
+     - 1
+     - one pulse per freed slot
+   * - ``st_ecc_corrected``, ``st_ecc_uncorrectable``
+     - out
+     - 1, 1
+     - one pulse per send with a corrected word and no uncorrectable one,
+       or with an uncorrectable word
+   * - ``st_credit_overflow``
+     - out
+     - 2
+     - number of halves (0 to 2) whose return saturated a counter
+   * - ``st_drop``
+     - out
+     - 8
+     - number of destination bits that the mask removed in one cycle (0 to
+       128), two cycles after the removal
+   * - ``st_stall``
+     - out
+     - 1
+     - window full and no pick, a cycle late
+   * - ``st_held``
+     - out
+     - 1
+     - the plane holds a cell, up to two cycles late
+   * - ``st_oldest_id``, ``st_oldest_valid``
+     - out
+     - 11, 1
+     - packet id of the oldest cell in the window or reader, and whether
+       there is one, up to two cycles late
+   * - ``st_select``
+     - in
+     - 2
+     - quarter of the oldest held cell's bitmap
+   * - ``st_oldest_bits``
+     - out
+     - 16
+     - the quarter that ``st_select`` chose in the previous cycle, 0 when
+       the oldest held cell is not in the window
+   * - ``out_tdata``, ``out_tuser``, ``out_tlast``, ``out_tvalid``
+     - out
+     - 256, 97, 1, 1
+     - output stream, as at ``plane<p>_t*``
+   * - ``out_tready``
+     - in
+     - 1
+     - ``plane<p>_tready``, taken without a register or reset gate
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, also on every clock gate
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - eight chains, stitched after placement. In the RTL ``scan_out`` is
+       tied to 0
+
+The plane registers ``cr_*``, so a return at its pins in cycle ``t`` allows
+a pick in cycle ``t + 2`` at the earliest. The top registers each credit
+word twice on its way to the pins.
+
 Memories
 --------
 
