@@ -593,7 +593,8 @@ transferred before the reset then never gets its beat 1 (the beat with
 beat 0 instead of a beat 1. All cells held in the planes are lost in a core
 reset, and the fabric recovers them by its own timeouts on the sequence
 numbers. A plane gives back to its own counters the credit of every cell
-that it had picked but whose beat 0 had not been transferred. The fabric
+that it had picked since its last ``CREDIT_INIT`` but whose beat 0 had not
+been transferred. The fabric
 must return the credit of a cut cell that it discards, as it does for a
 delivered one, so that both counts stay in step. The fabric grants at most
 255 credits per destination and plane, which is what a plane's counter
