@@ -2722,6 +2722,92 @@ module mcw_tb;
     $display("core_reset: refund after CREDIT_INIT took %0d cycles", cycle - start);
   endtask
 
+  // Cells picked before and after a CREDIT_INIT wait together at the stopped
+  // outputs when a core reset cuts them. Only the credit spent after the
+  // command comes back, so afterwards each plane sends exactly that many new
+  // cells. The second trial cuts its one late pick in the landing stage, and
+  // the third cuts one in the pick register while the other waits in a
+  // capture register.
+  task automatic mixed_credit_refund();
+    localparam int DEST = 37;
+    localparam int GROUP = 105;
+    localparam int CELLS = 24;
+    int before_counts [3];
+    int deep_counts [3];
+    int late_counts [3];
+    int late_gaps [3];
+    logic [31:0] status;
+    int held;
+    before_counts = '{2, 2, 1};
+    deep_counts = '{1, 0, 1};
+    late_counts = '{0, 1, 1};
+    late_gaps = '{0, 2, 1};
+    stop_ingress();
+    all_ready(READY_ON);
+    wait_quiet(40, 4000, "before the mixed picks");
+    write_group(GROUP, 64'(1) << DEST);
+    for (int plane = 0; plane < PLANES; plane++) begin
+      credits.return_enable[plane][DEST] = 1'b0;
+      credits.hold[plane] = 1'b1;
+    end
+    profile_groups = '{GROUP};
+    set_profile(1, 1, 0, 0);
+    send_packets(CELLS, 400);
+    wait_quiet(40, 2000, "cells waiting for the mixed credit");
+
+    foreach (before_counts[trial]) begin
+      int expected;
+      expected = deep_counts[trial] + late_counts[trial];
+      all_ready(READY_OFF);
+
+      // picks on credit that the command clears
+      credit_all(credit_word(DEST, before_counts[trial], DEST, 0));
+      wait_cycles(20);
+      reg_write(REG_CREDIT_INIT, 32'hF);
+
+      // picks on credit given after it
+      if (deep_counts[trial] > 0) begin
+        credit_all(credit_word(DEST, deep_counts[trial], DEST, 0));
+        wait_cycles(20);
+      end
+      if (late_counts[trial] > 0) begin
+        credit_all(credit_word(DEST, late_counts[trial], DEST, 0));
+        wait_cycles(late_gaps[trial]);
+      end
+      core_reset_pulse(3);
+
+      // new cells and no further credit
+      all_ready(READY_ON);
+      wait_reset_end();
+      send_packets(CELLS, 400);
+      wait_quiet(40, 2000, "mixed credit given back");
+      held = 0;
+      for (int plane = 0; plane < PLANES; plane++) begin
+        reg_read(plane_register(plane, REG_PLANE_STATUS), status);
+        held += status[8:0];
+        if (delivered_to(plane, DEST) != expected) begin
+          mcw_log::error($sformatf("plane %0d sent %0d cells on credit given back for cells picked around CREDIT_INIT, expected %0d",
+                                   plane, delivered_to(plane, DEST), expected));
+        end
+      end
+      if (held != CELLS - PLANES * expected) begin
+        mcw_log::error($sformatf("the planes hold %0d cells after the mixed refund, expected %0d", held,
+                                 CELLS - PLANES * expected));
+      end
+      $display("core_reset: mixed refund trial %0d, sends %0d %0d %0d %0d, expected %0d each", trial,
+               delivered_to(0, DEST), delivered_to(1, DEST), delivered_to(2, DEST), delivered_to(3, DEST), expected);
+    end
+
+    // credit from the fabric, then drain
+    for (int plane = 0; plane < PLANES; plane++) begin
+      credits.return_enable[plane][DEST] = 1'b1;
+      credits.hold[plane] = 1'b0;
+    end
+    grant_all(DEST, DEST, 2 * CELLS);
+    wait_quiet(40, 2000, "cells of the mixed credit drain");
+    board.check_complete("after the mixed refunds");
+  endtask
+
   // A GROUP_LO read with rst_n falling at steps from 10 to 34 ns after the
   // request rises. rst_n rises 0.2 ns after the last clk edge within 20 ns
   // of the fall. The read is held or completed, and the group table is kept
@@ -2900,6 +2986,7 @@ module mcw_tb;
       board.check_complete($sformatf("reset %0d cycles after a cell", offset));
     end
     refund_after_credit_init();
+    mixed_credit_refund();
     picked_cell_refund();
     $display("core_reset: %0d cells cut after their first beat", cut_cells);
     drain_and_check(20000);
