@@ -2728,20 +2728,40 @@ module mcw_tb;
   // cells. The second trial cuts its one late pick in the landing stage, and
   // the third cuts one in the pick register while the other waits in a
   // capture register.
+  // The sweep trials that follow give credit for three cells, then for two,
+  // after the command and move the reset from the first pick to past the
+  // last one. Every plane then has cut cells in the pick register, the
+  // landing stage, both capture registers and the correction stage, even if
+  // the planes pick in different cycles. A core reset sets the capture write
+  // pointer to entry 0 and every cell sent afterwards toggles it, so the
+  // first cell of a trial lands in entry 1 after a trial of three cells and
+  // in entry 0 after a trial of two.
   task automatic mixed_credit_refund();
     localparam int DEST = 37;
     localparam int GROUP = 105;
     localparam int CELLS = 24;
-    int before_counts [3];
-    int deep_counts [3];
-    int late_counts [3];
-    int late_gaps [3];
+    int before_counts [$];
+    int deep_counts [$];
+    int late_counts [$];
+    int late_gaps [$];
     logic [31:0] status;
     int held;
     before_counts = '{2, 2, 1};
     deep_counts = '{1, 0, 1};
     late_counts = '{0, 1, 1};
     late_gaps = '{0, 2, 1};
+
+    // Picks go two cycles apart and a cell reaches its capture register two
+    // cycles after its pick, so the last gap is one past that for the last cell.
+    for (int count = 3; count >= 2; count--) begin
+      for (int gap = 1; gap <= 2 * count + 2; gap++) begin
+        before_counts.push_back(0);
+        deep_counts.push_back(0);
+        late_counts.push_back(count);
+        late_gaps.push_back(gap);
+      end
+    end
+
     stop_ingress();
     all_ready(READY_ON);
     wait_quiet(40, 4000, "before the mixed picks");
