@@ -2828,6 +2828,95 @@ module mcw_tb;
     board.check_complete("after the mixed refunds");
   endtask
 
+  // Every destination has three credits on every plane before any cell
+  // arrives, so each pick sends a cell of the all-destination group to all
+  // 64. With the outputs stopped, a core reset at a swept cycle after the
+  // first cell is offered cuts cells in the pick register, the landing stage,
+  // either capture register and the correction stage of every plane. Each
+  // plane must then send exactly three new cells to every destination on the
+  // refund alone. Every trial starts with a reset, which clears the cells
+  // left over and points the capture buffer at entry 0.
+  task automatic every_destination_refund();
+    localparam int GROUP = 106;
+    localparam int CREDIT = 3;
+    localparam int CELLS = 16;
+    localparam int FIRST_OFFSET = 4;
+    localparam int LAST_OFFSET = 18;
+    logic [31:0] status;
+    int held;
+    int short_sends;
+    stop_ingress();
+    all_ready(READY_ON);
+    wait_quiet(40, 4000, "before the refund of every destination");
+    write_group(GROUP, '1);
+    for (int plane = 0; plane < PLANES; plane++) begin
+      credits.hold[plane] = 1'b1;
+    end
+    profile_groups = '{GROUP};
+    set_profile(1, 1, 0, 0);
+
+    for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
+      all_ready(READY_OFF);
+      core_reset_pulse(3);
+      wait_reset_end();
+      reg_write(REG_CREDIT_INIT, 32'hF);
+
+      // one word a cycle, two destinations a word
+      for (int pair = 0; pair < DESTS / 2; pair++) begin
+        @(posedge clk);
+        for (int plane = 0; plane < PLANES; plane++) begin
+          direct_word[plane] = credit_word(2 * pair, CREDIT, 2 * pair + 1, CREDIT);
+          direct_pending[plane] = 1'b1;
+        end
+      end
+      @(posedge clk);
+
+      // The first picks come while later cells are still offered, so the
+      // reset is timed from the start of the send. The source finishes its
+      // packets after the reset.
+      fork
+        send_packets(CELLS, 400);
+        begin
+          wait_cycles(offset);
+          core_reset_pulse(3);
+        end
+      join
+
+      // new cells on the refunded credit alone
+      all_ready(READY_ON);
+      wait_reset_end();
+      send_packets(CELLS, 400);
+      wait_quiet(40, 2000, "credit of every destination given back");
+      held = 0;
+      for (int plane = 0; plane < PLANES; plane++) begin
+        reg_read(plane_register(plane, REG_PLANE_STATUS), status);
+        held += status[8:0];
+        short_sends = 0;
+        for (int dest = 0; dest < DESTS; dest++) begin
+          if (delivered_to(plane, dest) != CREDIT) begin
+            short_sends++;
+            if (short_sends <= 4) begin
+              mcw_log::error($sformatf("plane %0d sent %0d cells to destination %0d on the refund of a reset %0d cycles after the cells, expected %0d",
+                                       plane, delivered_to(plane, dest), dest, offset, CREDIT));
+            end
+          end
+        end
+      end
+      if (held != board.cells.num() - PLANES * CREDIT) begin
+        mcw_log::error($sformatf("the planes hold %0d cells after the refund of every destination, expected %0d",
+                                 held, board.cells.num() - PLANES * CREDIT));
+      end
+    end
+
+    // credit from the fabric, then drain
+    for (int plane = 0; plane < PLANES; plane++) begin
+      credits.hold[plane] = 1'b0;
+    end
+    grant_all(0, DESTS - 1, CELLS);
+    wait_quiet(40, 4000, "cells of every destination drain");
+    board.check_complete("after the refund of every destination");
+  endtask
+
   // A GROUP_LO read with rst_n falling at steps from 10 to 34 ns after the
   // request rises. rst_n rises 0.2 ns after the last clk edge within 20 ns
   // of the fall. The read is held or completed, and the group table is kept
@@ -3008,6 +3097,7 @@ module mcw_tb;
     refund_after_credit_init();
     mixed_credit_refund();
     picked_cell_refund();
+    every_destination_refund();
     $display("core_reset: %0d cells cut after their first beat", cut_cells);
     drain_and_check(20000);
   endtask
