@@ -9,8 +9,9 @@ the same way. R19 to R23 come from a second reading of the plan against the
 requirements, with cases worked by hand. R24 to R31 come from a reading of
 the routed design of commit ``3653261``, and R32 from release 1.0's
 sign-off. R33 to R41 come from a reading of the SRAM clock gates of commit
-``dd9c7c6``, with the runs named in each row, and R42 to R44 from the
-review of release 1.1's timing.
+``dd9c7c6``, with the runs named in each row, R42 to R44 from the
+review of release 1.1's timing, and R45 to R47 from cases worked at the
+top's ports on the RTL of commit ``1c8e9ea`` (release 1.2).
 
 The status column says whether the covering test or run has passed, as of
 the commit that last changed this table.
@@ -613,3 +614,55 @@ the commit that last changed this table.
        FF (the credit decoder); the candidate build of ``6e2de05`` had read
        50.9 ps at FF before the late corridor leaves lost a delay buffer
        (run record Port timing)
+   * - R45
+     - A register read of ``GROUP_LO`` raised before a core reset was
+       acknowledged with 0 when ``rst_n`` fell between about 14.5 and
+       29.5 ns after ``reg_req`` rose, although the group table is kept
+       through the reset. The core's read-data register, which the
+       register domain takes two synchronizer edges after the core's
+       acknowledge, was reloaded on every reset edge from reset-state
+       decode.
+     - serious
+     - The core's read-data register loads only when its access is done.
+       It has no reset and needs none. Every other clock-gate enable with
+       a reset term was read against the same pattern (a register without
+       a reset whose data another domain or a later stage can still take).
+       None was found: the rest feed only logic that the same reset edge
+       clears, or, for the credit counters, take the reset's refund.
+     - Core-reset run, a read of ``GROUP_LO`` of group 77 with ``rst_n``
+       falling at 16 points from 10 to 34 ns after the request, where
+       every acknowledged read must return the entry.
+     - passed on the RTL of ``e3c0435`` and in release 1.3's gate-level runs (core_reset run); on the RTL before the change 10 of the 16 reads were acknowledged with 0
+   * - R46
+     - With both resets overlapping, a write held by the core reset was
+       replaced by the values that the host drove while its own reset was
+       low (``DEST_ENABLE_LO`` written with 0x1FCA0242 and
+       ``DEST_ENABLE_HI`` left at its reset value), when the request flop
+       fell between the third and fifth ``clk`` edges after ``rst_n``
+       rose. The capture registers were reloaded from the port on every
+       edge of the register-port reset while the core could still start
+       on them.
+     - serious
+     - The capture registers load only at the launch of a request. They
+       have no reset and need none.
+     - Register-port reset run, the held write to ``DEST_ENABLE_HI`` with
+       the request flop falling 0.4 ns after the third ``clk`` edge after
+       ``rst_n`` rises, and both halves read back after the resets.
+     - passed on the RTL of ``e3c0435`` and in release 1.3's gate-level runs (reg_reset run); on the RTL before the change ``DEST_ENABLE_LO`` read 0x1FCA0242 and ``DEST_ENABLE_HI`` 0xFFFFFFFF
+   * - R47
+     - After ``CREDIT_INIT`` with three cells a plane picked and waiting
+       at a stalled output, a core reset gave their credit back to the
+       cleared counters, and 12 cells left for a destination that the
+       fabric had granted no credit since the command.
+     - serious
+     - Each cell in a plane's reader carries a flag that its credit was
+       spent since the plane's last ``CREDIT_INIT``, and the reset's
+       refund counts flagged cells only.
+     - Core-reset run: three cells a plane picked before the command and
+       none sent after the reset; cells picked before and after the
+       command in one reset, with the last one in the pick register, the
+       landing stage or deeper in the reader, where exactly the cells
+       picked after the command are refunded; and resets at 15 points after
+       cells for all 64 destinations, where every plane must send each
+       destination exactly its credit.
+     - passed on the RTL of ``e3c0435`` and in release 1.3's gate-level runs (core_reset run); on the RTL before the change 12 cells left without credit

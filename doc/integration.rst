@@ -10,8 +10,8 @@ the Interface note.
 Outlines, pins and scan chains are read from the routed build of commit
 ``3653261``, and the floorplan, pin and scan stitching scripts have not
 changed since. Clock, IR drop, power and spare-cell figures come from
-release 1.2's runs: a clean ``make signoff`` of commit ``6e2de05``, with the
-top's ECO and later stages and its sign-off redone at commit ``4871d2c``.
+release 1.3's runs: both levels built from an empty build at commit
+``e3c0435`` and signed off at commit ``8410e2e``.
 
 Placement and edges
 -------------------
@@ -136,14 +136,15 @@ registers, clock gates and SRAMs hang on a tree of their own from the pin,
 which is matched at SS to the mean of the planes' registers with no lead
 (``flow/top/cts.tcl``).
 
-The flat timing of release 1.2's run gives the late arrival of ``clk`` at
+The flat timing of release 1.3's run gives the late arrival of ``clk`` at
 every register and SRAM clock pin of both levels, with the 5% derate. The
-writer holds insertion from the pin to at most 600 ps and skew to at most
-100 ps. Each plane SRAM takes its clock 30 to 60 ps before the plane's
-registers at SS, through its own clock gate. The credit decoder at the
-corridors' east ends holds the earliest sink at SS and an SRAM at FF.
+specification holds insertion from the pin to at most 600 ps and skew to at
+most 100 ps. Release 1.3 misses both at SS, by 32.5 ps and 16.1 ps, and
+meets both at FF. The latest sinks are a plane's credit counters, below a
+tree buffer that also drives the SRAM clock gates moved ahead of the
+registers, and the earliest at SS is a top register in the segmenter.
 
-.. list-table:: Insertion from the ``clk`` pin, flat timing of release 1.2
+.. list-table:: Insertion from the ``clk`` pin, flat timing of release 1.3
    :header-rows: 1
 
    * - corner
@@ -153,17 +154,17 @@ corridors' east ends holds the earliest sink at SS and an SRAM at FF.
      - earliest (ps)
      - skew (ps)
    * - SS
-     - ``u_plane2/u_window.u_queue.g_entry[21].slot[5]``
-     - 591.7
-     - ``u_credit_decoder.word[56]``
-     - 494.7
-     - 97.0
+     - ``u_plane2/u_window.u_credits.g_counter[1].count[44]``
+     - 632.5
+     - ``u_segmenter.oldest_id[6]``
+     - 516.5
+     - 116.1
    * - FF
-     - ``u_plane2/u_writer.free_map[203]``
-     - 365.2
-     - ``u_group_lookup.g_bank[0]`` SRAM
-     - 291.9
-     - 73.3
+     - ``u_plane2/u_window.u_credits.g_counter[1].count[35]``
+     - 379.9
+     - ``u_spray.u_reassembly`` SRAM
+     - 312.8
+     - 67.1
 
 The port budgets count from the mean clock arrival of the top's port
 registers, and the chip balances the writer at that mean. The chip's clock
@@ -171,21 +172,21 @@ must reach the ``clk`` pin earlier, by the mean, than it reaches the
 neighbour registers that face the writer. Sign-off holds the port
 registers within 5% of the period (47 ps) of the mean at each corner.
 
-.. list-table:: Port registers, top's sign-off in release 1.2's run
+.. list-table:: Port registers, top's sign-off in release 1.3's run
    :header-rows: 1
 
    * - corner
      - mean arrival from the pin (ps)
      - farthest register from the mean (ps)
    * - SS
-     - 514.2
-     - 27.0 (a core reset copy, before the mean)
+     - 537.8
+     - 40.5 (a core reset copy, before the mean)
    * - TT
-     - 380.3
-     - 19.6 (the credit decoder, after the mean)
+     - 401.9
+     - 16.7 (a core reset copy, before the mean)
    * - FF
-     - 304.2
-     - 36.3 (the credit decoder, after the mean)
+     - 325.1
+     - 18.9 (the credit decoder, after the mean)
 
 Register and shift clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -372,7 +373,7 @@ percentages are of its 0.7 V supply. The budgets leave the chip no share of
 the 3%. The package, the bumps and the chip's grid above the writer must
 fit in what the measured drop leaves (last row).
 
-.. list-table:: Static IR drop, sign-off runs of release 1.2
+.. list-table:: Static IR drop, sign-off runs of release 1.3
    :header-rows: 1
 
    * - level
@@ -381,16 +382,16 @@ fit in what the measured drop leaves (last row).
      - ``VSS``
    * - plane, from its M6 pins
      - 0.6%
-     - 0.19%
-     - 0.17%
+     - 0.15%
+     - 0.13%
    * - top, from the bumps
      - 2.4%
-     - 1.42%
-     - 1.48%
+     - 1.33%
+     - 1.41%
    * - left to the chip, 3% less both levels
      -
-     - 1.39%
-     - 1.35%
+     - 1.52%
+     - 1.46%
 
 Power is taken from the testbench's workload run, with traffic at the full
 ingress rate and ``clk`` at 940 ps, at the typical corner. The block's
