@@ -313,3 +313,35 @@ area over the core.
      - 0
      - 0
      - 
+   * - plane of ``e3c0435`` (release 1.3)
+     - whole sign-off, 31,413 cells
+     - -3.2 (ports -0.2, sign-off +4.1)
+     - -3.2
+     - +8.6 (ports +8.6, sign-off +8.4)
+     - 0
+     - 0
+     - 
+   * - top of ``e3c0435`` (release 1.3)
+     - whole sign-off, 39,844 cells, flat insertion 632.5 ps and skew 116.1 ps at SS
+     - +6.1 (sign-off +33.6, flat +10.9)
+     - 0
+     - +8.3 (sign-off +7.7, flat +6.9)
+     - 0
+     - 0
+     - 
+   * - SRAM clock drivers, trial 1 (both levels)
+     - routed, flat timing only: insertion 581.6 ps, skew 102.7 ps at SS
+     - plane -8.1 (ports +6.5), top +14.2 (flat +15.7)
+     - 
+     - top +8.4 (flat +6.2)
+     - 0
+     - 
+     - 
+   * - SRAM clock drivers, trial 2 (both levels)
+     - routed, flat timing only: insertion 576.1 ps, skew 123.5 ps at SS
+     - plane -7.6 (ports +11.9), top +5.5 (flat -12.4)
+     - 
+     - top +9.3 (flat +6.5)
+     - 0
+     - 
+     - 
