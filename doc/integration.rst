@@ -400,21 +400,21 @@ sign-off configuration adds 3 mW for each SRAM (``power.macro_mw``) to the
 figure that it states and to the currents of the IR check, so the IR
 figures above count each SRAM at its own power plus 3 mW.
 
-.. list-table:: Power, sign-off runs of release 1.2
+.. list-table:: Power, sign-off runs of release 1.3
    :header-rows: 1
 
    * - level
      - drawn (mW)
      - as sign-off states it (mW)
    * - one plane, from the plane's sign-off
-     - 20.7
-     - 53.7 (11 SRAMs at 3 mW more)
+     - 20.6
+     - 53.6 (11 SRAMs at 3 mW more)
    * - the top's own instances
-     - 25.6
+     - 26.0
      -
    * - whole writer, each plane at the figure above
-     - 108.3
-     - 255.3 (49 SRAMs at 3 mW more)
+     - 108.4
+     - 255.4 (49 SRAMs at 3 mW more)
 
 Each SRAM takes its clock through a clock gate enabled by its access, and
 the SRAM views charge their clock energy only on the edges that pass the
@@ -436,7 +436,7 @@ the design's registers, and their data and scan inputs are tied low.
 Instances are named ``spare_<row>_<column>_<kind><n>``, and the gates,
 ties and tie nets are dont_touch.
 
-.. list-table:: Spare cells of release 1.2
+.. list-table:: Spare cells of release 1.3
    :header-rows: 1
 
    * - level
@@ -450,13 +450,13 @@ ties and tie nets are dont_touch.
      - 70
      - 280
      - 70
-     - 21.1, 23.6
+     - 22.2, 24.1
    * - top
      - 61 on a 13 x 13 grid
      - 42 (west strip only)
      - 488
      - 122
-     - 369.6, 47.0
+     - 372.3, 47.2
 
 A change in metal reconnects a spare's inputs from its ties to the new
 nets, and a spare flop's ``D`` (or ``SI`` for a scan-only change) the same

@@ -14,12 +14,85 @@ withdrew the 256x128 macro (`doc/memory_shapes.rst`).
 
 ![routed top](doc/images/mcw_top.png)
 
-The routed top with its four plane abstracts, the two SRAM columns of the
+The routed top of release 1.3 with its four plane abstracts, the two SRAM columns of the
 west strip and the write buses in the north and south corridors. The
 routed plane is in `doc/images/mcw_plane.png`, and the top's clock from the
 south-west corner pin in `doc/images/mcw_top_clock.png` (trunk, tap,
 branches and corridor leaves in green, the tree builder's nets in orange
 and purple).
+
+## Release 1.3
+
+Release 1.3 mends three faults of release 1.2's RTL and lays both levels out
+again. **Both levels are signed off** in record runs, and the project's own
+checks pass 7 of 8: the flat timing across both levels misses the
+specification's clock insertion and skew at SS (open, below).
+
+* A register read acknowledged across a core reset returned 0. The core's
+  read-data register now loads only when its access is done.
+* With both resets overlapping, the core could carry out a write that the
+  host drove during its own reset. The capture registers now load only at
+  a request's launch.
+* A core reset after `CREDIT_INIT` gave back credit of cells picked before
+  the command. Each cell in a plane's reader now carries a flag that its
+  credit was spent since the last `CREDIT_INIT`, and the reset refunds
+  flagged cells only.
+
+The RTL change is commit `e3c0435`, and the testbench gained five directed
+cases in its `core_reset` and `reg_reset` runs, each seen to fail on the
+RTL before the change or on scratch mutations of it (review rows R45 to
+R47, `runs/release_1_3.rst`). The build began empty at `e3c0435` and
+rebuilt both levels from RTL to GDS with the flow of release 1.2, ECO
+stages included, so no ECO script or patch of release 1.2 was retired.
+`make signoff SIGNOFF_FLAGS="--record -j 8"` on that build, at commit
+`8410e2e` (the final testbench), gave SIGNOFF PASS on 28 checks for the
+plane and 29 for the top. Excerpts are in `signoff/excerpts/release_1_3/`.
+The release runs (`--release`) were not made.
+
+| target | limit | release 1.2 | release 1.3 | run |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS | plane PASS (28), top PASS (29) | plane PASS (28), top PASS (29) | `8410e2e`, record runs |
+| plane setup at SS, hold at FF | at least 0 | +5.9 ps, +7.7 ps | +4.1 ps, +8.4 ps | plane sign-off |
+| top setup at SS, hold at FF | at least 0 | +32.0 ps, +8.4 ps | +33.6 ps, +7.7 ps | top sign-off |
+| setup at SS, hold at FF across both levels | release 1.1's +9.0 ps, +5.4 ps | +4.4 ps, +6.5 ps | +10.9 ps, +6.9 ps | flat timing |
+| insertion from the `clk` pin, every sink | at most 600 ps | 591.7 ps | **632.5 ps at SS, open** | flat timing |
+| skew across both levels, every sink | at most 100 ps | 97.0 ps SS, 73.3 ps FF | **116.1 ps at SS, open**; 67.1 ps at FF | flat timing |
+| port skew at SS, TT, FF | at most 47 ps | 27.0, 19.6, 36.3 ps | 40.5, 16.7, 18.9 ps | top sign-off |
+| static IR drop (VDD / VSS) | 0.6% plane, 2.4% top | plane 0.19 / 0.17%, top 1.42 / 1.48% | plane 0.15 / 0.13%, top 1.33 / 1.41% | sign-off |
+| power as sign-off states it | | plane 53.7 mW, writer 255.3 mW | plane 53.6 mW, writer 255.4 mW | sign-off |
+| power drawn, each SRAM at its own Liberty power | at most 33 mW plane, 164 mW writer | 20.7 mW, 108.3 mW | 20.6 mW, 108.4 mW | `make power-split` |
+| block standard cells | at most 150,000 | 165,738 | **165,496 (plane 31,413, top 39,844), open** | `make targets` |
+| coverage of the RTL | 90% of lines and branches | plane 334/334, 103/104; top 760/760, 276/277 | plane 347/347, 107/108; top 773/773, 280/281 | sign-off coverage |
+| mutants caught | the sign-off bars | plane 30/30, 20/20; top 30/30, 18/20 | plane 30/30, 20/20; top 30/30, 18/20 (survivors 91 and 104, as before) | sign-off mutants |
+| ingress rate, plane rate, pick to first beat, capacity | 100, 50, at most 7 cycles, 256 | 100, 50, 5, 256 | 100, 50, 5, 256 | bench |
+
+What is closed in release 1.3:
+
+* The three faults, each with a test that fails before the change, and
+  the same pattern looked for at every clock-gate enable with a reset term
+  (review rows R45 to R47).
+* Both levels signed off on the repaired netlist. Setup across both levels
+  is back above release 1.1's +9.0 ps, so that item leaves the pending
+  list.
+* The specification's open points of release 1.2 (the pick-to-beat
+  latency, read values, injection with equal bits, the mask's re-enabled
+  bit, the `reg_ack` fall, link restart and a dead plane) and a table of
+  the plane's ports in the Plan.
+
+What is open in release 1.3, each in `signoff/pending`:
+
+* Clock insertion 632.5 ps and skew 116.1 ps at SS across both levels,
+  against 600 ps and 100 ps. The SRAM clock moves hang the gates on a
+  BUFx6f one level below the plane's root, which then drives 60 fF with a
+  136 ps slew, and the registers below it (the credit counters) stand
+  about 60 ps late. Two trials that swap each such driver to a BUFx16f
+  read 581.6 ps and 102.7 ps, and 576.1 ps and 123.5 ps, in the flat
+  timing. They are recorded in `runs/release_1_3.rst`, with what they
+  leave to do, and are not part of this release.
+* Block standard cells: 165,496 against 150,000, as in release 1.2.
+* The release runs of both levels were not made.
+* Port skew at SS is 40.5 ps, within sign-off's 47 ps but above release
+  1.2's 27.0 ps.
 
 ## Release 1.2
 
@@ -313,7 +386,9 @@ Release 1.1 holds the figures of its table above. Its known weaknesses:
   check after reset, the reset paths, the targets, the SRAM clock gates of
   the routed netlists and the SRAM read data after idle cycles). Every
   part runs even after an earlier one fails. `SIGNOFF_FLAGS="--record -j 8"`
-  renews `runs/signoff.csv`. From an empty build it took 1 h 28 min for
+  renews `runs/signoff.csv`. For release 1.3 the layout of both levels
+  from an empty build took about 25 minutes and the two sign-off runs and
+  own checks about 110 minutes on 8 threads; it took 1 h 28 min in all for
   release 1.2 (2 h 16 min and about 20 minutes more for release 1.1, on
   an older machine).
 * `make final-top` adds the top's port report (`build/mcw_top/ports.txt`),
@@ -332,8 +407,8 @@ Release 1.1 holds the figures of its table above. Its known weaknesses:
   the RTL, the floorplan and scan target check, the check for the withdrawn
   macro, the reset paths of the top's synthesized netlist, and the early
   sign-off of both levels. It ends with a `N passed, M failed` line.
-  A clean clone of `4871d2c` with an empty HOME passed 10 of 10 in 13
-  minutes (release 1.2).
+  A clean clone of `8410e2e` with an empty HOME passed 10 of 10 in about
+  18 minutes, beside a sign-off run on the same machine (release 1.3).
 * `make bench` and `make bench-four-state` run the testbench on the RTL,
   `make model` the two protocol models (outside CI), `make mutant-proofs`
   the proofs of the mutant survivors, `make port-groups` the clock arrival
