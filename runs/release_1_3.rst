@@ -252,8 +252,12 @@ What failed or went unchecked
   Both are listed in ``signoff/pending`` and the README.
 * The block's standard cells are 165,496 against 150,000, as in release
   1.2.
-* The release runs (``--release``) of either level were not made. The
-  record runs above are release 1.3's sign-off.
+* The plane's release run (``signoff run signoff/mcw_plane.toml
+  --release -j 8`` at commit ``cb72546`` on this build) gives SIGNOFF PASS
+  on 29 checks, ``lock`` and ``record`` among them (18 figures within their
+  bounds, ``signoff/excerpts/release_1_3/mcw_plane_release.txt``). The
+  top's release run was not made, and its record run above is its
+  sign-off.
 * Port skew at SS is 40.5 ps (a core reset copy before the mean), within
   sign-off's 47 ps but above release 1.2's 27.0 ps. Setup across both
   levels rose to +10.9 ps, above release 1.1's +9.0 ps.

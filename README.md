@@ -47,7 +47,8 @@ stages included, so no ECO script or patch of release 1.2 was retired.
 `make signoff SIGNOFF_FLAGS="--record -j 8"` on that build, at commit
 `8410e2e` (the final testbench), gave SIGNOFF PASS on 28 checks for the
 plane and 29 for the top. Excerpts are in `signoff/excerpts/release_1_3/`.
-The release runs (`--release`) were not made.
+The plane's release run (`--release`, commit `cb72546`) passes on 29
+checks, `lock` and `record` among them. The top's release run was not made.
 
 | target | limit | release 1.2 | release 1.3 | run |
 |---|---|---|---|---|
@@ -90,7 +91,7 @@ What is open in release 1.3, each in `signoff/pending`:
   timing. They are recorded in `runs/release_1_3.rst`, with what they
   leave to do, and are not part of this release.
 * Block standard cells: 165,496 against 150,000, as in release 1.2.
-* The release runs of both levels were not made.
+* The top's release run was not made. The plane's passes.
 * Port skew at SS is 40.5 ps, within sign-off's 47 ps but above release
   1.2's 27.0 ps.
 
