@@ -24,7 +24,7 @@ PLANE_FLOORPLAN_SCRIPTS := flow/plane/floorplan.tcl flow/plane/macros.tcl flow/p
 PLANE_PLACE_SCRIPTS := flow/plane/place.tcl flow/plane/scan_stitch.tcl flow/spare_cells.tcl flow/layout_checks.tcl \
                        $(LAYOUT_COMMON)
 PLANE_BACK_COMMON := flow/plane/corners.tcl flow/plane/report.tcl tools/layout_hooks.tcl
-PLANE_CTS_SCRIPTS := flow/plane/cts.tcl flow/plane/sram_clocks.tcl flow/scan_reorder.tcl flow/layout_checks.tcl $(PLANE_BACK_COMMON)
+PLANE_CTS_SCRIPTS := flow/plane/cts.tcl flow/plane/sram_clocks.tcl flow/clock_moves.tcl flow/scan_reorder.tcl flow/layout_checks.tcl $(PLANE_BACK_COMMON)
 PLANE_ROUTE_SCRIPTS := flow/plane/route.tcl flow/routed_checks.tcl $(PLANE_BACK_COMMON)
 PLANE_ECO_SCRIPTS := flow/plane/eco.tcl flow/routed_checks.tcl flow/eco_record.tcl $(PLANE_BACK_COMMON)
 PLANE_FINISH_SCRIPTS := flow/plane/finish.tcl flow/layout_checks.tcl $(PLANE_BACK_COMMON)

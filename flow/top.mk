@@ -8,9 +8,9 @@ TOP_FLOORPLAN_SCRIPTS := flow/top/floorplan.tcl flow/top/read_plane.tcl flow/top
 TOP_PLACE_SCRIPTS := flow/top/place.tcl flow/top/read_plane.tcl flow/top/scan_stitch.tcl flow/spare_cells.tcl \
                      flow/top/layer_rc.tcl flow/layout_checks.tcl $(LAYOUT_COMMON)
 TOP_BACK_COMMON := flow/plane/corners.tcl flow/plane/report.tcl flow/top/layer_rc.tcl flow/top/levels.tcl tools/layout_hooks.tcl
-TOP_CTS_SCRIPTS := flow/top/cts.tcl flow/top/late_leaves.tcl flow/scan_reorder.tcl flow/layout_checks.tcl $(TOP_BACK_COMMON)
+TOP_CTS_SCRIPTS := flow/top/cts.tcl flow/top/late_leaves.tcl flow/clock_moves.tcl flow/scan_reorder.tcl flow/layout_checks.tcl $(TOP_BACK_COMMON)
 TOP_ROUTE_SCRIPTS := flow/top/route.tcl flow/routed_checks.tcl $(TOP_BACK_COMMON)
-TOP_ECO_SCRIPTS := flow/top/eco.tcl flow/top/late_leaves.tcl flow/top/eco_leaves.tcl flow/routed_checks.tcl flow/eco_record.tcl $(TOP_BACK_COMMON)
+TOP_ECO_SCRIPTS := flow/top/eco.tcl flow/top/late_leaves.tcl flow/clock_moves.tcl flow/top/eco_leaves.tcl flow/routed_checks.tcl flow/eco_record.tcl $(TOP_BACK_COMMON)
 TOP_FINISH_SCRIPTS := flow/top/finish.tcl flow/layout_checks.tcl $(TOP_BACK_COMMON)
 TOP_BACK_VIEWS := $(TOP_PLANE_VIEWS) $(PLANE_VIEWS)/mcw_plane_FF.lib \
                   $(PLANE_VIEWS)/mcw_plane_SS.clock $(PLANE_VIEWS)/mcw_plane_FF.clock

@@ -6,13 +6,18 @@
 # moves one level nearer the root at a time, until the macro takes the
 # clock at least sram_clock_lead before the registers' mean at SS. The
 # address, enable and data have over 250 ps to spare at SS, so an earlier
-# clock costs them nothing that matters.
+# clock costs them nothing that matters. Each move is judged with the
+# receiving net's driver sized for the load that the move leaves on it
+# (clock_moves.tcl): a move that no size keeps from shifting the registers
+# is not made, and the SRAM stays where it is.
 #
 # A move that leaves the macro more than sram_clock_lead_max ahead is taken
 # back. Three levels up, two cell banks took the clock 97 ps ahead, on
 # nets near the root whose wire to the gate slowed the registers below
 # them, and the flat timing across both levels read a skew of 149 ps and
 # an insertion of 608 ps at SS.
+source flow/clock_moves.tcl
+
 set sram_clock_lead 30.0         ;# ps before the registers' mean, at SS
 set sram_clock_lead_max 60.0     ;# ps, the furthest ahead a move may go
 
@@ -70,6 +75,7 @@ proc remove_unloaded {net} {
 
 set block [ord::get_db_block]
 set register_mean [mean_clock_arrival clk SS]
+clock_move_reference
 set macros {}
 foreach inst [$block getInsts] {
   if {[regexp {^fakeram} [[$inst getMaster] getName]]} {
@@ -81,6 +87,7 @@ foreach macro $macros {
   set pin [get_pins [$macro getName]/clk]
   set before [clock_mid_arrival $pin]
   set levels 0
+  set drivers {}
   while {[clock_mid_arrival $pin] > $register_mean - $sram_clock_lead && $levels < 4} {
     set clock_pin [$gate findITerm CLK]
     set parent [clock_buffer_of [$clock_pin getNet]]
@@ -89,18 +96,30 @@ foreach macro $macros {
     }
     set net [[$parent findITerm A] getNet]
     set old [$clock_pin getNet]
-    $clock_pin disconnect
-    $clock_pin connect $net
-    estimate_parasitics -placement
-    if {[clock_mid_arrival $pin] < $register_mean - $sram_clock_lead_max} {
-      $clock_pin disconnect
-      $clock_pin connect $old
-      estimate_parasitics -placement
+    set move [move_clock_pin $clock_pin $net]
+    if {$move eq "NULL"} {
+      puts "FLOW SRAM clock [$macro getName]: no driver of [$net getName] holds the registers, not moved"
       break
     }
+    if {[clock_mid_arrival $pin] < $register_mean - $sram_clock_lead_max} {
+      take_back_clock_move $move
+      break
+    }
+    lappend drivers "[$net getName] [clock_move_driver $move]"
     remove_unloaded $old
     incr levels
   }
-  puts [format "FLOW SRAM clock %s: %.1f ps to %.1f ps against the registers' mean %.1f ps, %d levels up" \
-    [$macro getName] $before [clock_mid_arrival $pin] $register_mean $levels]
+  puts [format "FLOW SRAM clock %s: %.1f ps to %.1f ps against the registers' mean %.1f ps, %d levels up%s" \
+    [$macro getName] $before [clock_mid_arrival $pin] $register_mean $levels \
+    [expr {$levels ? ", on [join $drivers {, }]" : ""}]]
 }
+
+# Later moves size the drivers that earlier ones were judged with, so each
+# SRAM's lead and the registers are given once all moves stand.
+foreach macro $macros {
+  set arrival [clock_mid_arrival [get_pins [$macro getName]/clk]]
+  puts [format "FLOW SRAM clock %s after the moves: %.1f ps, %.1f ps ahead of the registers' mean" \
+    [$macro getName] $arrival [expr {$register_mean - $arrival}]]
+}
+puts [format "FLOW SRAM clock moves: registers' mean %.1f ps before, %.1f ps after, no register moved more than %.1f ps" \
+  $register_mean [mean_clock_arrival clk SS] [clock_move_lateness]]

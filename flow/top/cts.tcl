@@ -257,8 +257,13 @@ puts "FLOW clock gates placed at their registers' middle: $gates_moved"
 # the corridor ends, and the tree's latency rose from about 515 ps to 620 ps,
 # beyond the 600 ps that insertion may take in all. Register clock pins
 # stay under 50 ps of slew, for the 60 ps limit at the typical corner.
-set tree_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $tree_buffers -max_skew 60 -max_sink_slew 50 \
+# The tree is built of BUFx16f and BUFx12 alone. The builder's branches
+# from the clk pin to the far sinks run about 13 levels deep; with BUFx6f
+# and BUFx8 among them the top's registers took the clock about 47 ps
+# later on average, and the latest sinks of both levels stood over the
+# 600 ps limit once routed.
+set tree_buffers {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $tree_buffers -max_skew 60 -max_sink_slew 50 \
   -apply_ndr half
 set tree_roots {}
 foreach iterm [[$clock_port getNet] getITerms] {
@@ -283,6 +288,7 @@ proc center_of {box} {
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source flow/clock_moves.tcl
 source $flow/late_leaves.tcl
 puts "FLOW late buffers moved: [move_late_leaves 25.0]"
 estimate_parasitics -placement
@@ -303,24 +309,94 @@ set channel_y [expr {($north_pin_y + $south_pin_y) / 2}]
 set tap_x [expr {([um [[[$block findInst u_plane0] getBBox] xMax]] + [um [[[$block findInst u_plane1] getBBox] xMin]]) / 2}]
 lassign [center_of [$clock_port getBBox]] port_x port_y
 
-# Trunk cells are fixed on the row and site nearest their place, since the
-# channel is closed to the legalizer.
+# Trunk cells are fixed on the free site nearest their place, since the
+# channel is closed to the legalizer. The search takes the rows within
+# three of the place and, on each, the free run of sites nearest it; every
+# placed cell counts as taken, the other trunk cells too. Put on the
+# nearest site alone, a corridor leaf once landed on a placed cell, and
+# the placement check stopped the stage.
 proc place_on_row {inst x y} {
   global block
+  set width [[$inst getMaster] getWidth]
+  set want_x [dbu $x]
+  set want_y [dbu $y]
+  set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[dbu $y] >= [$box yMin] && [dbu $y] < [$box yMax] && [dbu $x] >= [$box xMin] && [dbu $x] < [$box xMax]} {
-      set site [[$row getSite] getWidth]
-      set width [[$inst getMaster] getWidth]
-      set column [expr {round(([dbu $x] - [$box xMin]) / double($site))}]
-      set column [expr {min($column, ([$box xMax] - [$box xMin] - $width) / $site)}]
-      $inst setOrient [$row getOrient]
-      $inst setLocation [expr {[$box xMin] + $column * $site}] [$box yMin]
-      $inst setPlacementStatus FIRM
-      return
+    if {$want_x < [$box xMin] || $want_x >= [$box xMax]} {
+      continue
+    }
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend rows [list [expr {abs($middle - $want_y)}] $row]
+  }
+  set rows [lrange [lsort -integer -index 0 $rows] 0 6]
+  if {$rows eq {} || [lindex $rows 0 0] > [dbu 1.0]} {
+    error "cts: no row at ($x, $y) for [$inst getName]"
+  }
+  set band_low [tcl::mathfunc::min {*}[lmap entry $rows { [[lindex $entry 1] getBBox] yMin }]]
+  set band_high [tcl::mathfunc::max {*}[lmap entry $rows { [[lindex $entry 1] getBBox] yMax }]]
+  set nearby {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst || ![$other isPlaced]} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box yMax] > $band_low && [$other_box yMin] < $band_high} {
+      lappend nearby [list [$other_box xMin] [$other_box xMax] [$other_box yMin] [$other_box yMax]]
     }
   }
-  error "cts: no row at ($x, $y) for [$inst getName]"
+  set best {}
+  foreach entry $rows {
+    set row [lindex $entry 1]
+    set box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set taken {}
+    foreach other_box $nearby {
+      if {[lindex $other_box 3] > [$box yMin] && [lindex $other_box 2] < [$box yMax]} {
+        lappend taken $other_box
+      }
+    }
+    set last [expr {([$box xMax] - [$box xMin] - $width) / $site}]
+    set target [expr {min(max(round(($want_x - [$box xMin]) / double($site)), 0), $last)}]
+    for {set offset 0} {$offset <= 400} {incr offset} {
+      set found 0
+      foreach column [list [expr {$target - $offset}] [expr {$target + $offset}]] {
+        if {$column < 0 || $column > $last} {
+          continue
+        }
+        set x0 [expr {[$box xMin] + $column * $site}]
+        set x1 [expr {$x0 + $width}]
+        set free 1
+        foreach span $taken {
+          if {[lindex $span 1] > $x0 && [lindex $span 0] < $x1} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          set distance [expr {abs($x0 - $want_x) + [lindex $entry 0]}]
+          if {$best eq {} || $distance < [lindex $best 0]} {
+            set best [list $distance $row $x0]
+          }
+          set found 1
+          break
+        }
+      }
+      if {$found} {
+        break
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "cts: no free site near ($x, $y) for [$inst getName]"
+  }
+  lassign $best distance row x0
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x0 [[$row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+  if {$distance > [dbu 2.0]} {
+    puts [format "FLOW %s placed %.2f um from its place, on the nearest free site" [$inst getName] [um $distance]]
+  }
 }
 
 # BUFx16f drives the trunk's 110 um legs. With BUFx12 the plane pins took
@@ -387,67 +463,6 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# MATCHING THE LEVELS
-# The earlier side, the top's tree or the plane trunk, gets buffers at its
-# root until the register means at SS stand within half a buffer of the
-# lead below.
-source $flow/levels.tcl
-
-proc root_arrival {} {
-  global tree_roots
-  return [clock_arrival [lindex $tree_roots 0]]
-}
-
-set ::clock_tree_built 1
-set top_mean [mean_clock_arrival clk SS]
-set tree_depth [expr {$top_mean - [root_arrival]}]
-set planes [plane_mean]
-puts [format "FLOW levels before matching: top registers %.1f ps, plane registers %.1f ps" $top_mean $planes]
-
-# The top's registers are matched to the planes, with no lead. A lead of
-# 20 ps kept the far corridor branches under the 600 ps insertion limit
-# while the trunk was driven by BUFx12, but it put the planes' clock pins,
-# which count among the port registers, 43 ps after the port registers'
-# mean, and it added as much to the hold of every path from the top into
-# a plane.
-set lead 0.0
-set delay_master BUFx4_ASAP7_75t_L
-set delays 0
-set gap [expr {$planes - $top_mean - $lead}]
-# One delay buffer adds about 26 ps, so a gap under half of that is left.
-set step 26.0
-while {$delays < 40 && abs($gap) > $step / 2} {
-  if {$gap > 0} {
-    set loads [lmap pin $tree_roots {get_pins $pin}]
-    lassign [center_of [$clock_port getBBox]] x y
-  } else {
-    set loads [list [get_pins clk_trunk_1/A]]
-    lassign [center_of [[lindex $trunk_cells 0] getBBox]] x y
-  }
-  set inst [insert_buffer -buffer_cell $delay_master -load_pins $loads -location [list [expr {$x + 2}] [expr {$y + 2}]] \
-    -buffer_name clk_delay_$delays -net_name clk_delay_net_$delays]
-  lappend trunk_cells [$block findInst [get_name $inst]]
-  incr delays
-  global_connect
-  detailed_placement
-  estimate_parasitics -placement
-  set top_mean [expr {[root_arrival] + $tree_depth}]
-  set planes [plane_mean]
-  set next [expr {$planes - $top_mean - $lead}]
-  set step [expr {abs($next - $gap)}]
-  set crossed [expr {($gap > 0) != ($next > 0)}]
-  set gap $next
-  if {$crossed} {
-    break
-  }
-}
-foreach inst $trunk_cells {
-  set_dont_touch [$inst getName]
-}
-set top_mean [mean_clock_arrival clk SS]
-puts [format "FLOW levels after %d delay buffers: top registers %.1f ps, plane registers %.1f ps" \
-  $delays $top_mean [plane_mean]]
-
 # CORRIDOR BRANCHES
 # From the trunk's tap, up and down the column channel between the east
 # and west planes to each corridor, on the trunk's wide M6 and M7 wires,
@@ -464,6 +479,11 @@ puts [format "FLOW levels after %d delay buffers: top registers %.1f ps, plane r
 # 21 ps after the port registers' mean at SS and 42 ps after it at FF,
 # where the wire of the long legs weighs more against the faster cells.
 # The 70 ps aim puts the SS and FF figures on either side of the mean.
+# The branches stand before the levels are matched, since their column
+# legs load the trunk's tap: in release 1.3, built after the match, they
+# took the planes' clock 16 ps later than the match had set it, and the
+# flat timing read the top's registers 21 ps before the planes' on
+# average. Their leaves are delayed once the levels are matched.
 set column_x [expr {([um [[[$block findInst u_plane0] getBBox] xMax]] + [um [[[$block findInst u_plane1] getBBox] xMin]]) / 2}]
 set branch_start [llength $trunk_nets]
 set corridor_leaves {}
@@ -522,6 +542,94 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# MATCHING THE LEVELS
+# The earlier side, the top's tree or the plane trunk, gets buffers at its
+# root until the register means at SS stand within half a buffer of the
+# lead below.
+source $flow/levels.tcl
+
+proc root_arrival {} {
+  global tree_roots
+  return [clock_arrival [lindex $tree_roots 0]]
+}
+
+# The corridor registers are left out of the top's mean here, since
+# their leaves get their delays only after the match.
+set corridor_pins [dict create]
+foreach side {north south} {
+  foreach iterm [dict get $corridor_sinks $side] {
+    dict set corridor_pins $iterm 1
+  }
+}
+proc tree_mean {} {
+  global corridor_pins
+  set sum 0.0
+  set count 0
+  set left_out 0
+  dict for {pin arrival} [dict get [::clock_arrival::sinks clk] SS] {
+    if {[dict exists $corridor_pins [sta::sta_to_db_pin $pin]]} {
+      incr left_out
+    } else {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {$left_out != [dict size $corridor_pins]} {
+    error "cts: $left_out of [dict size $corridor_pins] corridor registers found among the clock's sinks"
+  }
+  return [expr {$sum / $count}]
+}
+
+set ::clock_tree_built 1
+set top_mean [tree_mean]
+set tree_depth [expr {$top_mean - [root_arrival]}]
+set planes [plane_mean]
+puts [format "FLOW levels before matching: top registers %.1f ps, plane registers %.1f ps" $top_mean $planes]
+
+# The top's registers are matched to the planes, with no lead. A lead of
+# 20 ps kept the far corridor branches under the 600 ps insertion limit
+# while the trunk was driven by BUFx12, but it put the planes' clock pins,
+# which count among the port registers, 43 ps after the port registers'
+# mean, and it added as much to the hold of every path from the top into
+# a plane.
+set lead 0.0
+set delay_master BUFx4_ASAP7_75t_L
+set delays 0
+set gap [expr {$planes - $top_mean - $lead}]
+# One delay buffer adds about 26 ps, so a gap under half of that is left.
+set step 26.0
+while {$delays < 40 && abs($gap) > $step / 2} {
+  if {$gap > 0} {
+    set loads [lmap pin $tree_roots {get_pins $pin}]
+    lassign [center_of [$clock_port getBBox]] x y
+  } else {
+    set loads [list [get_pins clk_trunk_1/A]]
+    lassign [center_of [[lindex $trunk_cells 0] getBBox]] x y
+  }
+  set inst [insert_buffer -buffer_cell $delay_master -load_pins $loads -location [list [expr {$x + 2}] [expr {$y + 2}]] \
+    -buffer_name clk_delay_$delays -net_name clk_delay_net_$delays]
+  lappend trunk_cells [$block findInst [get_name $inst]]
+  incr delays
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  set top_mean [expr {[root_arrival] + $tree_depth}]
+  set planes [plane_mean]
+  set next [expr {$planes - $top_mean - $lead}]
+  set step [expr {abs($next - $gap)}]
+  set crossed [expr {($gap > 0) != ($next > 0)}]
+  set gap $next
+  if {$crossed} {
+    break
+  }
+}
+set top_mean [tree_mean]
+puts [format "FLOW levels after %d delay buffers: top registers %.1f ps, plane registers %.1f ps" \
+  $delays $top_mean [plane_mean]]
+
+# CORRIDOR LEAF DELAYS
+# Each corridor leaf is delayed at its input as the corridor branches
+# above describe.
 proc leaf_lateness {names} {
   set sum 0.0
   foreach name $names {

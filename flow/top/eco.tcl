@@ -46,6 +46,9 @@ set slacks_before [eco_slacks]
 # them hold cells. The nets whose pins changed are routed again each time,
 # before the repair below mends the hold and setup that the moves shift.
 set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layer M5
+set ::late_leaf_spef $results/5_route.spef
+source flow/clock_moves.tcl
 source $flow/late_leaves.tcl
 source $flow/eco_leaves.tcl
 set branch_nets [dict create]
@@ -57,8 +60,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 set early_done 0
 for {set round 1} {$round <= 6} {incr round} {
   set ::late_leaf_nets {}
+  set ::late_leaf_resized {}
   global_route -start_incremental
   set late_moved [move_late_leaves 30.0]
+  if {[llength $::late_leaf_resized]} {
+    legalize_only $::late_leaf_resized
+  }
   puts "FLOW late buffers moved on routed wires, round $round: $late_moved"
   if {!$late_moved && !$early_done} {
     set corridor_leaf {^clk_corridor_(north|south)_[0-9]+$}
@@ -84,6 +91,7 @@ for {set round 1} {$round <= 6} {incr round} {
   extract_parasitics -ext_model_file $rules
   write_spef $results/5_route_leaves.spef
   read_spef $results/5_route_leaves.spef
+  set ::late_leaf_spef $results/5_route_leaves.spef
   report_levels "after the late leaves, round $round"
 }
 report_corners "after the late leaves"

@@ -14,7 +14,17 @@
 # corridor branches and their delay buffers keep their places. Each net
 # whose pins change is kept in ::late_leaf_nets, for a router that works
 # incrementally.
+#
+# Each move is judged with the receiving net's driver sized for its new
+# load, as clock_moves.tcl describes, and a move that no size keeps from
+# shifting the other registers is not made. In the tree stage the wires
+# are estimated throughout. On routed wires (the ECO stage, where
+# ::late_leaf_spef names the extracted wires) the late branches are found
+# on the extracted wires, the moves are judged on placement estimates,
+# before and after alike, and the extracted wires are read again once the
+# moves stand.
 set ::late_leaf_nets {}
+set ::late_leaf_resized {}
 
 proc tree_buffer_of {net} {
   set driver [$net getFirstOutput]
@@ -51,9 +61,19 @@ proc move_up {inst} {
   if {[regexp {^clknet_([0-9]+)_.*_clk$} [$net getName] -> level] && $level < 4} {
     return NULL
   }
-  $input disconnect
-  $input connect $net
+  set move [move_clock_pin $input $net]
+  if {$move eq "NULL"} {
+    puts "FLOW late branch [$inst getName]: no driver of [$net getName] holds the other registers, not moved"
+    return NULL
+  }
   lappend ::late_leaf_nets $old $net
+  # A resized driver is legalized, and its input net routed again too.
+  lassign $move iterm old_net buffer original
+  if {$buffer ne "NULL" && [$buffer getMaster] ne $original} {
+    lappend ::late_leaf_nets [[$buffer findITerm A] getNet]
+    lappend ::late_leaf_resized [$buffer getName]
+    puts "FLOW late branch [$inst getName]: [$buffer getName] now [[$buffer getMaster] getName]"
+  }
   return $net
 }
 
@@ -82,9 +102,22 @@ proc mean_of {values} {
 }
 
 proc move_late_leaves {threshold} {
+  set moved [find_and_move_late_leaves $threshold]
+  if {[info exists ::late_leaf_spef]} {
+    read_spef $::late_leaf_spef
+  }
+  return $moved
+}
+
+proc find_and_move_late_leaves {threshold} {
   set block [ord::get_db_block]
+  set sinks [::clock_arrival::sinks clk]
+  if {[info exists ::late_leaf_spef]} {
+    estimate_parasitics -placement
+  }
+  clock_move_reference
   set lates [dict create]
-  dict for {corner arrivals} [::clock_arrival::sinks clk] {
+  dict for {corner arrivals} $sinks {
     set mean [::clock_arrival::mean $arrivals]
     dict for {pin arrival} $arrivals {
       set late [expr {$arrival - $mean}]
