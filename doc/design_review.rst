@@ -10,8 +10,9 @@ requirements, with cases worked by hand. R24 to R31 come from a reading of
 the routed design of commit ``3653261``, and R32 from release 1.0's
 sign-off. R33 to R41 come from a reading of the SRAM clock gates of commit
 ``dd9c7c6``, with the runs named in each row, R42 to R44 from the
-review of release 1.1's timing, and R45 to R47 from cases worked at the
-top's ports on the RTL of commit ``1c8e9ea`` (release 1.2).
+review of release 1.1's timing, R45 to R47 from cases worked at the
+top's ports on the RTL of commit ``1c8e9ea`` (release 1.2), and R48 from
+the flat timing of release 1.3.
 
 The status column says whether the covering test or run has passed, as of
 the commit that last changed this table.
@@ -373,7 +374,7 @@ the commit that last changed this table.
        30 ps after the mean on the extracted wires moved up a level in the
        ECO stage, up to six times, and routed again.
      - Flat timing of the release build; the top's sign-off, clocks.
-     - passed in release 1.1: skew across both levels 80.6 ps at SS and 65.4 ps at FF, insertion 576.5 ps (run record of top route 6); release 1.0 read 115.1 ps at SS
+     - passed in release 1.4: skew across both levels 85.2 ps at SS and 74.7 ps at FF, insertion 583.6 ps (run record of release 1.4); release 1.3 read 632.5 ps and 116.1 ps at SS (R48), release 1.1 80.6 ps and 576.5 ps
    * - R32
      - The plane's inputs met their registers with no buffer once their
        hold cells were gone, and sign-off's ``port_buffers`` failed on 63
@@ -666,3 +667,22 @@ the commit that last changed this table.
        cells for all 64 destinations, where every plane must send each
        destination exactly its credit.
      - passed on the RTL of ``e3c0435`` and in release 1.3's gate-level runs (core_reset run); on the RTL before the change 12 cells left without credit
+   * - R48
+     - The plane's SRAM clock moves hung eight gates on a BUFx6f one level
+       below the plane's root, which kept its size (60 fF, 136 ps slew).
+       The credit counters below it took the clock 45 ps after the
+       registers' mean. The top matched its levels before its corridor
+       branches loaded the trunk's tap. The ECO's late-branch moves loaded
+       their nets in the same way, and the trunk cells could land on
+       placed cells. Release 1.3's flat timing read 632.5 ps of insertion
+       and 116.1 ps of skew at SS.
+     - serious
+     - Every clock move is judged with the receiving net's driver sized
+       for the load that the move leaves on it. The driver takes the
+       smallest buffer that keeps every other register within 3 ps of
+       its place, and otherwise the move is not made. The corridor
+       branches are built before the match. Trunk cells go on free sites.
+       The top's tree uses BUFx16f and BUFx12 only.
+     - Flat timing (``make flat-timing``), which fails on release 1.3's
+       build, and the top's sign-off clocks.
+     - passed in release 1.4: flat timing 583.6 ps of insertion and 85.2 ps of skew at SS, 74.7 ps at FF (``make flat-timing`` in the record run of ``cc462e3``); the same check read 632.5 ps and 116.1 ps on release 1.3's build, rebuilt at ``ca4cbf5``; the top's sign-off clocks pass with port skew 26.2, 23.1 and 20.2 ps

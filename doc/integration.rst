@@ -10,8 +10,8 @@ the Interface note.
 Outlines, pins and scan chains are read from the routed build of commit
 ``3653261``, and the floorplan, pin and scan stitching scripts have not
 changed since. Clock, IR drop, power and spare-cell figures come from
-release 1.3's runs: both levels built from an empty build at commit
-``e3c0435`` and signed off at commit ``8410e2e``.
+release 1.4's runs: both levels laid out with the flow of commit
+``cc462e3`` and signed off at that commit.
 
 Placement and edges
 -------------------
@@ -133,18 +133,19 @@ equal branches to the plane clock pins and two branches, up and down the
 column channel, to the top's registers in the east halves of the corridors,
 among them the credit decoder at the corridor ends. The rest of the top's
 registers, clock gates and SRAMs hang on a tree of their own from the pin,
-which is matched at SS to the mean of the planes' registers with no lead
-(``flow/top/cts.tcl``).
+built of BUFx16f and BUFx12 buffers, which is matched at SS to the mean
+of the planes' registers with no lead (``flow/top/cts.tcl``). Inside a
+plane, four of the eleven SRAMs take the clock 31 to 45 ps before the
+plane's registers, and the others with them.
 
-The flat timing of release 1.3's run gives the late arrival of ``clk`` at
+The flat timing of release 1.4's run gives the late arrival of ``clk`` at
 every register and SRAM clock pin of both levels, with the 5% derate. The
 specification holds insertion from the pin to at most 600 ps and skew to at
-most 100 ps. Release 1.3 misses both at SS, by 32.5 ps and 16.1 ps, and
-meets both at FF. The latest sinks are a plane's credit counters, below a
-tree buffer that also drives the SRAM clock gates moved ahead of the
-registers, and the earliest at SS is a top register in the segmenter.
+most 100 ps. Release 1.4 meets both at SS and at FF. The latest sink is a
+register of the spray's south data path at the top, and the earliest a
+plane's cell-bank SRAM, whose clock leads the plane's registers.
 
-.. list-table:: Insertion from the ``clk`` pin, flat timing of release 1.3
+.. list-table:: Insertion from the ``clk`` pin, flat timing of release 1.4
    :header-rows: 1
 
    * - corner
@@ -154,17 +155,17 @@ registers, and the earliest at SS is a top register in the segmenter.
      - earliest (ps)
      - skew (ps)
    * - SS
-     - ``u_plane2/u_window.u_credits.g_counter[1].count[44]``
-     - 632.5
-     - ``u_segmenter.oldest_id[6]``
-     - 516.5
-     - 116.1
+     - ``u_spray.south_data[226]``
+     - 583.6
+     - ``u_plane1/u_writer.g_cell_bank[7]`` SRAM
+     - 498.4
+     - 85.2
    * - FF
-     - ``u_plane2/u_window.u_credits.g_counter[1].count[35]``
-     - 379.9
-     - ``u_spray.u_reassembly`` SRAM
-     - 312.8
-     - 67.1
+     - ``u_spray.south_data[226]``
+     - 382.0
+     - ``u_plane1/u_writer.g_cell_bank[7]`` SRAM
+     - 307.3
+     - 74.7
 
 The port budgets count from the mean clock arrival of the top's port
 registers, and the chip balances the writer at that mean. The chip's clock
@@ -172,21 +173,21 @@ must reach the ``clk`` pin earlier, by the mean, than it reaches the
 neighbour registers that face the writer. Sign-off holds the port
 registers within 5% of the period (47 ps) of the mean at each corner.
 
-.. list-table:: Port registers, top's sign-off in release 1.3's run
+.. list-table:: Port registers, top's sign-off in release 1.4's run
    :header-rows: 1
 
    * - corner
      - mean arrival from the pin (ps)
      - farthest register from the mean (ps)
    * - SS
-     - 537.8
-     - 40.5 (a core reset copy, before the mean)
+     - 524.4
+     - 26.2 (a core reset copy, after the mean)
    * - TT
-     - 401.9
-     - 16.7 (a core reset copy, before the mean)
+     - 410.9
+     - 23.1 (the same register)
    * - FF
-     - 325.1
-     - 18.9 (the credit decoder, after the mean)
+     - 346.3
+     - 20.2 (the same register)
 
 Register and shift clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -373,7 +374,7 @@ percentages are of its 0.7 V supply. The budgets leave the chip no share of
 the 3%. The package, the bumps and the chip's grid above the writer must
 fit in what the measured drop leaves (last row).
 
-.. list-table:: Static IR drop, sign-off runs of release 1.3
+.. list-table:: Static IR drop, sign-off runs of release 1.4
    :header-rows: 1
 
    * - level
@@ -382,16 +383,16 @@ fit in what the measured drop leaves (last row).
      - ``VSS``
    * - plane, from its M6 pins
      - 0.6%
-     - 0.15%
      - 0.13%
+     - 0.12%
    * - top, from the bumps
      - 2.4%
-     - 1.33%
+     - 1.34%
      - 1.41%
    * - left to the chip, 3% less both levels
      -
-     - 1.52%
-     - 1.46%
+     - 1.53%
+     - 1.47%
 
 Power is taken from the testbench's workload run, with traffic at the full
 ingress rate and ``clk`` at 940 ps, at the typical corner. The block's
@@ -400,7 +401,7 @@ sign-off configuration adds 3 mW for each SRAM (``power.macro_mw``) to the
 figure that it states and to the currents of the IR check, so the IR
 figures above count each SRAM at its own power plus 3 mW.
 
-.. list-table:: Power, sign-off runs of release 1.3
+.. list-table:: Power, sign-off runs of release 1.4
    :header-rows: 1
 
    * - level
@@ -410,11 +411,11 @@ figures above count each SRAM at its own power plus 3 mW.
      - 20.6
      - 53.6 (11 SRAMs at 3 mW more)
    * - the top's own instances
-     - 26.0
+     - 27.0
      -
    * - whole writer, each plane at the figure above
-     - 108.4
-     - 255.4 (49 SRAMs at 3 mW more)
+     - 109.6
+     - 256.6 (49 SRAMs at 3 mW more)
 
 Each SRAM takes its clock through a clock gate enabled by its access, and
 the SRAM views charge their clock energy only on the edges that pass the
@@ -436,7 +437,7 @@ the design's registers, and their data and scan inputs are tied low.
 Instances are named ``spare_<row>_<column>_<kind><n>``, and the gates,
 ties and tie nets are dont_touch.
 
-.. list-table:: Spare cells of release 1.3
+.. list-table:: Spare cells of release 1.4
    :header-rows: 1
 
    * - level
@@ -450,13 +451,13 @@ ties and tie nets are dont_touch.
      - 70
      - 280
      - 70
-     - 22.2, 24.1
+     - 22.5, 24.5
    * - top
      - 61 on a 13 x 13 grid
      - 42 (west strip only)
      - 488
      - 122
-     - 372.3, 47.2
+     - 372.4, 46.1
 
 A change in metal reconnects a spare's inputs from its ties to the new
 nets, and a spare flop's ``D`` (or ``SI`` for a scan-only change) the same

@@ -836,14 +836,14 @@ pipeline registered seven times on its way to the two corridor buses, the
 cells on the ingress, whose 0 ps minimum delay is the chip's budget. No
 function was cut.
 
-Release 1.3 holds 31,413 cells in a plane and 39,844 at the top, 165,496
+Release 1.4 holds 31,485 cells in a plane and 41,788 at the top, 167,728
 in all, with 420 spare cells in each plane and 652 at the top counted
-apart (release 1.2: 31,639 and 39,182, with 1,669 and 5,995 hold cells). The plane's hold repair now stops at its margin
-and its SRAM clocks lead the registers, while the top pads hold 6 ps past
-zero on routed wires to keep release 1.1's hold margin at FF. The target
-of 150,000 for that release was not reached (run record Power and cells
-of release 1.2), and the planned size stays at about 32,000 a plane and
-40,000 of the top's own.
+apart. The plane's hold repair stops at its margin and four of its SRAM
+clocks lead the registers, while the top pads hold 6 ps past zero on
+routed wires to keep release 1.1's hold margin at FF. The target of
+150,000 was not reached (run record Power and cells of release 1.2), and
+the planned size stays at about 32,000 a plane and 40,000 of the top's
+own.
 
 Verification figures
 --------------------

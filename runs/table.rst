@@ -345,3 +345,35 @@ area over the core.
      - 0
      - 
      - 
+   * - plane of ``cc462e3`` (release 1.4)
+     - whole sign-off, 31,485 cells, registers within 18 ps of each other in the flat timing
+     - -8.3 (ports +4.3, sign-off +4.8)
+     - -69.7
+     - +8.5 (ports +15.2, sign-off +7.4)
+     - 0
+     - 0
+     - 
+   * - top, intermediate build 2 of release 1.4
+     - routed, flat timing only: insertion 632.4 ps, skew 94.3 ps at SS
+     - flat +11.5
+     - 
+     - flat +6.3
+     - 
+     - 
+     - 
+   * - top, intermediate build 3 of release 1.4
+     - routed, flat timing only: insertion 670.8 ps, skew 132.7 ps at SS
+     - flat +11.9
+     - 
+     - flat +6.3
+     - 
+     - 
+     - 
+   * - top of ``cc462e3`` (release 1.4)
+     - whole sign-off, 41,788 cells, flat insertion 583.6 ps and skew 85.2 ps at SS
+     - +9.1 (sign-off +5.1, flat +12.8)
+     - 0
+     - +12.1 (sign-off +11.6, flat +0.8)
+     - 0
+     - 0
+     - 
