@@ -71,6 +71,9 @@ What changed in the flow (commit `cc462e3`):
 * The top's own tree uses BUFx16f and BUFx12 only. Its registers' mean
   after the tree is 47 ps earlier than with BUFx6f and BUFx8.
 
+No ECO script or patch was retired: the ECO stages of both levels run in
+this layout as they did in release 1.3, at commit `cc462e3`.
+
 What is open:
 
 * Block standard cells (in `signoff/pending`): 167,728 against the
