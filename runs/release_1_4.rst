@@ -58,8 +58,11 @@ All changes are in the flow's clock stages, at commit ``cc462e3``.
   BUFx16f and BUFx12 alone (see Intermediate builds).
 
 No ECO script or patch was retired. The ECO stages of both levels run in
-this layout as in release 1.3. Their late-branch moves, now sized, found
-nothing to move in this build.
+this layout as in release 1.3. In this build the judge turned down every
+late-branch move: one leaf of the spray in the tree stage, and that leaf
+and one of the group lookup in each of the ECO's two rounds. Those
+branches stay more than 30 ps after the top registers' mean on the
+routed wires, within the flat timing's limits.
 
 Intermediate builds
 -------------------
@@ -103,14 +106,14 @@ picosecond (632.5 ps and 116.1 ps). Each was judged on the flat timing
        (630 registers) on the BUFx6f net above those counters
    * - top 3
      - ECO moves sized as well
-     - the ECO took back the south gate's move, but then moved six of
+     - the judge turned down the south gate's move, but the ECO then moved six of
        its leaves onto the gate's own net, one round at a time. Flat
        insertion rose to 670.8 ps at ``u_spray.south_data[164]``, with a
        skew of 132.7 ps
    * - top 4 (kept)
      - the top's tree of BUFx16f and BUFx12 only
-     - 493.7 ps mean after the tree (541.1 ps before). No late branch on
-       the routed wires. Flat timing passes: insertion 583.6 ps, skew
+     - 493.7 ps mean after the tree (541.1 ps before). The judge turned
+       down every late-branch move (see Changes). Flat timing passes: insertion 583.6 ps, skew
        85.2 ps at SS, 74.7 ps at FF. The top's ``--only slack`` run gives
        setup +5.1 ps and hold +11.6 ps
 
@@ -130,8 +133,9 @@ scripts. For the plane it had also added one rule to the judge, which
 leaves out the sinks below the moving cell. For an SRAM gate that sink
 is the SRAM, which the judge already left out. The stamps count these
 files, so the call redid the clock stages of both levels and the top's
-ECO. Each gave the same database, so no later stage ran again. The call then wrote the hand-off views, ran the sign-off
-command on the plane and then on the top, and ran the own checks. The
+ECO. Each gave the same database, so no later stage ran again. The call
+then wrote the hand-off views, ran the sign-off command on the plane and
+then on the top, and ran the own checks. The
 build had begun empty at ``ca4cbf5`` in the same working tree. It was not
 remade from an empty folder at ``cc462e3``.
 
@@ -208,7 +212,8 @@ What failed or went unchecked
   eleven, and both levels' slack passes.
 * The ECO's sized moves are judged on placement estimates, against a
   reference that is taken again in each round (top 3 above). In this
-  build they found nothing to move.
+  build the judge turned every move down, and two late branches stay
+  more than 30 ps after the mean on the routed wires.
 * Thin margins: top setup +5.1 ps at SS, hold across both levels +0.8 ps
   at FF, and plane setup +4.8 ps.
 * The intermediate builds were made in the working tree and are

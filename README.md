@@ -88,8 +88,10 @@ Known weaknesses:
 * The ECO stage judges its clock moves on placement estimates, against a
   reference taken again each round. In an intermediate build the
   ECO moved six leaves of one gated branch over six rounds, and the flat
-  insertion rose to 670.8 ps. The release build needed no such move
-  (`runs/release_1_4.rst`).
+  insertion rose to 670.8 ps. In the release build the judge turned
+  every move down, and two branches (a leaf of the spray and one of the
+  group lookup) stay more than 30 ps after the top registers' mean on
+  the routed wires (`runs/release_1_4.rst`).
 * Seven of the plane's eleven SRAMs no longer lead the registers. Moving
   them would shift other registers by more than 3 ps. Their inputs' hold
   and their read paths are timed and repaired with their clocks where
