@@ -92,7 +92,7 @@ picosecond (632.5 ps and 116.1 ps). Each was judged on the flat timing
        +4.8 ps and hold +7.4 ps
    * - top 1
      - corridor branches before the match, free sites
-     - stopped at the tree stage (ODB-0370): the match marked the corridor
+     - stopped at the tree stage: the match had marked the corridor
        leaves as kept, and their delays could not be inserted. The leaves
        are now marked with the other trunk cells after their delays
    * - top 2
