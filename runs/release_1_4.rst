@@ -196,6 +196,9 @@ sign-off runs gives 20.6 mW drawn by a plane and 109.6 mW by the writer
 (27.0 mW by the top's own instances). ``make spare-cells`` counts 420
 spare cells in each plane and 652 at the top, as before.
 
+CI, from a clean clone of ``f0a5a56`` with an empty HOME, passed 10 of
+10 in about 11 minutes.
+
 Release 1.4's figures in the README, the integration notes and the
 review table come from this run.
 

@@ -166,8 +166,9 @@ excerpts and what it left open.
   the RTL, the floorplan and scan target check, the check for the withdrawn
   macro, the reset paths of the top's synthesized netlist, and the early
   sign-off of both levels. It ends with a `N passed, M failed` line.
-  A clean clone of `8410e2e` with an empty HOME passed 10 of 10 in about
-  18 minutes, beside a sign-off run on the same machine (release 1.3).
+  A clean clone of `f0a5a56` (release 1.4; later commits change only
+  documents and records) with an empty HOME passed 10 of 10 in about 11
+  minutes.
 * `make bench` and `make bench-four-state` run the testbench on the RTL,
   `make model` the two protocol models (outside CI), `make mutant-proofs`
   the proofs of the mutant survivors, `make port-groups` the clock arrival
