@@ -251,10 +251,15 @@ after every idle cycle (review rows R33 and R34). In shift mode the gates
 are open, and the macros are written at random rows (R38 and the
 Interface note, Scan).
 
-The plane's flow moves each gate nearer the root until the macro takes
-the clock 30 to 60 ps before the registers' mean at SS. That keeps the
-bitmap bank's read into the window's drop counters in time and spares the
-hold cells that the macros' 50 ps input hold took at their pins.
+The plane's flow moves each gate nearer the root, aiming for the macro
+to take the clock 30 to 60 ps before the registers' mean at SS. An early
+clock gives the bitmap bank's read into the window's drop counters more
+time, and it saves the hold cells that the macros' 50 ps input hold
+needs at their pins. A move is made only where the net that takes the
+gate can be driven without shifting any other register by more than
+3 ps. In release 1.4 four of the eleven macros lead, by 31 to 45 ps.
+The other seven take the clock with the registers, and their paths are
+repaired there.
 
 The views charge a macro its clock energy on every edge that reaches its
 ``clk`` pin, so the gate removes it in idle cycles. In the workload run of
