@@ -196,6 +196,16 @@ sign-off runs gives 20.6 mW drawn by a plane and 109.6 mW by the writer
 (27.0 mW by the top's own instances). ``make spare-cells`` counts 420
 spare cells in each plane and 652 at the top, as before.
 
+On the same build, ``signoff run signoff/mcw_top.toml --release -j 8``
+(21:50 to 22:25) gave SIGNOFF PASS on 30 checks, and ``signoff run
+signoff/mcw_plane.toml --release -j 8`` (22:25 to 22:43) on 29. ``lock``
+and ``record`` are among them, and ``record`` matched 19 of the top's
+figures with those that the record run wrote
+(``signoff/excerpts/release_1_4/mcw_top_release.txt``,
+``signoff/excerpts/release_1_4/mcw_plane_release.txt``). The runs began
+at commit ``f0a5a56`` and at a later commit whose changes are documents
+only.
+
 CI, from a clean clone of ``f0a5a56`` with an empty HOME, passed 10 of
 10 in about 11 minutes.
 
@@ -207,8 +217,6 @@ What failed or went unchecked
 
 * Block standard cells: 167,728 against 150,000, listed in
   ``signoff/pending``.
-* The release runs (``--release``) of release 1.4 were not made at either
-  level. The record runs are its sign-off.
 * Seven of the plane's eleven SRAMs do not reach the flow's 30 ps lead
   on the registers, because no driver size would keep the other
   registers within 3 ps. The flow's limit of 60 ps at most holds for all

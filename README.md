@@ -35,7 +35,10 @@ made. At `cc462e3`, `make signoff` redid the clock stages of both levels
 databases, and then ran the sign-off. The build was not remade from an
 empty folder at `cc462e3`. The figures below are from that run. Excerpts are in
 `signoff/excerpts/release_1_4/`, and the run record is
-`runs/release_1_4.rst`.
+`runs/release_1_4.rst`. On the same build, the release runs
+(`signoff run ... --release -j 8`, beside the locked limits) give SIGNOFF
+PASS for the top on 30 checks and for the plane on 29, `lock` and
+`record` among them.
 
 | target | limit | release 1.3 | release 1.4 | run |
 |---|---|---|---|---|
@@ -80,8 +83,6 @@ What is open:
   target of 150,000 (release 1.3: 165,496). The top's ECO stage added 5,210 cells, against 3,404 in
   release 1.3. The earlier attempts at this target are in
   `runs/recovery_1_2.rst`, Cells.
-* The release runs (`--release`) of release 1.4 were not made at either
-  level. The record runs above are its sign-off.
 
 Known weaknesses:
 
