@@ -80,8 +80,9 @@ this layout as they did in release 1.3, at commit `cc462e3`.
 What is open:
 
 * Block standard cells (in `signoff/pending`): 167,728 against the
-  target of 150,000 (release 1.3: 165,496). The top's ECO stage added 5,210 cells, against 3,404 in
-  release 1.3. The earlier attempts at this target are in
+  target of 150,000 (release 1.3: 165,496). The top's ECO stage added
+  5,210 cells, against 3,404 in release 1.3. The earlier attempts at
+  this target are in
   `runs/recovery_1_2.rst`, Cells.
 
 Known weaknesses:
